@@ -1,0 +1,699 @@
+Fluke-RX specification
+======================
+
+Fluke-RX receives 2-FSK tire-pressure bursts on ``NUM_CHANNELS`` antenna
+channels (N = 4 unless stated otherwise). Samples of all channels share one
+time-multiplexed port. Each channel is decimated by 16 into its own 512-sample
+burst buffer. A shared FFT estimates the crystal offset of a burst from the
+512 newest samples of its channel, and the buffered samples are then replayed
+through a shared NCO and rotator, mark and space matched filters and a
+noncoherent multi-symbol Viterbi detector with a decision-directed tracking
+loop. Decoded frames are queued in a frame FIFO and leave on an 8-bit port with
+a forwarded clock. Configuration, status and memory BIST go through a serial
+register ring on its own clock.
+
+The chip is one flat level, ``fluke_rx``. It holds the 69 pad cells and one
+instance ``u_core`` of ``fluke_rx_core``.
+
+Signal formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Format
+   * - ``smp_iq``
+     - I in bits 23 to 12, Q in bits 11 to 0, each 12-bit two's complement
+   * - Decimator output, burst-buffer word
+     - I in bits 31 to 16, Q in bits 15 to 0, each 16-bit two's complement
+   * - Offset estimate
+     - 16-bit two's complement in units of 1/64 FFT bin (4.6875 Hz); one bin
+       is 300 Hz at the decimated rate of 153.6 kS/s
+   * - NCO frequency word
+     - 24 bits of phase per decimated sample; one bin is 32768, so the
+       derotating word is ``-offset * 512``
+   * - RSSI
+     - 16-bit unsigned mean of ``(I*I + Q*Q) >> 15`` over the averaging length
+
+The decimated rate is 2.4576 MS/s / 16 = 153.6 kS/s on every channel. With the
+nominal 8 samples per chip the chip rate is 19.2 kchip/s and the bit rate
+after Manchester decoding is 9.6 kbit/s.
+
+Over the air a burst is continuous-phase 2-FSK. A mark chip is the tone at
+``+f_dev`` and a space chip the tone at ``-f_dev`` from the carrier. The
+nominal deviation is 9.6 kHz (tone spacing 19.2 kHz, modulation index 1).
+The frame on air, most significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - Preamble
+     - at least 24
+     - zero bits, which Manchester-code to alternating chips
+   * - Sync word
+     - 16
+     - ring register ``sync_word`` (reset value 0x2DD4)
+   * - Length
+     - 8
+     - payload length L in bytes, 1 to 58
+   * - Payload
+     - 8 L
+     -
+   * - CRC
+     - 16
+     - CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+       reflection, no final XOR) over length and payload
+
+Manchester coding maps bit 1 to the chip pair mark, space and bit 0 to space,
+mark. A chip pair of two equal chips inside a frame is a coding error.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 8.474 ns
+     - all core logic and all SRAMs
+   * - ``clk_port``
+     - ``clk_core`` divided by 4, one core cycle after ``clk_out``
+     - 33.9 ns
+     - output port registers
+   * - ``clk_out``
+     - divider output, forwarded on the output port
+     - 33.9 ns
+     - the reader
+   * - ``clk_smp``
+     - pad ``clk_smp``
+     - 101.7 ns
+     - sample capture and the write sides of the CDC FIFOs
+   * - ``clk_ring``
+     - pad ``clk_ring``
+     - 100 ns
+     - register ring
+
+``clk_smp`` and ``clk_ring`` are asynchronous to ``clk_core``. In the
+``shift`` mode (``test_mode`` = 1) the ``clk_smp``, ``clk_ring`` and
+``clk_port`` trees are switched to ``clk_core`` by clock multiplexers in
+``clk_rst``, and ``clk_core`` runs at 20 MHz.
+
+The divider is a two-bit counter on ``clk_core``. ``clk_out`` is high for two
+core cycles out of four. ``clk_port`` is the same waveform one core cycle
+later. Output data launch on the rising edge of ``clk_port``. ``out_ready`` is
+captured on the falling edge of ``clk_port``.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-flop
+synchronizer in its domain. The pad ``rst_n`` resets every domain. Two ring
+bits reset one domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains cleared
+     - Kept
+   * - ``rst_n`` pad
+     - all: core, port, sample, ring
+     - nothing
+   * - ring bit ``core_reset``
+     - core and port logic, taken at a frame boundary of the output port
+     - ring contents, CDC FIFO pointers, the crossing handshakes
+   * - ring bit ``smp_reset``
+     - sample capture and the CDC FIFO write control
+     - CDC FIFO pointers
+
+A CDC FIFO is flushed whenever either of its sides is in reset. A soft reset
+never clears a FIFO pointer. Instead the write side drops words while either
+side is in reset, and the read side discards every word it sees while either
+side is in reset. The reset state of the other side is taken through a
+two-flop synchronizer, so each side acts on its own clock. The pointers move
+only by writes and reads, so they never disagree, and the decimators behind a
+FIFO see no asynchronous change.
+
+``core_reset`` is deferred to a frame boundary of the output port. Once the
+ring bit is set, the framer stops committing frames (a frame not yet committed
+is discarded), ``out_port`` sends the rest of the frame it has started, and the
+core and port domains are then reset. If the reader holds ``out_ready`` low,
+the reset waits. The reset is held while the bit is 1. The ring status bits
+``core_reset_pending`` and ``core_reset_taken`` read back the state. The pad
+reset is never deferred.
+
+With ``test_mode`` = 1 each domain's reset is ``rst_n`` itself, and the soft
+reset bits and the FIFO flush terms are gated off, so that shifting through
+the ring bits cannot reset the chains.
+
+First accepted transfer after a reset ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a domain is in reset, no port behind it accepts a transfer. Sample words
+are dropped, ``out_valid`` is low and the ring does not shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset ends by
+     - First accepted transfer
+   * - ``rst_n`` rising
+     - Sample port: the word at the third rising edge of ``clk_smp`` that
+       follows ``rst_n`` by at least 40 ns. Ring: the shift at the third
+       rising edge of ``clk_ring`` after ``rst_n`` rises. Output port:
+       ``out_valid`` is low until a frame is committed.
+   * - ``smp_reset`` cleared by a ring update
+     - the word at the third rising edge of ``clk_smp`` after the update edge
+       of ``clk_ring``, or at the latest the fourth
+   * - ``core_reset`` cleared by a ring update
+     - the word at the fourth rising edge of ``clk_smp`` after the update edge
+       of ``clk_ring``, or at the latest the fifth
+
+Modes
+-----
+
+``func``: ``test_mode`` = 0 and ``scan_en`` = 0. ``shift``: ``test_mode`` = 1,
+every flop on ``clk_core`` at 50 ns, ``scan_en`` = 1 shifts the four chains.
+The chains enter on ``smp_iq[3:0]`` and leave on ``out_data[3:0]``. In the RTL
+the core has the ports ``scan_in[3:0]`` and ``scan_out[3:0]``; ``scan_out`` is
+tied low until the chains are stitched in layout, and ``out_data[3:0]`` shows
+``scan_out`` while ``test_mode`` is 1.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 118 MHz
+   * - ``rst_n``
+     - in
+     - ``clk_core``
+     - asynchronous reset, active low
+   * - ``clk_smp``
+     - in
+     -
+     - sample clock, 9.8304 MHz
+   * - ``smp_iq[23:0]``
+     - in
+     - ``clk_smp``
+     - sample word
+   * - ``smp_ch[2:0]``
+     - in
+     - ``clk_smp``
+     - channel of the word; words for a channel at or above N are dropped
+       and counted
+   * - ``smp_valid``
+     - in
+     - ``clk_smp``
+     - word present
+   * - ``clk_out``
+     - out
+     -
+     - forwarded port clock, 29.5 MHz
+   * - ``out_data[7:0]``
+     - out
+     - ``clk_out``
+     - frame byte
+   * - ``out_valid``
+     - out
+     - ``clk_out``
+     - byte present
+   * - ``out_last``
+     - out
+     - ``clk_out``
+     - last byte of a frame
+   * - ``out_ready``
+     - in
+     - ``clk_out``
+     - reader accepts
+   * - ``clk_ring``
+     - in
+     -
+     - ring clock, 10 MHz
+   * - ``ring_in``
+     - in
+     - ``clk_ring``
+     - serial data in
+   * - ``ring_en``
+     - in
+     - ``clk_ring``
+     - shift enable
+   * - ``ring_out``
+     - out
+     - ``clk_ring``
+     - serial data out
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     -
+     - test mode, static
+
+Output port protocol
+~~~~~~~~~~~~~~~~~~~~
+
+A byte is transferred at each rising edge of ``clk_out`` at which ``out_valid``
+and ``out_ready`` are both high. ``out_data``, ``out_valid`` and ``out_last``
+change only after a rising edge of ``clk_out`` (they launch one core cycle
+later, on ``clk_port``). ``out_ready`` is the reader's registered output and
+may change after any rising edge of ``clk_out``. While ``out_valid`` is high
+and ``out_ready`` low, ``out_data`` and ``out_last`` hold. A frame is its
+bytes from the first after an ``out_last`` to the next ``out_last``.
+
+Frame at the output port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - channel number (bits 2 to 0), bits 7 to 3 zero
+   * - 1
+     - payload length L
+   * - 2, 3
+     - RSSI at the trigger, most significant byte first
+   * - 4, 5
+     - offset estimate, most significant byte first
+   * - 6 to 5 + L
+     - payload in the order received
+
+Only frames whose CRC is correct leave the port. Frames leave in the order in
+which their CRC checks complete.
+
+Register ring
+-------------
+
+The ring is a shift register of ``RING_LEN`` bits on ``clk_ring``. At a rising
+edge with ``ring_en`` = 1 it shifts toward bit 0: bit ``RING_LEN-1`` takes
+``ring_in`` and ``ring_out`` is bit 0, registered. The first bit shifted in
+ends in bit 0 after ``RING_LEN`` shifts. The first rising edge with
+``ring_en`` = 0 after one or more shifts is the update edge. At that edge every
+writable field is copied from the shift register into its configuration
+register, and the shift register is loaded with the configuration (writable
+fields) and the latest status snapshot (read-only fields). Reading a field
+therefore takes two accesses: the update of the first captures it and the
+second shifts it out.
+
+The configuration reaches the core through a request and acknowledge
+handshake that repeats continuously, so a written value is in use in the core
+within 1 us. The status snapshot comes back the same way and is at most 2 us
+old when captured.
+
+.. list-table:: Writable fields (reset value in brackets)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - ``core_reset`` [0]
+     - core and port soft reset, deferred to a frame boundary
+   * - 1
+     - ``smp_reset`` [0]
+     - sample-domain soft reset
+   * - 2
+     - ``gates_open`` [0]
+     - hold every clock gate open
+   * - 3
+     - ``mbist_run`` [0]
+     - a 0 to 1 change starts memory BIST on the memories in the mask
+   * - 10:4
+     - ``mbist_mask`` [0]
+     - bit m selects memory m (table below)
+   * - 11
+     - ``fft_continuous`` [0]
+     - after each estimate, a channel in acquisition requests the next FFT
+       at once, with no new trigger or refill (power workload)
+   * - 15:12
+     - ``chan_enable`` [0xF]
+     - bit c enables acquisition on channel c
+   * - 31:16
+     - ``rssi_threshold`` [0x0100]
+     - trigger level for the RSSI
+   * - 39:32
+     - ``tone_step`` [16]
+     - mark tone phase step per decimated sample in units of 2 pi / 256;
+       space is its negative
+   * - 47:40
+     - ``line_spacing`` [64]
+     - D, the spacing in bins between the two spectral lines of a burst, even
+   * - 51:48
+     - ``chip_len`` [8]
+     - samples per chip, 6 to 10
+   * - 67:52
+     - ``sync_word`` [0x2DD4]
+     - frame sync word
+   * - 70:68
+     - ``loop_kp`` [3]
+     - phase gain of the tracking loop, as a right shift
+   * - 73:71
+     - ``loop_ki`` [6]
+     - frequency gain of the tracking loop, as a right shift
+
+.. list-table:: Read-only fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 74
+     - ``core_reset_pending``
+     - ``core_reset`` is set and waits for a frame boundary
+   * - 75
+     - ``core_reset_taken``
+     - the core and port domains are in soft reset
+   * - 76
+     - ``mbist_busy``
+     -
+   * - 77
+     - ``mbist_done``
+     - BIST finished since the last start
+   * - 84:78
+     - ``mbist_fail``
+     - bit m: memory m failed
+   * - 147:85
+     - ``mbist_fail_addr``
+     - first failing address of memory m in bits 85 + 9m to 93 + 9m
+   * - 155:148
+     - ``smp_dropped``
+     - words dropped for a channel at or above N, saturating
+   * - 163:156
+     - ``fifo_overflow``
+     - words lost to a full CDC FIFO, all channels, saturating
+   * - 171:164
+     - ``frames_ok``
+     - frames committed, wrapping
+   * - 179:172
+     - ``frames_crc_fail``
+     - frames that failed the CRC, wrapping
+   * - 187:180
+     - ``frames_dropped``
+     - frames started with no free slot, wrapping
+   * - 195:188
+     - ``frames_aborted``
+     - sync timeouts, coding errors and bad lengths, wrapping
+   * - 207:196
+     - ``chan_state``
+     - three bits a channel, channel c in bits 196 + 3c
+   * - 271:208
+     - ``last_offset``
+     - last offset estimate of channel c in bits 208 + 16c
+   * - 279:272
+     - ``fft_count``
+     - estimates completed, wrapping
+   * - 295:280
+     - ``fft_latency_max``
+     - largest number of core cycles from a window's last write to its
+       estimate since the last core reset, saturating
+
+``RING_LEN`` is 296. Fields of channels at or above N read 0.
+
+.. list-table:: Memories by BIST mask bit
+   :header-rows: 1
+
+   * - m
+     - Memory
+   * - 0 to 3
+     - burst buffer of channel m (``u_bb[m].u_sram``)
+   * - 4
+     - FFT memory A
+   * - 5
+     - FFT memory B
+   * - 6
+     - frame FIFO
+
+``chan_state`` codes: 0 filling, 1 armed, 2 triggered, 3 waiting for the
+FFT, 4 chip-phase search, 5 decoding, 6 held for BIST.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_core.u_bb[c].u_sram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - burst buffer of channel c
+   * - ``u_core.u_fft.u_mem_a``, ``u_mem_b``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - FFT working memories
+   * - ``u_core.u_frame_fifo.u_sram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - frame FIFO
+
+Every SRAM sits behind the wrapper ``sram_sp`` (parameters for depth), which
+registers every input at the macro's pins and ``A_DOUT`` into a register at the
+pin edge. A read request presented in cycle t returns its data from the
+wrapper's output register in cycle t + 3. A write presented in cycle t is in
+the array after cycle t + 2, so a read of the same address presented in cycle
+t + 1 or later returns it. The wrapper ties ``A_DLY`` to 1 and ``A_BM`` to all
+ones. Its BIST port drives ``A_BIST_*``; while ``bist_en`` is high the
+functional inputs are ignored, and ``A_MEN`` and ``A_BIST_MEN`` are held low
+for two cycles on each side of a change of ``A_BIST_EN``.
+
+Units
+-----
+
+The core is pipelined for 8.474 ns at the slow corner. Every multiplier is
+registered on both sides and split into two stages, and no adder wider than 24
+bits shares a stage with other logic.
+
+Sample capture and CDC FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``smp_capture`` registers ``smp_iq``, ``smp_ch`` and ``smp_valid`` at the pads
+and writes the word into the CDC FIFO of its channel one ``clk_smp`` cycle
+later. Words for a channel at or above N are dropped and counted. Each
+``cdc_fifo`` holds 8 words of 24 bits in flops, with Gray-coded pointers
+crossing through two-flop synchronizers. A word written into a full FIFO is
+lost and counted.
+
+Decimator
+~~~~~~~~~
+
+Each channel has a 64-tap linear-phase FIR filter that decimates by 16, with
+one multiplier. The coefficients are 16-bit, symmetric, and listed in the
+reference model. Four partial outputs are in progress at any time; each input
+sample is multiplied by its four coefficients for I and for Q (eight products
+in the 48 core cycles between samples of one channel). The output is rounded
+and saturated to 16 bits.
+
+Burst buffer
+~~~~~~~~~~~~
+
+A circular buffer of 512 words per channel in its own SRAM, with a write
+pointer and a fill count that saturates at 512. The fill count is cleared by
+every core reset and by BIST of that buffer. A decimator write always wins a
+cycle. Reads come from the FFT (oldest-first window) and from replay; a read
+that meets a write is delayed by one cycle. The FFT and replay never read the
+same buffer at once.
+
+Acquisition control
+~~~~~~~~~~~~~~~~~~~
+
+``acq_ctrl`` keeps a state per channel. The RSSI detector is an exponential
+average with time constant L = 32 samples, and triggers when the RSSI exceeds
+``rssi_threshold`` in the armed state. The channel requests the FFT once the
+fill count is 512 and 512 - L samples have been written since the trigger.
+The FFT grants a request in the cycle of that channel's next decimator write,
+and the window is the 512 samples newest after that write.
+
+After the estimate, the channel runs the chip-phase search: 128 buffered
+samples, starting at the slot after the write pointer, pass through the
+matched filters once for each of the ``chip_len`` sample phases. The phase
+with the largest sum of ``| |Zm|^2 - |Zs|^2 |`` over the 16 chips starts the
+chip counter. Replay for decoding then starts at the slot after the write
+pointer plus that phase. A count of samples still to replay rises with each
+write and falls with each read, and the channel runs on live samples once it
+is zero. Replay reads are issued round-robin over the channels, at most one
+sample a cycle in total.
+
+A channel returns to the armed state when its frame ends, is aborted, or when
+no sync word is found within 256 chips of the start of decoding.
+
+FFT and offset estimate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+512 points, four radix-4 passes and one radix-2 pass, ping-pong between memory
+A and memory B, with block floating point: before each pass the data are
+scaled down by the pass's radix only if the previous pass's largest magnitude
+could overflow. The first pass reads the burst buffer oldest-first. The
+magnitude of each bin is ``max(|re|, |im|) + min(|re|, |im|) * 3/8``.
+
+A Manchester burst has two equal spectral lines D bins apart. The estimator
+searches every centre c from -128 to +127 bins for the largest
+``M[c - D/2] + M[c + D/2]``, interpolates each of the two lines from its
+neighbours, and reports the midpoint of the two interpolated lines as the
+offset. From a window's last write to the estimate takes at most 3,500 core
+cycles.
+
+NCO and rotator
+~~~~~~~~~~~~~~~
+
+One 24-bit phase accumulator per channel, loaded with the frequency word
+``-offset * 512`` from the estimate and cleared at the start of each replay.
+A shared sine and cosine table and one complex multiplier rotate one sample a
+cycle.
+
+Matched filters and chip timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mark and space correlators over one chip of ``chip_len`` samples, with the tone
+phase step ``tone_step``. Per-channel accumulators. The chip-phase search is
+described above. While decoding, an early-late error from the half-chip
+energy sums moves the chip boundary by one sample when it exceeds a fixed
+threshold.
+
+Viterbi detector and tracking loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A noncoherent multi-symbol detector over four phase states per channel, with
+a register-exchange survivor memory. The branch metric of a state is the real
+part of the chip's correlator output rotated by the state's phase and the
+channel's loop phase. After the add-compare-select, the decision-directed loop
+updates the channel's phase and frequency from the decided chip. The branch
+metric, add-compare-select and phase update are separate pipeline stages, and a
+chip of a channel enters the branch-metric stage only after that channel's
+previous phase update is written back (a per-channel busy bit).
+
+Framer
+~~~~~~
+
+Per channel: search for the 32-chip Manchester pattern of ``sync_word``, then
+decode chip pairs into the length, payload and CRC. Each frame opens a slot in
+the frame FIFO when its length byte is decoded, writes the header and payload,
+and commits the slot if the CRC is correct, or returns it otherwise. A coding
+error or a length of 0 or over 58 aborts the frame.
+
+Frame FIFO and output port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+16 slots of 16 words in one 256x32 SRAM. A channel can hold one open slot. A
+committed slot joins a queue that ``out_port`` reads in commit order. A frame
+that starts with no free slot is dropped and counted. A framer write and a
+port read that meet in one cycle: the write goes first and the read the cycle
+after.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- with all-zero and all-one words on each memory of the mask, one
+memory after another: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down
+(r1, w0); up (r0). Before it tests a memory, ``mbist`` asks that memory's owner
+to hold and waits for its acknowledge. A burst buffer then drops and counts
+its writes and gives up any FFT grant or replay, the FFT finishes its estimate
+and makes no new grant, and ``out_port`` finishes the frame in progress and
+holds ``out_valid`` low. After the test the owner is flushed: a burst buffer's
+fill count is cleared, the frame FIFO's slots are all freed, and acquisition
+restarts.
+
+Clock gates
+~~~~~~~~~~~
+
+``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test pin on
+``test_mode``. One gate for each decimator with its burst buffer, one for the
+FFT, one for the rotator, matched filters and Viterbi, one for the framer and
+frame FIFO, and one for MBIST. ``gates_open`` holds every gate open.
+
+Internal interfaces
+-------------------
+
+Sample stream to the demodulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``acq_ctrl`` sends buffered samples to ``nco_rotator`` as ``dm_valid``,
+``dm_ch``, ``dm_data`` (burst-buffer word), ``dm_first`` and ``dm_search``.
+It sends at most one sample a cycle, and at most one sample of a channel in
+any two consecutive cycles. There is no back-pressure.
+
+Chip-phase search of channel c: ``chip_len`` passes p = 0, 1, ... in order.
+Pass p carries ``16 * chip_len`` samples from the buffer slots starting at
+``S + p``, where S is the slot after the write pointer at the estimate. Every
+sample of a pass has ``dm_search`` = 1 and the first has ``dm_first`` = 1.
+Passes of different channels may interleave sample by sample. After the last
+sample of the last pass, ``matched_filter`` pulses ``search_done`` with
+``search_ch`` and ``search_phase``, the pass with the largest sum of
+``| |Zm|^2 - |Zs|^2 |`` over its 16 chips (the lowest p on a tie).
+
+Decoding of channel c: samples from slot ``S + search_phase`` onward with
+``dm_search`` = 0. The first has ``dm_first`` = 1 and starts a chip. The
+samples continue without a gap in the sequence (replay, then live) until the
+channel's next ``dm_first``.
+
+The NCO takes ``nco_load`` with ``nco_ch`` and ``nco_offset`` (the estimate)
+before the first pass of a search, and clears the channel's phase
+accumulator at every ``dm_first``.
+
+Chip stream to the framer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``viterbi`` sends decided chips as ``chip_valid``, ``chip_ch``, ``chip_bit``
+(1 for mark) and ``chip_first``, which marks the first chip decided after a
+decoding start. Chips of a channel come in order, at most one a cycle in
+total.
+
+Burst-buffer reads
+~~~~~~~~~~~~~~~~~~
+
+Each burst buffer has an FFT read request and a replay read request, each with
+an absolute slot address. A request is granted in the cycle it is presented
+unless the decimator writes in that cycle or the buffer is held for BIST. The
+FFT request has priority over the replay request. Data return from the
+buffer's ``rd_data`` three cycles after the grant, with ``rd_valid`` and
+``rd_src`` (0 for the FFT, 1 for replay).
+
+FFT request and grant
+~~~~~~~~~~~~~~~~~~~~~
+
+``acq_ctrl`` holds ``fft_req[c]`` high until ``fft_gnt`` names the channel.
+The FFT grants a requesting channel only in a cycle where that channel's
+``bb_wr_done`` is high, and its window is the 512 slots that end at that
+write. Among several requests it takes the lowest channel whose write comes
+first. ``fft_done`` pulses with ``fft_done_ch`` and ``fft_offset``.
+
+BIST hold
+~~~~~~~~~
+
+``hold_req[m]`` rises, the owner finishes or gives up its work on memory m
+and raises ``hold_ack[m]``, and keeps it high until ``hold_req[m]`` falls. A
+burst buffer's owner is the buffer together with ``acq_ctrl``: the buffer
+drops decimator writes while held, and ``acq_ctrl`` acknowledges once any FFT
+run on that channel has finished (its estimate is then discarded) and no
+replay read is outstanding. The channel then restarts from the filling
+state.
+
+Frame FIFO
+~~~~~~~~~~
+
+The framer opens a slot with ``ff_open`` and ``ff_ch``. One cycle later
+``ff_open_ack`` pulses with ``ff_open_ok`` (0 when no slot is free, so the
+frame is dropped). It writes words with ``ff_wr``, ``ff_ch``, ``ff_wr_idx``
+and ``ff_wr_data`` into its open slot, and ends with ``ff_commit`` or
+``ff_abort``. The FIFO presents the next committed word to ``out_port`` as
+``pw_valid``, ``pw_data``, ``pw_last`` and ``pw_bytes`` (bytes used in the
+last word, 1 to 4), and moves on when ``pw_ack_toggle`` changes. Every signal
+is in the ``clk_core`` domain except ``pw_ack_toggle``, which ``out_port``
+drives from ``clk_port``.
