@@ -115,9 +115,13 @@ captured on the falling edge of ``clk_port``.
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a two-flop
-synchronizer in its domain. The pad ``rst_n`` resets every domain. Two ring
-bits reset one domain alone.
+The pad ``rst_n`` resets every domain. It is asserted asynchronously and
+released through a two-flop synchronizer in each domain. Two ring bits reset
+one domain alone. A soft reset is asserted and released synchronously in its
+own domain: ``smp_reset`` passes through two flops on ``clk_smp``, and
+``core_reset`` comes from a ``clk_core`` register of the reset sequencer. We
+keep soft resets synchronous so that no write strobe falls at a random moment
+beside a FIFO pointer that the soft reset does not clear.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +145,9 @@ side is in reset, and the read side discards every word it sees while either
 side is in reset. The reset state of the other side is taken through a
 two-flop synchronizer, so each side acts on its own clock. The pointers move
 only by writes and reads, so they never disagree, and the decimators behind a
-FIFO see no asynchronous change.
+FIFO see no asynchronous change. The word captured at the last ``clk_smp``
+edge before ``smp_reset`` takes effect is written as the reset asserts and is
+discarded by the read side.
 
 ``core_reset`` is deferred to a frame boundary of the output port. Once the
 ring bit is set, the framer stops committing frames (a frame not yet committed
@@ -167,16 +173,18 @@ are dropped, ``out_valid`` is low and the ring does not shift.
    * - Reset ends by
      - First accepted transfer
    * - ``rst_n`` rising
-     - Sample port: the word at the third rising edge of ``clk_smp`` that
-       follows ``rst_n`` by at least 40 ns. Ring: the shift at the third
-       rising edge of ``clk_ring`` after ``rst_n`` rises. Output port:
+     - Sample port: the word at the third rising edge of ``clk_smp`` after
+       ``rst_n`` rises, or at the latest the fourth. Ring: the shift at the
+       third rising edge of ``clk_ring`` after ``rst_n`` rises. Output port:
        ``out_valid`` is low until a frame is committed.
    * - ``smp_reset`` cleared by a ring update
      - the word at the third rising edge of ``clk_smp`` after the update edge
        of ``clk_ring``, or at the latest the fourth
    * - ``core_reset`` cleared by a ring update
-     - the word at the fourth rising edge of ``clk_smp`` after the update edge
-       of ``clk_ring``, or at the latest the fifth
+     - the word at the first rising edge of ``clk_smp`` after the update edge
+       of ``clk_ring``, or at the latest the second
+
+The later edge applies when a synchronizer resolves one cycle late.
 
 Modes
 -----
