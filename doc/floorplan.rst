@@ -1,0 +1,322 @@
+Floorplan and clocking
+======================
+
+Fluke-RX is one flat level on a square die: a ring of 69 pads inside the seal
+ring, and a core with seven SRAMs and about 31,000 standard cells. The layout
+follows the data flow. Samples enter on the west and south edges and are
+captured and decimated in the south-west, the burst buffers and the FFT
+memories stand in two rows across the north half, the demodulator sits in the
+centre, and frames leave through the frame FIFO and the output port on the
+east edge. The clock pad is at the south-west corner, far from the SRAMs and
+the FFT that it mostly drives. The clock is therefore carried to them on a
+trunk of its own.
+
+Sizes
+-----
+
+.. list-table:: SRAMs
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 6 (four burst buffers, two FFT memories)
+     - 0.478
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 1 (frame FIFO)
+     - 0.049
+   * - Total
+     -
+     - 7
+     - 0.528
+
+The core side follows from the starting utilization U = 53%, counted as the
+synthesized standard-cell area with scan flops plus the SRAM area, over the
+core area:
+
+.. math::
+
+   s_\mathrm{core} = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{U}}
+   = \sqrt{\frac{0.75 + 0.528}{0.53}}\ \mathrm{mm} = 1.553\ \mathrm{mm}
+
+We use 1,550 um. The synthesized area is not known yet, and 0.75 mm2 is the
+estimate for about 31,000 cells. The flow recomputes the core side from the
+area report of the first synthesis, and the outline is fixed from then on.
+Each further 0.1 mm2 of cells adds about 60 um to the side
+(1 / (2 U s_core) = 0.61 um per 1,000 um2).
+
+Each side of the pad ring is 320 um deep: 70 um of seal-ring offset, 70 um of
+bond pad and 180 um of pad cell. Pads are 80 um wide, and the longest edges
+(west and south) hold 19 pads. The die side is the larger of the two limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Formula
+     - Side (um)
+   * - pads
+     - 19 x 80 + 2 x 320
+     - 2,160
+   * - core
+     - 1,550 + 2 x (320 + 40)
+     - 2,270
+
+The die is core-limited at 2,270 um square (5.15 mm2), with a 40 um gap
+between the pad ring and the core for the core supply ring. Each edge then has
+1,630 um between the corner cells. Nineteen pads use 1,520 um and filler
+cells take the rest. The outline is enlarged only if the pads do not fit.
+
+Pads
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - VDD, VSS
+     - IOVDD, IOVSS
+     - Total
+   * - West
+     - 15: ``clk_smp``, ``smp_valid``, ``smp_ch[2:0]``, ``smp_iq[23:14]``
+     - 1, 1
+     - 1, 1
+     - 19
+   * - South
+     - 15: ``clk_core`` (westmost), ``smp_iq[13:0]``
+     - 1, 1
+     - 1, 1
+     - 19
+   * - East
+     - 12: ``clk_out``, ``out_data[7:0]``, ``out_valid``, ``out_last``,
+       ``out_ready``
+     - 2, 2
+     - 1, 1
+     - 18
+   * - North
+     - 7: ``clk_ring``, ``ring_in``, ``ring_en``, ``ring_out``, ``rst_n``,
+       ``scan_en``, ``test_mode``
+     - 2, 2
+     - 1, 1
+     - 13
+   * - All
+     - 49
+     - 6, 6
+     - 4, 4
+     - 69
+
+The scan chains enter on ``smp_iq[3:0]`` (south) and leave on
+``out_data[3:0]`` (east). The north signal pads are grouped toward the
+north-east corner, next to the ring logic.
+
+Macros
+------
+
+Coordinates below are in the core, with the origin at its south-west corner,
+for a core side of 1,550 um. The macros stand in three columns of 416.64 um:
+one flush with the west core edge, one flush with the east edge and one
+centred between them. The two gaps between the columns are
+(1,550 - 3 x 416.64) / 2 = 150 um wide, and each SRAM keeps a 40 um halo, which
+leaves 70 um of standard-cell rows in each gap. Every position is snapped down
+to the site and row grid, so the figures below move by up to one row (3.78 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Instances, west to east
+     - Orientation
+     - Pins face
+     - y (um)
+   * - North
+     - ``u_core.u_bb[0]``, ``u_bb[1]``, ``u_bb[2]`` (``.u_sram``)
+     - R0
+     - south
+     - 1,357 to the north edge
+   * - Middle
+     - ``u_core.u_bb[3].u_sram``, ``u_core.u_fft.u_mem_a``,
+       ``u_core.u_fft.u_mem_b``
+     - MX
+     - north
+     - 903 to 1,095
+   * - East edge
+     - ``u_core.u_frame_fifo.u_sram`` (x from 1,431)
+     - R270
+     - west
+     - 200 to 617
+
+The two rows face each other across a channel of 260 um, which leaves 180 um
+of standard-cell rows once the halos are taken out. The channel holds the FFT
+datapath, the burst-buffer read multiplexer, the registers at the SRAM pins and
+their hold delay cells. ``A_DOUT`` of every SRAM goes straight into a register
+at the pin edge, and these registers must stay in the channel. The middle row
+fills the columns from the east, so with N = 3 it holds only the two FFT
+memories in the centre and east columns. The frame FIFO stands against the east
+core edge beside the output pads, turned so that its pins face west, and
+centred in the height left below the middle row and the two halos.
+
+The standard cells follow the data flow:
+
+* sample capture and the CDC FIFOs in the south-west corner, next to the
+  sample pads
+* the decimators along the south edge
+* the NCO and rotator, matched filters and Viterbi detector in the centre,
+  below the middle row
+* the framer and the output port toward the east, the clock divider beside
+  the east pads
+* the register ring and MBIST at the east end of the channel between the rows,
+  which the north pads reach through the gap between the north row's centre
+  and east macros
+
+Outside the macros and their halos about 1.6 mm2 is left for 0.75 mm2 of
+cells, a local density of about 46%.
+
+Power grid
+----------
+
+The core supply comes from twelve pads (six VDD, six VSS): a pair on every edge
+and a second pair on the north and east edges, which face the SRAM rows and the
+output logic. A core ring in the 40 um gap collects them. The grid keeps the
+kit's TopMetal1 and TopMetal2 straps, 2.2 um wide on a 75.6 um pitch, which
+gives about 20 strap pairs across the core in each direction. The Metal1 rails
+of the standard cells connect to TopMetal1 through via stacks. The supply pins
+of each SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4. The six
+macros in the rows get horizontal Metal5 straps across them, tied up to
+TopMetal1. The turned frame FIFO has these pins lying east to west, parallel to
+Metal5, and close-pitch TopMetal1 straps cross them instead.
+
+The static drop limit is 24 mV (2% of 1.2 V) on each rail at 1.25 times the
+virus power. Static drop scales with the current, and at the virus power that
+the bench gives it is 24 / 1.25 = 19.2 mV, or 1.6%, which is the figure in the
+limits. Because the chip is flat, the whole budget belongs to this level.
+
+Hot spots are cleared in this order:
+
+1. denser TopMetal1 and TopMetal2 straps and extra vias over the spot
+2. clock buffers spread out of the spot
+3. Metal5 straps beside the SRAMs, as a last resort, because the channels
+   beside the SRAMs carry the FFT and burst-buffer buses on Metal5
+
+Clocks
+------
+
+``clk_core`` enters at the south-west corner. We expect the centroid of its
+sinks near the core centre, pulled north by the SRAMs and the channel
+registers, which puts it about 1.8 mm (Manhattan) from the pad. A dedicated
+trunk with a non-default rule (double width and spacing) carries the clock from
+the pad to that centroid, and the tree is built below that point. The flow
+finds the centroid by querying every ``clk_core`` sink.
+
+.. list-table:: Insertion budget of ``clk_core`` at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - input pad
+     - 0.4
+   * - trunk
+     - 1.2
+   * - tree
+     - 1.5
+   * - spare
+     - 0.4
+   * - total, pad to every sink
+     - 3.5
+
+Skew is held to 0.6 ns over every sink of the tree in both modes, SRAM clock
+pins and ``clk_port`` registers included. Two groups of sinks are tapped off
+the tree early on purpose:
+
+* The clock divider (beside the east pads) and the test clock muxes of
+  ``clk_smp``, ``clk_ring`` and ``clk_port`` are tapped about 0.7 ns ahead of a
+  leaf. The sinks behind them then arrive inside the same window after the
+  divider or mux delay. Without the early tap the ``clk_port`` sinks landed at
+  3.75 to 3.95 ns from the pad.
+* Each SRAM clock pin is tapped about 0.25 ns ahead of the registers at its
+  pins, for hold.
+
+The SRAM input hold is 0.91 ns at the slow corner and 0.36 ns at the fast one,
+taken from the kit's slow and fast Liberty models of the macro. With the macro
+clock 0.25 ns early, a register feeding an SRAM input needs about 0.91 + 0.05 -
+0.25 = 0.71 ns from its clock to the pin, which its clock-to-output and one
+delay cell cover. On the read side the SRAM's clock-to-output is 6.45 ns at the
+slow corner, and the register at the pin edge is clocked 0.25 ns after the
+macro, which gives 8.474 + 0.25 - 6.45 - 0.25 = 2.02 ns before setup time, wire
+and derating. We expect about 1.4 ns of slack there until the first clock tree
+run measures it.
+
+``clk_smp`` and ``clk_ring`` have small trees of their own from the west and
+north pads. In the shift mode all three muxed trees run from ``clk_core`` at
+20 MHz, and the same skew limit applies over every sink.
+
+Port timing
+-----------
+
+Output data launch on the rising edge of ``clk_port``, one core cycle
+(8.47 ns) after ``clk_out`` rises. Data and ``clk_out`` both leave through
+16 mA pads into 10 pF. Their pad delays largely cancel, and the reader
+gets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Derivation
+     - ns
+   * - output setup
+     - 33.9 - 8.47 - 15
+     - 10.4
+   * - output hold
+     - one core cycle
+     - 8.47
+   * - ``out_ready`` before the pads
+     - 25.4 - 15
+     - 10.4
+   * - ``out_ready`` after the pads (estimate)
+     - 10.4 less the ``clk_out`` pad at 10 pF and the ``out_ready`` pad at
+       1.2 ns transition
+     - about 3
+
+``out_ready`` is captured on the falling edge of ``clk_port``, 25.4 ns after
+``clk_out`` rises. Its 15 ns input delay counts from ``clk_out`` at the pin,
+so the output pad of ``clk_out`` and the input pad of ``out_ready`` both come
+out of the remaining 10.4 ns. A 4 mA pad at 10 pF leaves -0.3 ns, which is why
+the whole output port uses ``sg13g2_IOPadOut16mA``. No multicycle path is
+needed on the port. The sample port (45 ns of 101.7 ns) and the ring (45 ns in
+and 50 ns out of 100 ns) leave 50 ns or more for pads and capture.
+
+Routing layers
+--------------
+
+Signals are routed on Metal1 to Metal5 only. The power grid uses TopMetal1
+and TopMetal2, with Metal5 straps over the SRAM supply pins and, where needed,
+over hot spots. The SRAMs block Metal1 to Metal4, which leaves Metal5 as the
+only signal layer that crosses a macro.
+
+Targets checked on the placed design
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - starting utilization
+     - 53%
+   * - SRAM halo
+     - 40 um on every side
+   * - macro orientation
+     - north row R0, middle row MX, frame FIFO R270
+   * - pin sides
+     - as in the pad table above, ``clk_core`` westmost on the south edge
+   * - scan chains
+     - four, balanced within 5% in length
+   * - signal layers
+     - Metal1 to Metal5
+   * - grid layers
+     - TopMetal1, TopMetal2, Metal5 straps only where stated above
