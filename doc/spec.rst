@@ -350,8 +350,9 @@ old when captured.
      - bit m selects memory m (table below)
    * - 11
      - ``fft_continuous`` [0]
-     - after each estimate, a channel in acquisition requests the next FFT
-       at once, with no new trigger or refill (power workload)
+     - a channel decodes only its buffered samples and, once its replay
+       has caught up, requests the next FFT at once, with no new trigger or
+       refill (power workload)
    * - 15:12
      - ``chan_enable`` [0xF]
      - bit c enables acquisition on channel c
@@ -524,7 +525,8 @@ Acquisition control
 
 ``acq_ctrl`` keeps a state per channel. The RSSI detector is an exponential
 average with time constant L = 32 samples, and triggers when the RSSI exceeds
-``rssi_threshold`` in the armed state. The channel requests the FFT once the
+``rssi_threshold``. A channel can trigger while its buffer is still filling
+(state 0) or once it is full (state 1). The channel requests the FFT once the
 fill count is 512 and 512 - L samples have been written since the trigger.
 The FFT grants a request in the cycle of that channel's next decimator write,
 and the window is the 512 samples newest after that write.
@@ -533,14 +535,21 @@ After the estimate, the channel runs the chip-phase search: 128 buffered
 samples, starting at the slot after the write pointer, pass through the
 matched filters once for each of the ``chip_len`` sample phases. The phase
 with the largest sum of ``| |Zm|^2 - |Zs|^2 |`` over the 16 chips starts the
-chip counter. Replay for decoding then starts at the slot after the write
-pointer plus that phase. A count of samples still to replay rises with each
+chip counter. The search takes several thousand cycles, in which a few
+decimator writes overwrite the oldest slots. Decoding therefore starts at slot
+``S + search_phase + k * chip_len`` for the smallest k >= 0 that is not yet
+overwritten, where S is the slot after the write pointer at the estimate.
+Only the first chip or two of the preamble are given up. A count of samples still to replay rises with each
 write and falls with each read, and the channel runs on live samples once it
 is zero. Replay reads are issued round-robin over the channels, at most one
 sample a cycle in total.
 
 A channel returns to the armed state when its frame ends, is aborted, or when
-no sync word is found within 256 chips of the start of decoding.
+no sync word is found within 256 chips of the start of decoding. With
+``fft_continuous`` set, a channel instead requests the next FFT as soon as its
+replay has caught up with the write pointer, so the FFT, the buffer reads and
+the demodulator all stay busy. A new decoding start of a channel aborts any
+frame that channel still has open in the framer.
 
 FFT and offset estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,7 +620,7 @@ Memory BIST
 March C- with all-zero and all-one words on each memory of the mask, one
 memory after another: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down
 (r1, w0); up (r0). Before it tests a memory, ``mbist`` asks that memory's owner
-to hold and waits for its acknowledge. A burst buffer then drops and counts
+to hold and waits for its acknowledge. A burst buffer then drops
 its writes and gives up any FFT grant or replay, the FFT finishes its estimate
 and makes no new grant, and ``out_port`` finishes the frame in progress and
 holds ``out_valid`` low. After the test the owner is flushed: a burst buffer's
