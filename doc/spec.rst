@@ -324,8 +324,9 @@ second shifts it out.
 
 The configuration reaches the core through a request and acknowledge
 handshake that repeats continuously, so a written value is in use in the core
-within 1 us. The status snapshot comes back the same way and is at most 2 us
-old when captured.
+within 1 us (about three ring cycles and three core cycles). The status
+snapshot comes back the same way and is at most 1 us old when captured.
+Read-only fields read 0 until the first update after the pad reset.
 
 .. list-table:: Writable fields (reset value in brackets)
    :header-rows: 1
@@ -420,7 +421,8 @@ old when captured.
      - frames started with no free slot, wrapping
    * - 195:188
      - ``frames_aborted``
-     - sync timeouts, coding errors and bad lengths, wrapping
+     - sync timeouts, coding errors, bad lengths, frames discarded by a
+       pending ``core_reset`` and frames cut by a new decoding start, wrapping
    * - 207:196
      - ``chan_state``
      - three bits a channel, channel c in bits 196 + 3c
@@ -603,16 +605,32 @@ Per channel: search for the 32-chip Manchester pattern of ``sync_word``, then
 decode chip pairs into the length, payload and CRC. Each frame opens a slot in
 the frame FIFO when its length byte is decoded, writes the header and payload,
 and commits the slot if the CRC is correct, or returns it otherwise. A coding
-error or a length of 0 or over 58 aborts the frame.
+error or a length of 0 or over 58 aborts the frame. The header's RSSI and
+offset are the channel's values when the length byte is decoded.
+
+A sync word can match once at least 32 chips have arrived since
+``chip_first`` and must complete by chip 256, counting ``chip_first`` as chip
+1. Otherwise the decoding ends with a sync timeout. The CRC runs over length,
+payload and the received CRC, and the frame is good when the result is zero.
+``frame_end`` pulses once for every end: commit, CRC failure, abort, timeout,
+and a frame dropped for lack of a slot. A frame still open when its channel
+starts decoding again is aborted without a ``frame_end``.
 
 Frame FIFO and output port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 16 slots of 16 words in one 256x32 SRAM. A channel can hold one open slot. A
 committed slot joins a queue that ``out_port`` reads in commit order. A frame
-that starts with no free slot is dropped and counted. A framer write and a
-port read that meet in one cycle: the write goes first and the read the cycle
-after.
+that starts with no free slot is dropped and counted. The lowest free slot
+is given out. A framer write and a port read that meet in one cycle: the write
+goes first and the read the cycle after. Writes, commits and aborts for a
+channel with no open slot are ignored, and opens are refused while the FIFO is
+held for BIST.
+
+Slot s holds SRAM words 16 s to 16 s + 15. Word 0 holds the channel byte, L
+and the RSSI; word 1 holds the offset and payload bytes 0 and 1; word k >= 2
+holds payload bytes 4 k - 6 to 4 k - 3, most significant byte first. The last
+word is padded with zeros.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -624,8 +642,12 @@ to hold and waits for its acknowledge. A burst buffer then drops
 its writes and gives up any FFT grant or replay, the FFT finishes its estimate
 and makes no new grant, and ``out_port`` finishes the frame in progress and
 holds ``out_valid`` low. After the test the owner is flushed: a burst buffer's
-fill count is cleared, the frame FIFO's slots are all freed, and acquisition
-restarts.
+fill count is cleared, the frame FIFO's slots are all freed (committed frames
+not yet sent and open frames are lost, and ``frames_ok`` keeps its count), and
+acquisition restarts. Mask bits of absent channels are ignored. Because the
+MBIST clock gate opens only while ``mbist_run`` or ``mbist_busy`` is high,
+``mbist_busy`` is also high for one cycle when ``mbist_run`` is cleared, so
+that the controller sees the change.
 
 Clock gates
 ~~~~~~~~~~~
