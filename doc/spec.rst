@@ -536,8 +536,9 @@ and the window is the 512 samples newest after that write.
 After the estimate, the channel runs the chip-phase search: 128 buffered
 samples, starting at the slot after the write pointer, pass through the
 matched filters once for each of the ``chip_len`` sample phases. The phase
-with the largest sum of ``| |Zm|^2 - |Zs|^2 |`` over the 16 chips starts the
-chip counter. The search takes several thousand cycles, in which a few
+with the largest sum of ``| mag(Zm) - mag(Zs) |`` over the 16 chips starts the
+chip counter, where ``mag(z) = max(|re|, |im|) + min(|re|, |im|) / 2`` stands
+in for the magnitude, so no squarer is needed. The search takes several thousand cycles, in which a few
 decimator writes overwrite the oldest slots. Decoding therefore starts at slot
 ``S + search_phase + k * chip_len`` for the smallest k >= 0 that is not yet
 overwritten, where S is the slot after the write pointer at the estimate.
@@ -675,7 +676,7 @@ sample of a pass has ``dm_search`` = 1 and the first has ``dm_first`` = 1.
 Passes of different channels may interleave sample by sample. After the last
 sample of the last pass, ``matched_filter`` pulses ``search_done`` with
 ``search_ch`` and ``search_phase``, the pass with the largest sum of
-``| |Zm|^2 - |Zs|^2 |`` over its 16 chips (the lowest p on a tie).
+``| mag(Zm) - mag(Zs) |`` over its 16 chips (the lowest p on a tie).
 
 Decoding of channel c: samples from slot ``S + search_phase`` onward with
 ``dm_search`` = 0. The first has ``dm_first`` = 1 and starts a chip. The

@@ -1,0 +1,503 @@
+// Noncoherent multi-symbol Viterbi detector with a decision-directed tracking loop.
+// Each channel has four phase states a quarter turn apart, a register-exchange
+// survivor memory 16 chips deep and a loop phase and frequency. A chip is
+// rotated by its channel's loop phase (space, then mark, through one complex
+// multiplier), the states add, compare and select, and the best state's branch
+// then drives the loop. A channel's next chip waits in its own slot until the
+// loop update of the previous one is written back, 11 cycles after its issue.
+module viterbi #(
+    parameter N = 4
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [2:0]  cfg_loop_kp,
+    input  wire [2:0]  cfg_loop_ki,
+    input  wire        in_valid,
+    input  wire [1:0]  in_ch,
+    input  wire        in_first,
+    input  wire [71:0] in_corr,
+    output reg         out_valid,
+    output reg  [1:0]  out_ch,
+    output reg         out_bit,
+    output reg         out_first,
+    output wire        busy
+);
+
+    localparam METRIC = 18;
+    localparam DEPTH = 16;
+
+    // Waiting chips, one slot per channel
+    reg [N-1:0] slot_full;
+    reg [71:0]  slot_corr  [0:N-1];
+    reg         slot_first [0:N-1];
+    reg [N-1:0] channel_busy;
+    reg         issue_valid;
+
+    wire [N-1:0] ready;
+    reg  [1:0]   pick;
+    reg          pick_valid;
+
+    assign ready = slot_full & ~channel_busy;
+
+    // The multiplier takes two cycles a chip, so a chip issues at most every other cycle.
+    always @(*) begin : pick_search
+        integer i;
+
+        pick = 2'd0;
+        pick_valid = 1'b0;
+        for (i = N - 1; i >= 0; i = i - 1) begin
+            if (ready[i] && !issue_valid) begin
+                pick = i;
+                pick_valid = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin : slot_full_update
+        integer i;
+
+        if (!rst_n) begin
+            slot_full <= {N{1'b0}};
+        end else begin
+            for (i = 0; i < N; i = i + 1) begin
+                if (in_valid && in_ch == i)
+                    slot_full[i] <= 1'b1;
+                else if (pick_valid && pick == i)
+                    slot_full[i] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (in_valid) begin
+            slot_corr[in_ch] <= in_corr;
+            slot_first[in_ch] <= in_first;
+        end
+    end
+
+    // Loop state per channel
+    reg [15:0] loop_phase [0:N-1];
+    reg [15:0] loop_freq  [0:N-1];
+
+    // Issue: loop phase table, chip held for two cycles
+    wire [5:0]        table_phase;
+    wire signed [5:0] table_cos;
+    wire signed [5:0] table_sin;
+
+    assign table_phase = slot_first[pick] ? 6'd0 : loop_phase[pick][15:10];
+
+    viterbi_sincos u_table (
+        .phase (table_phase),
+        .cos   (table_cos),
+        .sin   (table_sin)
+    );
+
+    reg [71:0]       issue_corr;
+    reg signed [5:0] issue_cos;
+    reg signed [5:0] issue_sin;
+    reg              issue_second;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_valid <= 1'b0;
+            issue_second <= 1'b0;
+        end else begin
+            issue_valid <= pick_valid;
+            issue_second <= issue_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pick_valid) begin
+            issue_corr <= slot_corr[pick];
+            issue_cos <= table_cos;
+            issue_sin <= table_sin;
+        end
+    end
+
+    // Products: space fields in the first cycle, mark fields in the second
+    wire signed [15:0] field_real;
+    wire signed [15:0] field_imag;
+
+    assign field_real = issue_second ? issue_corr[47:32] : issue_corr[15:0];
+    assign field_imag = issue_second ? issue_corr[63:48] : issue_corr[31:16];
+
+    wire signed [21:0] real_cos;
+    wire signed [21:0] imag_sin;
+    wire signed [21:0] imag_cos;
+    wire signed [21:0] real_sin;
+
+    demod_mult #(.WIDTH(16), .COEF(6)) u_real_cos (.clk(clk), .a(field_real), .b(issue_cos), .product(real_cos));
+    demod_mult #(.WIDTH(16), .COEF(6)) u_imag_sin (.clk(clk), .a(field_imag), .b(issue_sin), .product(imag_sin));
+    demod_mult #(.WIDTH(16), .COEF(6)) u_imag_cos (.clk(clk), .a(field_imag), .b(issue_cos), .product(imag_cos));
+    demod_mult #(.WIDTH(16), .COEF(6)) u_real_sin (.clk(clk), .a(field_real), .b(issue_sin), .product(real_sin));
+
+    // Tags, tag[0] in the cycle after issue
+    localparam TAGS = 10;
+
+    reg [TAGS-1:0] tag_valid;
+    reg [1:0]      tag_ch      [0:TAGS-1];
+    reg            tag_first   [0:TAGS-1];
+    reg [1:0]      tag_quarters [0:TAGS-1];
+    reg [5:0]      tag_residual [0:TAGS-1];
+
+    // The chip's phase advance in whole quarter turns for the trellis, and the rest for the loop
+    wire [7:0] rounded_advance;
+
+    assign rounded_advance = slot_corr[pick][71:64] + 8'd32;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tag_valid <= {TAGS{1'b0}};
+        else
+            tag_valid <= {tag_valid[TAGS-2:0], pick_valid};
+    end
+
+    always @(posedge clk) begin : tag_ch_update
+        integer i;
+
+        tag_ch[0] <= pick;
+        tag_first[0] <= slot_first[pick];
+        tag_quarters[0] <= rounded_advance[7:6];
+        tag_residual[0] <= rounded_advance[5:0] - 6'd32;
+        for (i = 1; i < TAGS; i = i + 1) begin
+            tag_ch[i] <= tag_ch[i-1];
+            tag_first[i] <= tag_first[i-1];
+            tag_quarters[i] <= tag_quarters[i-1];
+            tag_residual[i] <= tag_residual[i-1];
+        end
+    end
+
+    // Branch metrics: the chip rotated back by the loop phase
+    wire signed [22:0] rotate_real;
+    wire signed [22:0] rotate_imag;
+
+    assign rotate_real = real_cos + imag_sin;
+    assign rotate_imag = imag_cos - real_sin;
+
+    reg signed [17:0] space_real;
+    reg signed [17:0] space_imag;
+    reg signed [17:0] mark_real;
+    reg signed [17:0] mark_imag;
+
+    always @(posedge clk) begin
+        if (tag_valid[2]) begin
+            space_real <= rotate_real[22:5];
+            space_imag <= rotate_imag[22:5];
+        end
+        if (tag_valid[3]) begin
+            mark_real <= rotate_real[22:5];
+            mark_imag <= rotate_imag[22:5];
+        end
+    end
+
+    // Add: state s is a phase of s quarter turns, its metric the real part turned back by it
+    reg signed [METRIC-1:0] metric [0:4*N-1];
+
+    wire [1:0] add_ch;
+    wire       add_first;
+    wire [1:0] quarters;
+
+    assign add_ch = tag_ch[4];
+    assign add_first = tag_first[4];
+    assign quarters = tag_quarters[4];
+
+    function signed [17:0] branch;
+        input [1:0]         state;
+        input signed [17:0] real_part;
+        input signed [17:0] imag_part;
+        begin
+            case (state)
+            2'd0: branch = real_part;
+            2'd1: branch = imag_part;
+            2'd2: branch = 18'sd0 - real_part;
+            default: branch = 18'sd0 - imag_part;
+            endcase
+        end
+    endfunction
+
+    reg signed [METRIC-1:0] add_mark  [0:3];
+    reg signed [METRIC-1:0] add_space [0:3];
+    reg signed [17:0]       add_real  [0:1];
+    reg signed [17:0]       add_imag  [0:1];
+
+    always @(posedge clk) begin : add_update
+        integer                 k;
+        reg [1:0]               from_mark;
+        reg [1:0]               from_space;
+        reg signed [METRIC-1:0] old_mark;
+        reg signed [METRIC-1:0] old_space;
+
+        for (k = 0; k < 4; k = k + 1) begin
+            from_mark = k - quarters;
+            from_space = k + quarters;
+            old_mark = add_first ? {METRIC{1'b0}} : metric[4*add_ch+from_mark];
+            old_space = add_first ? {METRIC{1'b0}} : metric[4*add_ch+from_space];
+            add_mark[k] <= old_mark + branch(from_mark, mark_real, mark_imag);
+            add_space[k] <= old_space + branch(from_space, space_real, space_imag);
+        end
+        if (tag_valid[4]) begin
+            add_real[0] <= space_real;
+            add_imag[0] <= space_imag;
+            add_real[1] <= mark_real;
+            add_imag[1] <= mark_imag;
+        end
+    end
+
+    // Compare and select, survivor exchange
+    reg [DEPTH-1:0] survivor [0:4*N-1];
+
+    wire [1:0] select_ch;
+    wire       select_first;
+
+    assign select_ch = tag_ch[5];
+    assign select_first = tag_first[5];
+
+    reg signed [METRIC-1:0] select_metric   [0:3];
+    reg [3:0]               select_decision;
+    reg [1:0]               select_source   [0:3];
+    reg [DEPTH-1:0]         select_survivor [0:3];
+
+    always @(posedge clk) begin : select_update
+        integer         k;
+        reg             take_mark;
+        reg [1:0]       source;
+        reg [DEPTH-1:0] old_survivor;
+
+        for (k = 0; k < 4; k = k + 1) begin
+            take_mark = (add_mark[k] >= add_space[k]);
+            source = take_mark ? k - tag_quarters[5] : k + tag_quarters[5];
+            old_survivor = select_first ? {DEPTH{1'b0}} : survivor[4*select_ch+source];
+            select_metric[k] <= take_mark ? add_mark[k] : add_space[k];
+            select_decision[k] <= take_mark;
+            select_source[k] <= source;
+            select_survivor[k] <= {old_survivor[DEPTH-2:0], take_mark};
+        end
+    end
+
+    // Best state, its decided chip and its branch turned by its source state
+    wire [1:0] best_ch;
+
+    assign best_ch = tag_ch[6];
+
+    always @(posedge clk) begin : survivor_update
+        integer k;
+
+        if (tag_valid[6]) begin
+            for (k = 0; k < 4; k = k + 1)
+                survivor[4*best_ch+k] <= select_survivor[k];
+        end
+    end
+
+    wire [1:0] best_low;
+    wire [1:0] best_high;
+    wire [1:0] best;
+    wire       best_bit;
+    wire [1:0] best_source;
+
+    // All six comparisons run in parallel, so the winner takes one compare and a mux.
+    wire above_10;
+    wire above_32;
+    wire above_20;
+    wire above_21;
+    wire above_30;
+    wire above_31;
+    wire high_wins;
+
+    assign above_10 = select_metric[1] > select_metric[0];
+    assign above_32 = select_metric[3] > select_metric[2];
+    assign above_20 = select_metric[2] > select_metric[0];
+    assign above_21 = select_metric[2] > select_metric[1];
+    assign above_30 = select_metric[3] > select_metric[0];
+    assign above_31 = select_metric[3] > select_metric[1];
+    assign high_wins = above_32 ? (above_10 ? above_31 : above_30) : (above_10 ? above_21 : above_20);
+    assign best_low = above_10 ? 2'd1 : 2'd0;
+    assign best_high = above_32 ? 2'd3 : 2'd2;
+    assign best = high_wins ? best_high : best_low;
+    assign best_bit = select_decision[best];
+    assign best_source = select_source[best];
+
+    wire signed [17:0] chosen_real;
+    wire signed [17:0] chosen_imag;
+    wire [16:0]        chosen_real_ones;
+    wire [16:0]        chosen_imag_ones;
+
+    // The add-stage copy of the rotated chip is read two cycles late. It still
+    // holds, because the next chip issues two cycles later and reaches the add
+    // stage two cycles later too.
+    assign chosen_real = add_real[best_bit];
+    assign chosen_imag = add_imag[best_bit];
+
+    // The phase detector uses one's complements in place of negation, to keep
+    // adders out of this stage. The error is then biased by one LSB at most.
+    assign chosen_real_ones = chosen_real[16:0] ^ {17{chosen_real[17]}};
+    assign chosen_imag_ones = chosen_imag[16:0] ^ {17{chosen_imag[17]}};
+
+    reg signed [METRIC-1:0] best_metric [0:3];
+    reg [1:0]               best_state;
+    reg                     best_decided;
+    reg                     best_chip;
+    reg [16:0]              best_spread;
+    reg signed [17:0]       best_imag;
+
+    always @(posedge clk) begin : best_update
+        integer k;
+
+        for (k = 0; k < 4; k = k + 1)
+            best_metric[k] <= select_metric[k];
+        best_state <= best;
+        best_chip <= best_bit;
+        best_decided <= select_survivor[best][DEPTH-1];
+        best_spread <= chosen_real_ones | chosen_imag_ones;
+        case (best_source)
+        2'd0: best_imag <= chosen_imag;
+        2'd1: best_imag <= ~chosen_real;
+        2'd2: best_imag <= ~chosen_imag;
+        default: best_imag <= chosen_real;
+        endcase
+    end
+
+    // Metrics made relative to the best state, decided chip out
+    wire [1:0] norm_ch;
+    wire       norm_first;
+
+    assign norm_ch = tag_ch[7];
+    assign norm_first = tag_first[7];
+
+    localparam signed [METRIC:0] FLOOR = -(1 <<< 16);
+
+    wire signed [METRIC:0] relative [0:3];
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_norm
+            assign relative[g] = best_metric[g] - best_metric[best_state];
+        end
+    endgenerate
+
+    always @(posedge clk) begin : metric_update
+        integer k;
+
+        if (tag_valid[7]) begin
+            for (k = 0; k < 4; k = k + 1)
+                metric[4*norm_ch+k] <= (relative[k] < FLOOR) ? FLOOR[METRIC-1:0] : relative[k][METRIC-1:0];
+        end
+    end
+
+    reg [4:0] chip_count [0:N-1];
+
+    wire [4:0] old_count;
+
+    assign old_count = norm_first ? 5'd0 : chip_count[norm_ch];
+
+    always @(posedge clk or negedge rst_n) begin : chip_count_update
+        integer i;
+
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            for (i = 0; i < N; i = i + 1)
+                chip_count[i] <= 5'd0;
+        end else begin
+            out_valid <= tag_valid[7] & (old_count >= DEPTH - 1);
+            if (tag_valid[7])
+                chip_count[norm_ch] <= (old_count == DEPTH) ? old_count : old_count + 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        out_ch <= norm_ch;
+        out_bit <= best_decided;
+        out_first <= (old_count == DEPTH - 1);
+    end
+
+    // Phase error: imaginary part * 2^13 / 2^(leading one of the magnitude)
+    reg [4:0] leading;
+
+    always @(*) begin : leading_search
+        integer i;
+
+        leading = 5'd0;
+        for (i = 0; i < 17; i = i + 1) begin
+            if (best_spread[i])
+                leading = i;
+        end
+    end
+
+    wire signed [30:0] widened;
+    wire signed [30:0] shifted;
+
+    assign widened = {best_imag, 13'd0};
+    assign shifted = widened >>> leading;
+
+    reg signed [14:0] error;
+    reg               error_chip;
+
+    always @(posedge clk) begin
+        error <= shifted[14:0];
+        error_chip <= best_chip;
+    end
+
+    // Loop filter: frequency, then phase
+    wire [1:0]         freq_ch;
+    wire               freq_first;
+    wire signed [15:0] error_wide;
+    wire signed [15:0] old_freq;
+    wire signed [5:0]  residual;
+    wire signed [15:0] step;
+
+    assign freq_ch = tag_ch[8];
+    assign freq_first = tag_first[8];
+    assign error_wide = {error[14], error};
+    assign old_freq = freq_first ? 16'sd0 : loop_freq[freq_ch];
+    assign residual = tag_residual[8];
+    assign step = error_chip ? {{2{residual[5]}}, residual, 8'd0} :
+                  16'sd0 - {{2{residual[5]}}, residual, 8'd0};
+
+    reg [15:0] new_freq;
+    reg [15:0] correction;
+
+    always @(posedge clk) begin
+        new_freq <= old_freq + (error_wide >>> cfg_loop_ki);
+        correction <= (error_wide >>> cfg_loop_kp) + step;
+    end
+
+    wire [1:0]  phase_ch;
+    wire        phase_first;
+    wire [15:0] old_phase;
+
+    assign phase_ch = tag_ch[9];
+    assign phase_first = tag_first[9];
+    assign old_phase = phase_first ? 16'd0 : loop_phase[phase_ch];
+
+    always @(posedge clk or negedge rst_n) begin : loop_phase_update
+        integer i;
+
+        if (!rst_n) begin
+            for (i = 0; i < N; i = i + 1) begin
+                loop_phase[i] <= 16'd0;
+                loop_freq[i] <= 16'd0;
+            end
+        end else if (tag_valid[9]) begin
+            loop_phase[phase_ch] <= old_phase + new_freq + correction;
+            loop_freq[phase_ch] <= new_freq;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin : channel_busy_update
+        integer i;
+
+        if (!rst_n) begin
+            channel_busy <= {N{1'b0}};
+        end else begin
+            for (i = 0; i < N; i = i + 1) begin
+                if (pick_valid && pick == i)
+                    channel_busy[i] <= 1'b1;
+                else if (tag_valid[9] && phase_ch == i)
+                    channel_busy[i] <= 1'b0;
+            end
+        end
+    end
+
+    assign busy = (|slot_full) | (|tag_valid) | issue_second | out_valid;
+
+endmodule
