@@ -203,7 +203,7 @@ module fluke_rx_core #(
         for (c = 0; c < N; c = c + 1) begin : g_ch
             clock_gate u_dec_gate (
                 .clk       (clk_core),
-                .enable    (cfg_chan_enable[c] | hold_req[c] | cfg_gates_open),
+                .enable    (cfg_chan_enable[c] | hold_req[c] | cfg_gates_open | (fft_busy & (fft_ch == c))),
                 .test_mode (test_mode),
                 .gclk      (dec_gclk[c])
             );

@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""Bit-true model of the 512-point FFT and the two-line offset estimate."""
+
+import argparse
+import math
+import sys
+
+POINTS = 512
+HALF_SEARCH = 128
+TWIDDLE_ONE = 16384
+RADIX = [4, 4, 4, 4, 2]
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def cos_table():
+    return [int(math.floor(TWIDDLE_ONE * math.cos(2 * math.pi * k / POINTS) + 0.5)) for k in range(129)]
+
+
+COS = cos_table()
+
+
+def twiddle(exponent):
+    """W^e = exp(-2 pi j e / 512) in units of 1/16384, from a quarter-wave table."""
+    quadrant = (exponent >> 7) & 3
+    r = exponent & 127
+    c1 = COS[r]
+    c2 = COS[128 - r]
+    if quadrant == 0:
+        return c1, -c2
+    if quadrant == 1:
+        return -c2, -c1
+    if quadrant == 2:
+        return -c1, c2
+    return c2, c1
+
+
+def scale(value, shift):
+    if shift:
+        value = (value + (1 << (shift - 1))) >> shift
+    return sat16(value)
+
+
+def cmul(re, im, w_re, w_im):
+    prod_re = re * w_re - im * w_im
+    prod_im = re * w_im + im * w_re
+    return sat16((prod_re + 8192) >> 14), sat16((prod_im + 8192) >> 14)
+
+
+def magnitude(re, im):
+    a = abs(re)
+    b = abs(im)
+    big = max(a, b)
+    small = min(a, b)
+    return big + ((3 * small) >> 3)
+
+
+def peak_bound(re, im):
+    a = abs(re)
+    b = abs(im)
+    return max(a, b) + (min(a, b) >> 1)
+
+
+def position_to_bin(p):
+    """Digit-reversed position after the five passes."""
+    return ((p >> 7) & 3) | (((p >> 5) & 3) << 2) | (((p >> 3) & 3) << 4) | (((p >> 1) & 3) << 6) | ((p & 1) << 8)
+
+
+def read_address(stage, g, q):
+    if stage == 4:
+        return 4 * g + q
+    span = 128 >> (2 * stage)
+    block = g // span
+    n = g % span
+    return block * 4 * span + n + q * span
+
+
+def butterfly4(a, b, c, d):
+    t0 = (a[0] + c[0], a[1] + c[1])
+    t1 = (a[0] - c[0], a[1] - c[1])
+    t2 = (b[0] + d[0], b[1] + d[1])
+    t3 = (b[0] - d[0], b[1] - d[1])
+    y0 = (t0[0] + t2[0], t0[1] + t2[1])
+    y2 = (t0[0] - t2[0], t0[1] - t2[1])
+    y1 = (t1[0] + t3[1], t1[1] - t3[0])
+    y3 = (t1[0] - t3[1], t1[1] + t3[0])
+    return [y0, y1, y2, y3]
+
+
+def butterfly2x2(a, b, c, d):
+    return [(a[0] + b[0], a[1] + b[1]), (a[0] - b[0], a[1] - b[1]),
+            (c[0] + d[0], c[1] + d[1]), (c[0] - d[0], c[1] - d[1])]
+
+
+def shift_for_pass(stage, overflow_flag):
+    if stage == 0:
+        return 2
+    if not overflow_flag:
+        return 0
+    return 2 if RADIX[stage] == 4 else 1
+
+
+def transform(window):
+    """Run the five passes. Returns the memory image after each pass, the shifts and the magnitudes by bin."""
+    data = [(int(i), int(q)) for i, q in window]
+    assert len(data) == POINTS
+    images = []
+    shifts = []
+    flag = False
+    magnitudes = [0] * POINTS
+    for stage in range(5):
+        shift = shift_for_pass(stage, flag)
+        shifts.append(shift)
+        out = [None] * POINTS
+        next_radix = RADIX[stage + 1] if stage < 4 else 2
+        threshold = 32768 // next_radix
+        flag = False
+        for g in range(128):
+            addresses = [read_address(stage, g, q) for q in range(4)]
+            legs = [data[a] for a in addresses]
+            ys = butterfly4(*legs) if stage < 4 else butterfly2x2(*legs)
+            for q in range(4):
+                re = scale(ys[q][0], shift)
+                im = scale(ys[q][1], shift)
+                if stage < 4:
+                    span = 128 >> (2 * stage)
+                    exponent = ((g % span) * q) << (2 * stage)
+                else:
+                    exponent = 0
+                w_re, w_im = twiddle(exponent)
+                z = cmul(re, im, w_re, w_im)
+                out[addresses[q]] = z
+                if peak_bound(*z) >= threshold:
+                    flag = True
+                if stage == 4:
+                    magnitudes[position_to_bin(addresses[q])] = magnitude(*z)
+        images.append(out)
+        data = out
+    return images, shifts, magnitudes
+
+
+def search(magnitudes, line_spacing):
+    half = (line_spacing & 0xFF) >> 1
+    best_sum = -1
+    best_centre = 0
+    for centre in range(-HALF_SEARCH, HALF_SEARCH):
+        total = magnitudes[(centre - half) % POINTS] + magnitudes[(centre + half) % POINTS]
+        if total > best_sum:
+            best_sum = total
+            best_centre = centre
+    return best_centre, half
+
+
+def interpolate(magnitudes, k):
+    m0 = magnitudes[k % POINTS]
+    mm = magnitudes[(k - 1) % POINTS]
+    mp = magnitudes[(k + 1) % POINTS]
+    if mp > mm:
+        return (64 * mp) // (m0 + mp)
+    if mm > mp:
+        return -((64 * mm) // (m0 + mm))
+    return 0
+
+
+def estimate(window, line_spacing):
+    """Offset in 1/64 bin and the intermediate results."""
+    images, shifts, magnitudes = transform(window)
+    centre, half = search(magnitudes, line_spacing)
+    low = interpolate(magnitudes, centre - half)
+    high = interpolate(magnitudes, centre + half)
+    offset = centre * 64 + ((low + high) >> 1)
+    offset = max(-32768, min(32767, offset))
+    return {"offset": offset, "centre": centre, "low_delta": low, "high_delta": high,
+            "shifts": shifts, "magnitudes": magnitudes, "images": images}
+
+
+def read_window(path):
+    samples = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            word = int(line, 16)
+            i = (word >> 16) & 0xFFFF
+            q = word & 0xFFFF
+            samples.append((i - 65536 if i & 0x8000 else i, q - 65536 if q & 0x8000 else q))
+    return samples
+
+
+def accuracy(args):
+    sys.path.insert(0, __file__.rsplit("/", 1)[0])
+    import acq
+    import numpy as np
+    rng = np.random.default_rng(args.seed)
+    cases = [("19.2 kHz spacing, D 64", 9600.0, 64), ("28.8 kHz spacing, D %d" % args.wide_d, 14400.0, args.wide_d)]
+    print("case                      SNR dB  offsets  worst err Hz  rms err Hz")
+    for name, deviation, spacing in cases:
+        for snr_db in args.snr:
+            errors = []
+            for trial in range(args.trials):
+                offset_hz = rng.uniform(-30000.0, 30000.0)
+                window = acq.burst_window(rng, offset_hz, deviation, snr_db)
+                result = estimate(window, spacing)
+                errors.append(result["offset"] * 300.0 / 64.0 - offset_hz)
+            errors = np.array(errors)
+            print("%-26s %6.1f  %7d  %12.1f  %10.1f" % (name, snr_db, args.trials,
+                                                      np.max(np.abs(errors)), np.sqrt(np.mean(errors ** 2))))
+
+
+def write_rom(path):
+    lines = ["// Generated by model/fft.py --rom; do not edit",
+             "// Quarter-wave cosine, round(16384 * cos(2 pi k / 512)) for k = 0 to 128",
+             "module fft_cos_rom (",
+             "    input  wire [7:0]  index,",
+             "    output reg  [14:0] value",
+             ");",
+             "",
+             "    always @(*) begin",
+             "        case (index)"]
+    for k, v in enumerate(COS):
+        lines.append("            8'd%d: value = 15'd%d;" % (k, v))
+    lines += ["            default: value = 15'd0;",
+              "        endcase",
+              "    end",
+              "",
+              "endmodule",
+              ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def sweep(args):
+    sys.path.insert(0, __file__.rsplit("/", 1)[0])
+    import acq
+    import numpy as np
+    rng = np.random.default_rng(args.seed)
+    print("offset Hz   19.2 kHz worst / mean err Hz   28.8 kHz worst / mean err Hz")
+    for offset_hz in range(-30000, 30001, 5000):
+        row = []
+        for deviation in (9600.0, 14400.0):
+            errors = []
+            for trial in range(args.trials):
+                window = acq.burst_window(rng, float(offset_hz), deviation, args.snr[0])
+                errors.append(estimate(window, 64)["offset"] * 300.0 / 64.0 - offset_hz)
+            errors = np.array(errors)
+            row.append("%8.1f / %6.1f" % (np.max(np.abs(errors)), np.mean(errors)))
+        print("%9d   %s          %s" % (offset_hz, row[0], row[1]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("window", nargs="?", help="512 hex words, I in bits 31:16, oldest first")
+    parser.add_argument("--line-spacing", type=int, default=64)
+    parser.add_argument("--accuracy", action="store_true", help="estimate error on synthetic bursts")
+    parser.add_argument("--trials", type=int, default=40)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--snr", type=float, nargs="+", default=[20.0, 10.0, 3.0])
+    parser.add_argument("--wide-d", type=int, default=64)
+    parser.add_argument("--sweep", action="store_true", help="estimate error against offset")
+    parser.add_argument("--rom", help="write the cosine table as Verilog")
+    args = parser.parse_args()
+    if args.rom:
+        write_rom(args.rom)
+        return
+    if args.accuracy:
+        accuracy(args)
+        return
+    if args.sweep:
+        sweep(args)
+        return
+    result = estimate(read_window(args.window), args.line_spacing)
+    print("centre %d low %d high %d shifts %s offset %d" % (result["centre"], result["low_delta"],
+                                                          result["high_delta"], result["shifts"], result["offset"]))
+
+
+if __name__ == "__main__":
+    main()
