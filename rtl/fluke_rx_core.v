@@ -197,6 +197,7 @@ module fluke_rx_core #(
     wire [8:0]      fft_rd_addr;
     wire            fft_rd_req;
     wire [1:0]      fft_ch;
+    wire            fft_busy;
 
     genvar c;
     generate
@@ -272,7 +273,6 @@ module fluke_rx_core #(
     endgenerate
 
     // Acquisition
-    wire            fft_busy;
     wire            fft_gnt;
     wire [1:0]      fft_gnt_ch;
     wire            fft_done;
