@@ -527,8 +527,8 @@ Acquisition control
 
 ``acq_ctrl`` keeps a state per channel. The RSSI detector is an exponential
 average with time constant L = 32 samples, and triggers when the RSSI exceeds
-``rssi_threshold``. A channel can trigger while its buffer is still filling
-(state 0) or once it is full (state 1). The channel requests the FFT once the
+``rssi_threshold`` in the armed state, which a channel enters once its fill
+count is 512. The channel requests the FFT once the
 fill count is 512 and 512 - L samples have been written since the trigger.
 The FFT grants a request in the cycle of that channel's next decimator write,
 and the window is the 512 samples newest after that write.

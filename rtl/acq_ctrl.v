@@ -222,7 +222,7 @@ module acq_ctrl #(
             wire [8:0] wr_ptr    = bb_wr_ptr[9*c +: 9];
 
             assign fft_req[c]  = (state == S_WAIT) & ~granted & ~stop;
-            assign accept[c]   = done_here & ~stop & ~cfg_fft_continuous;
+            assign accept[c]   = done_here & ~stop;
             assign eligible[c] = ~stop & ~inflight[0] & (((state == S_SEARCH) & ~aligning & (pass != chip_len)) |
                                                           ((state == S_DECODE) & (remaining != 10'd0) & ~end_here));
             assign first_flag[c] = first;
@@ -294,18 +294,16 @@ module acq_ctrl #(
                                 if (stop) begin
                                     state <= hold ? S_HOLD : S_FILL;
                                 end else begin
-                                    offset <= fft_offset;
-                                    if (~cfg_fft_continuous) begin
-                                        state     <= S_SEARCH;
-                                        start     <= wr_ptr + {8'd0, write} + 9'd1;
-                                        address   <= wr_ptr + {8'd0, write} + 9'd1;
-                                        count     <= 10'd0;
-                                        pass      <= 4'd0;
-                                        chip_len  <= cfg_chip_len;
-                                        pass_left <= {cfg_chip_len, 4'd0};
-                                        first     <= 1'b1;
-                                        aligning  <= 1'b0;
-                                    end
+                                    offset    <= fft_offset;
+                                    state     <= S_SEARCH;
+                                    start     <= wr_ptr + {8'd0, write} + 9'd1;
+                                    address   <= wr_ptr + {8'd0, write} + 9'd1;
+                                    count     <= 10'd0;
+                                    pass      <= 4'd0;
+                                    chip_len  <= cfg_chip_len;
+                                    pass_left <= {cfg_chip_len, 4'd0};
+                                    first     <= 1'b1;
+                                    aligning  <= 1'b0;
                                 end
                             end else if (~granted & ~gnt_here & stop) begin
                                 state <= hold ? S_HOLD : S_FILL;
@@ -356,6 +354,10 @@ module acq_ctrl #(
                                 state <= hold ? S_HOLD : S_FILL;
                             end else if (end_here) begin
                                 state <= S_ARMED;
+                            end else if (cfg_fft_continuous & (remaining == 10'd0)) begin
+                                // Power workload: once the replay has caught up, the next
+                                // estimate is requested at once, without a trigger or refill.
+                                state <= S_WAIT;
                             end else begin
                                 if (write & ~issue[c]) begin
                                     remaining <= remaining + 10'd1;

@@ -170,6 +170,8 @@ module acq_tb;
     wire            dm_first;
     wire            dm_search;
     reg             search_done = 1'b0;
+    integer         continuous_search [0:N-1];
+    integer         continuous_decode [0:N-1];
     reg  [1:0]      search_ch = 2'd0;
     reg  [3:0]      search_phase = 4'd0;
     reg             frame_end = 1'b0;
@@ -403,6 +405,20 @@ module acq_tb;
             end
         end
 
+        // Continuous mode: every estimate is followed by a search and buffered decoding
+        if (dm_valid && fft_continuous) begin
+            c = dm_ch;
+            if (dm_search) begin
+                continuous_search[c] = continuous_search[c] + 1;
+                if (continuous_search[c] == 16 * CHIP_LEN * CHIP_LEN) begin
+                    search_due[c] = cycle + 20 + 3 * c;
+                    continuous_search[c] = 0;
+                end
+            end else begin
+                continuous_decode[c] = continuous_decode[c] + 1;
+            end
+        end
+
         // Matched-filter stand-in
         for (c = 0; c < N; c = c + 1) begin
             if (search_due[c] == cycle) begin
@@ -478,6 +494,10 @@ module acq_tb;
     integer k;
 
     initial begin
+        for (k = 0; k < N; k = k + 1) begin
+            continuous_search[k] = 0;
+            continuous_decode[k] = 0;
+        end
         if ($value$plusargs("cases=%s", case_dir)) begin
         end
         if (!$value$plusargs("case=%s", case_name)) begin
@@ -565,7 +585,7 @@ module acq_tb;
         end
         repeat (10) @(negedge clk);
 
-        // Back-to-back estimates with no replay
+        // Back-to-back estimates, each followed by a search and buffered decoding
         if (fft_continuous) begin
             for (c = 0; c < N; c = c + 1) begin
                 finished[c] = (estimates[c] >= 3);
@@ -575,8 +595,10 @@ module acq_tb;
                     chan_state_ok = 1;
                 end
             end
-            if (dm_seen) begin
-                fail("replay in continuous mode");
+            for (c = 0; c < N; c = c + 1) begin
+                if (continuous_decode[c] == 0) begin
+                    fail($sformatf("ch%0d did no buffered decoding in continuous mode", c));
+                end
             end
             if (fft_count < 3 * active_channels) begin
                 fail($sformatf("only %0d estimates in continuous mode", fft_count));
