@@ -64,7 +64,10 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=single"
+      "+test=single",
+      "+test=all",
+      "+test=virus",
+      "+test=recovery"
     ]
   },
   "spec": "doc/spec.rst",

@@ -174,7 +174,9 @@ module fluke_rx_core #(
     wire [MEMS-1:0] hold_req;
     wire [MEMS-1:0] hold_ack;
 
-    // Per-channel front end and burst buffers
+    // Per-channel front end and burst buffers. Every clock gate also opens
+    // while the core is in reset, so that the gated flops see clock edges then:
+    // a reset that is already low when simulation starts has no falling edge.
     wire [N-1:0]    dec_gclk;
     wire [N-1:0]    fifo_rd;
     wire [N-1:0]    fifo_valid;
@@ -204,7 +206,7 @@ module fluke_rx_core #(
         for (c = 0; c < N; c = c + 1) begin : g_ch
             clock_gate u_dec_gate (
                 .clk       (clk_core),
-                .enable    (cfg_chan_enable[c] | hold_req[c] | cfg_gates_open | (fft_busy & (fft_ch == c))),
+                .enable    (cfg_chan_enable[c] | hold_req[c] | cfg_gates_open | (fft_busy & (fft_ch == c)) | ~core_run),
                 .test_mode (test_mode),
                 .gclk      (dec_gclk[c])
             );
@@ -347,7 +349,7 @@ module fluke_rx_core #(
 
     clock_gate u_fft_gate (
         .clk       (clk_core),
-        .enable    ((|fft_req) | fft_busy | hold_req[4] | hold_req[5] | cfg_gates_open),
+        .enable    ((|fft_req) | fft_busy | hold_req[4] | hold_req[5] | cfg_gates_open | ~core_run),
         .test_mode (test_mode),
         .gclk      (fft_gclk)
     );
@@ -410,7 +412,7 @@ module fluke_rx_core #(
 
     clock_gate u_demod_gate (
         .clk       (clk_core),
-        .enable    (demod_active | nco_load | dm_valid | demod_busy | cfg_gates_open),
+        .enable    (demod_active | nco_load | dm_valid | demod_busy | cfg_gates_open | ~core_run),
         .test_mode (test_mode),
         .gclk      (demod_gclk)
     );
@@ -494,7 +496,7 @@ module fluke_rx_core #(
 
     clock_gate u_frame_gate (
         .clk       (clk_core),
-        .enable    (demod_active | chip_valid | framer_busy | ff_busy | hold_req[6] | cfg_gates_open),
+        .enable    (demod_active | chip_valid | framer_busy | ff_busy | hold_req[6] | cfg_gates_open | ~core_run),
         .test_mode (test_mode),
         .gclk      (frame_gclk)
     );
@@ -588,7 +590,7 @@ module fluke_rx_core #(
 
     clock_gate u_mbist_gate (
         .clk       (clk_core),
-        .enable    (cfg_mbist_run | mbist_busy | cfg_gates_open),
+        .enable    (cfg_mbist_run | mbist_busy | cfg_gates_open | ~core_run),
         .test_mode (test_mode),
         .gclk      (mbist_gclk)
     );

@@ -1,0 +1,194 @@
+// Output port reader and frame checker
+
+localparam real READY_DRIVE_NS = 3.0;
+localparam int  MAX_EXPECTED = 16;
+localparam int  OFFSET_TOLERANCE = 64;
+
+// Expected frames
+int  expect_count;
+int  expect_channel [MAX_EXPECTED];
+int  expect_length [MAX_EXPECTED];
+byte expect_payload [MAX_EXPECTED][0:63];
+real expect_offset [MAX_EXPECTED];
+bit  expect_seen [MAX_EXPECTED];
+
+// Reader state
+byte frame_bytes [$];
+int  frames_received;
+int  ready_percent;
+int  stall_channel;
+int  stall_after_frames;
+int  stall_at;
+bit  stalled;
+bit  port_idle_required;
+bit  reset_done;
+bit  last_valid;
+bit  last_ready;
+byte last_data;
+bit  last_last;
+
+task automatic expect_frame(input int ch, input int length, input byte payload [],
+                            input real offset_hz);
+  expect_channel[expect_count] = ch;
+  expect_length[expect_count] = length;
+  for (int k = 0; k < length; k++)
+    expect_payload[expect_count][k] = payload[k];
+  expect_offset[expect_count] = offset_hz / 4.6875;
+  expect_seen[expect_count] = 0;
+  expect_count = expect_count + 1;
+endtask
+
+function automatic bit expected_frames_seen();
+  for (int e = 0; e < expect_count; e++)
+    if (!expect_seen[e])
+      return 0;
+  return 1;
+endfunction
+
+task automatic check_frame();
+  int  count;
+  int  ch;
+  int  entry;
+  int  rssi;
+  int  offset;
+  real error;
+
+  count = frame_bytes.size();
+  ch = int'(frame_bytes[0]);
+  if (count < 7) begin
+    fail($sformatf("frame of %0d bytes from channel byte %02x", count, frame_bytes[0]));
+    return;
+  end
+  if (ch > NUM_CH - 1) begin
+    fail($sformatf("channel byte %02x", frame_bytes[0]));
+    return;
+  end
+
+  entry = -1;
+  for (int e = 0; e < expect_count; e++)
+    if (entry < 0 && !expect_seen[e] && expect_channel[e] == ch)
+      entry = e;
+  if (entry < 0) begin
+    fail($sformatf("unexpected frame from channel %0d, %0d bytes", ch, count));
+    return;
+  end
+  expect_seen[entry] = 1;
+
+  rssi = {frame_bytes[2], frame_bytes[3]};
+  offset = int'($signed({frame_bytes[4], frame_bytes[5]}));
+  error = real'(offset) - expect_offset[entry];
+  $display("[%0t] frame: channel %0d length %0d rssi %0d offset %0d (true %0.1f)",
+           $time, ch, frame_bytes[1], rssi, offset, expect_offset[entry]);
+
+  if (int'(frame_bytes[1]) != expect_length[entry] || count != 6 + expect_length[entry]) begin
+    fail($sformatf("channel %0d frame has length byte %0d and %0d bytes, expected length %0d",
+                   ch, frame_bytes[1], count, expect_length[entry]));
+    return;
+  end
+  if (rssi == 0)
+    fail($sformatf("channel %0d frame has RSSI 0", ch));
+  if (error > OFFSET_TOLERANCE || error < -OFFSET_TOLERANCE)
+    fail($sformatf("channel %0d offset %0d, true %0.1f", ch, offset, expect_offset[entry]));
+  for (int k = 0; k < expect_length[entry]; k++)
+    if (frame_bytes[6 + k] != expect_payload[entry][k])
+      fail($sformatf("channel %0d payload byte %0d is %02x, expected %02x",
+                     ch, k, frame_bytes[6 + k], expect_payload[entry][k]));
+endtask
+
+// Bytes are taken at clk_out rising edges. out_ready changes 3 ns after them.
+initial begin : port_reader
+  forever begin
+    @(posedge clk_out);
+    if (rst_n && reset_done) begin
+      if ($isunknown({out_valid, out_last, out_data}))
+        fail("unknown value on the output port");
+      if (last_valid && !last_ready && out_valid && (out_data != last_data || out_last != last_last))
+        fail("out_data or out_last changed while stalled");
+      if (port_idle_required && out_valid)
+        fail("out_valid high while the port must be idle");
+      if (out_valid && out_ready) begin
+        frame_bytes.push_back(out_data);
+        if (out_last) begin
+          check_frame();
+          frame_bytes.delete();
+          frames_received = frames_received + 1;
+        end
+      end
+      last_valid = out_valid;
+      last_ready = out_ready;
+      last_data = out_data;
+      last_last = out_last;
+    end
+
+    #(READY_DRIVE_NS);
+    if (stall_at > 0 && frame_bytes.size() == stall_at
+        && (stall_channel < 0 || int'(frame_bytes[0]) == stall_channel)
+        && (stall_after_frames < 0 || frames_received == stall_after_frames)) begin
+      out_ready = 1'b0;
+      stalled = 1'b1;
+    end else if (stalled) begin
+      out_ready = 1'b0;
+    end else begin
+      out_ready = ($urandom_range(99) < ready_percent) ? 1'b1 : 1'b0;
+    end
+  end
+end
+
+task automatic wait_stalled(input int timeout_decimated);
+  int waited;
+  waited = 0;
+  while (!stalled && waited < timeout_decimated) begin
+    wait_decimated(1);
+    waited++;
+  end
+  if (!stalled) begin
+    fail($sformatf("no frame reached byte %0d within %0d samples", stall_at, timeout_decimated));
+    ring_read();
+    show_status("status");
+    fatal("frame missing");
+  end
+endtask
+
+task automatic release_stall();
+  stall_at = -1;
+  stall_channel = -1;
+  stall_after_frames = -1;
+  stalled = 1'b0;
+endtask
+
+task automatic wait_frames(input int timeout_decimated);
+  int waited;
+  waited = 0;
+  while (!expected_frames_seen() && waited < timeout_decimated) begin
+    wait_decimated(1);
+    waited++;
+  end
+  if (!expected_frames_seen()) begin
+    for (int e = 0; e < expect_count; e++)
+      if (!expect_seen[e])
+        fail($sformatf("no frame from channel %0d", expect_channel[e]));
+    ring_read();
+    show_status("status");
+    fatal("expected frames missing");
+  end
+endtask
+
+task automatic wait_frame_count(input int count, input int timeout_decimated);
+  int waited;
+  waited = 0;
+  while (frames_received < count && waited < timeout_decimated) begin
+    wait_decimated(1);
+    waited++;
+  end
+  if (frames_received < count)
+    fatal($sformatf("%0d frames after %0d samples, expected %0d", frames_received, waited, count));
+endtask
+
+// At the end: nothing half received, and no frame still owed
+task automatic check_port_end();
+  if (frame_bytes.size() != 0)
+    fail($sformatf("%0d bytes of an unfinished frame at the end", frame_bytes.size()));
+  for (int e = 0; e < expect_count; e++)
+    if (!expect_seen[e])
+      fail($sformatf("frame from channel %0d never came", expect_channel[e]));
+endtask
