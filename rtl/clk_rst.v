@@ -40,18 +40,15 @@ module clk_rst (
     // Port clock divider: a two-flop Johnson counter, so clk_out and the port
     // clock are high two core cycles in four and the port clock trails by one.
     // Each register feeds a mux cell, on whose output the generated clocks are
-    // defined, and the divider runs through a core soft reset.
+    // defined. The divider has no reset: every state of a two-flop Johnson
+    // counter is on its cycle, and the port clock must run while the port
+    // domain is in reset so that its flops are reset in every start state.
     reg divider_out;
     reg divider_port;
 
-    always @(posedge clk_core or negedge rst_core_pad_n) begin
-        if (!rst_core_pad_n) begin
-            divider_out  <= 1'b0;
-            divider_port <= 1'b0;
-        end else begin
-            divider_out  <= ~divider_port;
-            divider_port <= divider_out;
-        end
+    always @(posedge clk_core) begin
+        divider_out  <= ~divider_port;
+        divider_port <= divider_out;
     end
 
     // Test clock muxes: shift mode runs every tree on clk_core. clk_out then
