@@ -14,9 +14,12 @@ import numpy as np
 
 CHANNELS = 4
 SURVIVOR_DEPTH = 16
-METRIC_FLOOR = -(1 << 16)
+METRIC_FLOOR = -(1 << 14)
+ACC_BITS = 14
 EARLY_LATE_SHIFT = 3
 QUARTER_TABLE = [int(round(127 * math.sin(2 * math.pi * k / 256))) for k in range(65)]
+TONE_TABLE = [int(round(31 * math.sin(2 * math.pi * k / 256))) for k in range(65)]
+INPUT_SHIFT = 4
 LOOP_TABLE = [int(round(31 * math.sin(2 * math.pi * k / 64))) for k in range(17)]
 
 
@@ -57,8 +60,13 @@ def quarter_wave(table, bits, phase):
 
 
 def sincos(phase):
-    """Tone and NCO table: 8-bit phase, amplitude 127."""
+    """NCO table: 8-bit phase, amplitude 127."""
     return quarter_wave(QUARTER_TABLE, 8, phase)
+
+
+def tone_sincos(phase):
+    """Tone table: 8-bit phase, amplitude 31."""
+    return quarter_wave(TONE_TABLE, 8, phase)
 
 
 def loop_sincos(phase):
@@ -66,9 +74,14 @@ def loop_sincos(phase):
     return quarter_wave(LOOP_TABLE, 6, phase)
 
 
+def ones_abs(value):
+    """Absolute value by one's complement: a negative value reads one low."""
+    return value if value >= 0 else ~value
+
+
 def magnitude(real, imag):
-    large = max(abs(real), abs(imag))
-    small = min(abs(real), abs(imag))
+    large = max(ones_abs(real), ones_abs(imag))
+    small = min(ones_abs(real), ones_abs(imag))
     return large + (small >> 1)
 
 
@@ -100,8 +113,10 @@ class NcoRotator:
         self.acc[ch] = (phase + self.freq[ch]) & 0xFFFFFF
         cos, sin = sincos(phase >> 16)
         a, b = split_word(word)
-        real = saturate((a * cos - b * sin) >> 7, 16)
-        imag = saturate((a * sin + b * cos) >> 7, 16)
+        a >>= INPUT_SHIFT
+        b >>= INPUT_SHIFT
+        real = saturate((a * cos - b * sin) >> 3, 16)
+        imag = saturate((a * sin + b * cos) >> 3, 16)
         return join_word(real, imag)
 
 
@@ -152,24 +167,26 @@ class MatchedFilter:
                 st.adjust = 0
 
         # tone products, shared by mark and space
-        cos, sin = sincos(st.tone)
+        cos, sin = tone_sincos(st.tone)
         a, b = split_word(word)
+        a >>= INPUT_SHIFT
+        b >>= INPUT_SHIFT
         ac = a * cos
         bs = b * sin
         bc = b * cos
         as_ = a * sin
-        contrib = [(ac + bs) >> 10, (bc - as_) >> 10, (ac - bs) >> 10, (bc + as_) >> 10]
+        contrib = [(v + 64) >> 7 for v in (ac + bs, bc - as_, ac - bs, bc + as_)]
 
         for i in range(4):
             if st.count == 0:
                 st.total[i] = contrib[i]
             else:
-                st.total[i] = wrap(st.total[i] + contrib[i], 18)
+                st.total[i] = wrap(st.total[i] + contrib[i], ACC_BITS)
             if st.count < (length >> 1):
                 if st.count == 0:
                     st.half[i] = contrib[i]
                 else:
-                    st.half[i] = wrap(st.half[i] + contrib[i], 18)
+                    st.half[i] = wrap(st.half[i] + contrib[i], ACC_BITS)
 
         last = st.count == st.length - 1
         advance = (st.tone + self.tone_step) & 255
@@ -183,9 +200,9 @@ class MatchedFilter:
         position = st.position
         st.position = (st.position + 1) & 15
 
-        full = [saturate(v, 16) for v in st.total]
-        first_half = [saturate(v, 16) for v in st.half]
-        second_half = [saturate(wrap(t - h, 18), 16) for t, h in zip(st.total, st.half)]
+        full = list(st.total)
+        first_half = list(st.half)
+        second_half = [wrap(t - h, ACC_BITS) for t, h in zip(st.total, st.half)]
 
         if not search:
             corr = pack_corr(advance, full[0:2], full[2:4])
@@ -437,14 +454,14 @@ class Chain:
 
 
 def decode_burst(rng, start, residual_hz, snr_db, payload_len=8, tone_step=16, chip_len=8,
-                 offset_hz=1500.0, kp=3, ki=6):
+                 offset_hz=1500.0, kp=3, ki=6, amplitude=4000.0):
     """Decodes one burst on channel 0 and returns (chip errors, chips checked, search phase)."""
     payload = list(rng.integers(0, 256, payload_len))
     chips, sync_chip = frame_chips(payload)
     total = int(start) + len(chips) * chip_len + 24 * chip_len
     offset = int(round((offset_hz - residual_hz) / OFFSET_UNIT_HZ))
-    samples = burst_samples(chips, total, start, rng, tone_step, chip_len, offset_hz=offset_hz,
-                            carrier_phase=rng.uniform(0, 2 * math.pi), snr_db=snr_db)
+    samples = burst_samples(chips, total, start, rng, tone_step, chip_len, amplitude=amplitude,
+                            offset_hz=offset_hz, carrier_phase=rng.uniform(0, 2 * math.pi), snr_db=snr_db)
     chain = Chain(tone_step, chip_len, kp, ki)
     for record in replay_schedule(0, samples, offset, chip_len):
         chain.feed(record)
@@ -471,6 +488,7 @@ def main():
     parser.add_argument('--trials', type=int, default=8)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--payload', type=int, default=8, help='payload bytes per frame')
+    parser.add_argument('--amplitude', type=float, default=4000.0, help='burst amplitude in sample units')
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -484,7 +502,8 @@ def main():
             for start_sample in range(8):
                 for _ in range(args.trials):
                     start = start_sample + rng.uniform(0, 1) + 3
-                    e, n, _ = decode_burst(rng, start, residual, snr, payload_len=args.payload)
+                    e, n, _ = decode_burst(rng, start, residual, snr, payload_len=args.payload,
+                                           amplitude=args.amplitude)
                     errors += e
                     checked += n
                     bad += e > 0
@@ -493,7 +512,8 @@ def main():
     noiseless = 0
     for start_sample in range(8):
         for residual in (-200.0, 200.0):
-            e, n, _ = decode_burst(rng, start_sample + 3.0, residual, None, payload_len=args.payload)
+            e, n, _ = decode_burst(rng, start_sample + 3.0, residual, None, payload_len=args.payload,
+                                   amplitude=args.amplitude)
             noiseless += e
     print(f'noiseless chip errors {noiseless}')
 

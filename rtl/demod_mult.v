@@ -1,35 +1,47 @@
-// Signed multiplier by a short coefficient, split over two registered stages
+// Signed product by a short coefficient, radix-4 Booth, registered by the caller
 module demod_mult #(
     parameter WIDTH = 16,
     parameter COEF = 8
 ) (
-    input  wire                          clk,
     input  wire signed [WIDTH-1:0]       a,
     input  wire signed [COEF-1:0]        b,
-    output reg  signed [WIDTH+COEF-1:0]  product
+    output wire signed [WIDTH+COEF-1:0]  product
 );
 
-    localparam LOW = COEF / 2;
-    localparam HIGH = COEF - LOW;
+    localparam DIGITS = (COEF + 1) / 2;
+    localparam OUT = WIDTH + COEF;
 
-    // The low coefficient bits are taken as unsigned, so the high part
-    // carries the sign and the two partial products add without correction.
-    wire signed [LOW:0]    b_low;
-    wire signed [HIGH-1:0] b_high;
+    // Coefficient recoded in overlapping triplets, sign-extended to an even width
+    wire [2*DIGITS:0] code;
 
-    assign b_low = {1'b0, b[LOW-1:0]};
-    assign b_high = b[COEF-1:LOW];
+    assign code = {{(2*DIGITS-COEF){b[COEF-1]}}, b, 1'b0};
 
-    reg signed [WIDTH+LOW:0]    part_low;
-    reg signed [WIDTH+HIGH-1:0] part_high;
+    // A negative digit takes the one's complement of its row and adds one at the row's LSB
+    reg [WIDTH:0]  row;
+    reg [2:0]      digit;
+    reg [OUT-1:0]  ones;
+    reg [OUT-1:0]  sum;
 
-    always @(posedge clk) begin
-        part_low <= a * b_low;
-        part_high <= a * b_high;
+    always @(*) begin : rows
+        integer i;
+
+        ones = {OUT{1'b0}};
+        sum = {OUT{1'b0}};
+        for (i = 0; i < DIGITS; i = i + 1) begin
+            digit = code[2*i +: 3];
+            case (digit)
+            3'b001, 3'b010: row = {a[WIDTH-1], a};
+            3'b101, 3'b110: row = ~{a[WIDTH-1], a};
+            3'b011: row = {a, 1'b0};
+            3'b100: row = ~{a, 1'b0};
+            default: row = {(WIDTH+1){1'b0}};
+            endcase
+            sum = sum + ({{(OUT-WIDTH-1){row[WIDTH]}}, row} << (2*i));
+            ones[2*i] = digit[2] & ~(digit[1] & digit[0]);
+        end
+        sum = sum + ones;
     end
 
-    always @(posedge clk) begin
-        product <= (part_high <<< LOW) + part_low;
-    end
+    assign product = sum;
 
 endmodule

@@ -4,7 +4,7 @@
 // rotated by its channel's loop phase (space, then mark, through one complex
 // multiplier), the states add, compare and select, and the best state's branch
 // then drives the loop. A channel's next chip waits in its own slot until the
-// loop update of the previous one is written back, 11 cycles after its issue.
+// loop update of the previous one is written back, 9 cycles after its issue.
 module viterbi #(
     parameter N = 4
 ) (
@@ -23,12 +23,12 @@ module viterbi #(
     output wire        busy
 );
 
-    localparam METRIC = 18;
+    localparam METRIC = 16;
     localparam DEPTH = 16;
 
     // Waiting chips, one slot per channel
     reg [N-1:0] slot_full;
-    reg [71:0]  slot_corr  [0:N-1];
+    reg [63:0]  slot_corr  [0:N-1];
     reg         slot_first [0:N-1];
     reg [N-1:0] channel_busy;
     reg         issue_valid;
@@ -68,9 +68,11 @@ module viterbi #(
         end
     end
 
+    // The matched filter's fields are 14-bit sums sign-extended to 16 bits,
+    // so a slot keeps the low 14 bits of each.
     always @(posedge clk) begin
         if (in_valid) begin
-            slot_corr[in_ch] <= in_corr;
+            slot_corr[in_ch] <= {in_corr[71:64], in_corr[61:48], in_corr[45:32], in_corr[29:16], in_corr[13:0]};
             slot_first[in_ch] <= in_first;
         end
     end
@@ -92,48 +94,47 @@ module viterbi #(
         .sin   (table_sin)
     );
 
-    reg [71:0]       issue_corr;
-    reg signed [5:0] issue_cos;
-    reg signed [5:0] issue_sin;
-    reg              issue_second;
+    reg signed [13:0] field_real;
+    reg signed [13:0] field_imag;
+    reg [27:0]        issue_mark;
+    reg signed [5:0]  issue_cos;
+    reg signed [5:0]  issue_sin;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             issue_valid <= 1'b0;
-            issue_second <= 1'b0;
-        end else begin
+        else
             issue_valid <= pick_valid;
-            issue_second <= issue_valid;
-        end
     end
 
+    // Multiplier inputs: space fields in the first cycle, mark fields in the second
     always @(posedge clk) begin
+        issue_mark <= slot_corr[pick][55:28];
+        if (issue_valid) begin
+            field_real <= issue_mark[13:0];
+            field_imag <= issue_mark[27:14];
+        end else begin
+            field_real <= slot_corr[pick][13:0];
+            field_imag <= slot_corr[pick][27:14];
+        end
         if (pick_valid) begin
-            issue_corr <= slot_corr[pick];
             issue_cos <= table_cos;
             issue_sin <= table_sin;
         end
     end
 
-    // Products: space fields in the first cycle, mark fields in the second
-    wire signed [15:0] field_real;
-    wire signed [15:0] field_imag;
+    wire signed [19:0] real_cos;
+    wire signed [19:0] imag_sin;
+    wire signed [19:0] imag_cos;
+    wire signed [19:0] real_sin;
 
-    assign field_real = issue_second ? issue_corr[47:32] : issue_corr[15:0];
-    assign field_imag = issue_second ? issue_corr[63:48] : issue_corr[31:16];
-
-    wire signed [21:0] real_cos;
-    wire signed [21:0] imag_sin;
-    wire signed [21:0] imag_cos;
-    wire signed [21:0] real_sin;
-
-    demod_mult #(.WIDTH(16), .COEF(6)) u_real_cos (.clk(clk), .a(field_real), .b(issue_cos), .product(real_cos));
-    demod_mult #(.WIDTH(16), .COEF(6)) u_imag_sin (.clk(clk), .a(field_imag), .b(issue_sin), .product(imag_sin));
-    demod_mult #(.WIDTH(16), .COEF(6)) u_imag_cos (.clk(clk), .a(field_imag), .b(issue_cos), .product(imag_cos));
-    demod_mult #(.WIDTH(16), .COEF(6)) u_real_sin (.clk(clk), .a(field_real), .b(issue_sin), .product(real_sin));
+    demod_mult #(.WIDTH(14), .COEF(6)) u_real_cos (.a(field_real), .b(issue_cos), .product(real_cos));
+    demod_mult #(.WIDTH(14), .COEF(6)) u_imag_sin (.a(field_imag), .b(issue_sin), .product(imag_sin));
+    demod_mult #(.WIDTH(14), .COEF(6)) u_imag_cos (.a(field_imag), .b(issue_cos), .product(imag_cos));
+    demod_mult #(.WIDTH(14), .COEF(6)) u_real_sin (.a(field_real), .b(issue_sin), .product(real_sin));
 
     // Tags, tag[0] in the cycle after issue
-    localparam TAGS = 10;
+    localparam TAGS = 8;
 
     reg [TAGS-1:0] tag_valid;
     reg [1:0]      tag_ch      [0:TAGS-1];
@@ -144,7 +145,7 @@ module viterbi #(
     // The chip's phase advance in whole quarter turns for the trellis, and the rest for the loop
     wire [7:0] rounded_advance;
 
-    assign rounded_advance = slot_corr[pick][71:64] + 8'd32;
+    assign rounded_advance = slot_corr[pick][63:56] + 8'd32;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -168,79 +169,74 @@ module viterbi #(
         end
     end
 
-    // Branch metrics: the chip rotated back by the loop phase
-    wire signed [22:0] rotate_real;
-    wire signed [22:0] rotate_imag;
+    // Branch metrics: the chip rotated back by the loop phase. The space and
+    // mark halves leave the multipliers in consecutive cycles and run down a
+    // delay line, so a stage finds its chip at a fixed depth whatever follows.
+    wire signed [20:0] rotate_real;
+    wire signed [20:0] rotate_imag;
 
     assign rotate_real = real_cos + imag_sin;
     assign rotate_imag = imag_cos - real_sin;
 
-    reg signed [17:0] space_real;
-    reg signed [17:0] space_imag;
-    reg signed [17:0] mark_real;
-    reg signed [17:0] mark_imag;
+    localparam LINE = 4;
 
-    always @(posedge clk) begin
-        if (tag_valid[2]) begin
-            space_real <= rotate_real[22:5];
-            space_imag <= rotate_imag[22:5];
-        end
-        if (tag_valid[3]) begin
-            mark_real <= rotate_real[22:5];
-            mark_imag <= rotate_imag[22:5];
+    reg signed [15:0] line_real [0:LINE-1];
+    reg signed [15:0] line_imag [0:LINE-1];
+
+    always @(posedge clk) begin : line_update
+        integer i;
+
+        line_real[0] <= rotate_real[20:5];
+        line_imag[0] <= rotate_imag[20:5];
+        for (i = 1; i < LINE; i = i + 1) begin
+            line_real[i] <= line_real[i-1];
+            line_imag[i] <= line_imag[i-1];
         end
     end
 
-    // Add: state s is a phase of s quarter turns, its metric the real part turned back by it
-    reg signed [METRIC-1:0] metric [0:4*N-1];
+    // Add: state s is a phase of s quarter turns, its metric the real part
+    // turned back by it. One set of adders takes the space half of a chip in
+    // tag 1 and the mark half in tag 2, and the sums are turned by the chip's
+    // quarter turns (forward for space, back for mark).
+    // A stored metric lies between the floor and zero, so it is kept in one
+    // bit fewer than the sums and sign-extended when read.
+    reg signed [METRIC-2:0] metric [0:4*N-1];
 
+    wire       add_mark_half;
     wire [1:0] add_ch;
     wire       add_first;
-    wire [1:0] quarters;
+    wire [1:0] add_turn;
 
-    assign add_ch = tag_ch[4];
-    assign add_first = tag_first[4];
-    assign quarters = tag_quarters[4];
+    assign add_mark_half = tag_valid[2];
+    assign add_ch = add_mark_half ? tag_ch[2] : tag_ch[1];
+    assign add_first = add_mark_half ? tag_first[2] : tag_first[1];
+    assign add_turn = add_mark_half ? 2'd0 - tag_quarters[2] : tag_quarters[1];
 
-    function signed [17:0] branch;
-        input [1:0]         state;
-        input signed [17:0] real_part;
-        input signed [17:0] imag_part;
-        begin
-            case (state)
-            2'd0: branch = real_part;
-            2'd1: branch = imag_part;
-            2'd2: branch = 18'sd0 - real_part;
-            default: branch = 18'sd0 - imag_part;
-            endcase
-        end
-    endfunction
+    reg signed [METRIC-1:0] old_metric [0:3];
+    reg signed [METRIC-1:0] path       [0:3];
+
+    always @(*) begin : path_sums
+        integer j;
+
+        for (j = 0; j < 4; j = j + 1)
+            old_metric[j] = add_first ? {METRIC{1'b0}} : {metric[4*add_ch+j][METRIC-2], metric[4*add_ch+j]};
+        path[0] = old_metric[0] + line_real[0];
+        path[1] = old_metric[1] + line_imag[0];
+        path[2] = old_metric[2] - line_real[0];
+        path[3] = old_metric[3] - line_imag[0];
+    end
 
     reg signed [METRIC-1:0] add_mark  [0:3];
     reg signed [METRIC-1:0] add_space [0:3];
-    reg signed [17:0]       add_real  [0:1];
-    reg signed [17:0]       add_imag  [0:1];
 
     always @(posedge clk) begin : add_update
-        integer                 k;
-        reg [1:0]               from_mark;
-        reg [1:0]               from_space;
-        reg signed [METRIC-1:0] old_mark;
-        reg signed [METRIC-1:0] old_space;
+        integer   k;
+        reg [1:0] from;
 
         for (k = 0; k < 4; k = k + 1) begin
-            from_mark = k - quarters;
-            from_space = k + quarters;
-            old_mark = add_first ? {METRIC{1'b0}} : metric[4*add_ch+from_mark];
-            old_space = add_first ? {METRIC{1'b0}} : metric[4*add_ch+from_space];
-            add_mark[k] <= old_mark + branch(from_mark, mark_real, mark_imag);
-            add_space[k] <= old_space + branch(from_space, space_real, space_imag);
-        end
-        if (tag_valid[4]) begin
-            add_real[0] <= space_real;
-            add_imag[0] <= space_imag;
-            add_real[1] <= mark_real;
-            add_imag[1] <= mark_imag;
+            from = k + add_turn;
+            add_mark[k] <= path[from];
+            add_space[k] <= add_mark[k];
         end
     end
 
@@ -250,13 +246,22 @@ module viterbi #(
     wire [1:0] select_ch;
     wire       select_first;
 
-    assign select_ch = tag_ch[5];
-    assign select_first = tag_first[5];
+    assign select_ch = tag_ch[3];
+    assign select_first = tag_first[3];
 
     reg signed [METRIC-1:0] select_metric   [0:3];
     reg [3:0]               select_decision;
     reg [1:0]               select_source   [0:3];
     reg [DEPTH-1:0]         select_survivor [0:3];
+
+    reg [DEPTH-1:0] channel_survivor [0:3];
+
+    always @(*) begin : survivor_read
+        integer j;
+
+        for (j = 0; j < 4; j = j + 1)
+            channel_survivor[j] = select_first ? {DEPTH{1'b0}} : survivor[4*select_ch+j];
+    end
 
     always @(posedge clk) begin : select_update
         integer         k;
@@ -266,8 +271,8 @@ module viterbi #(
 
         for (k = 0; k < 4; k = k + 1) begin
             take_mark = (add_mark[k] >= add_space[k]);
-            source = take_mark ? k - tag_quarters[5] : k + tag_quarters[5];
-            old_survivor = select_first ? {DEPTH{1'b0}} : survivor[4*select_ch+source];
+            source = take_mark ? k - tag_quarters[3] : k + tag_quarters[3];
+            old_survivor = channel_survivor[source];
             select_metric[k] <= take_mark ? add_mark[k] : add_space[k];
             select_decision[k] <= take_mark;
             select_source[k] <= source;
@@ -278,12 +283,12 @@ module viterbi #(
     // Best state, its decided chip and its branch turned by its source state
     wire [1:0] best_ch;
 
-    assign best_ch = tag_ch[6];
+    assign best_ch = tag_ch[4];
 
     always @(posedge clk) begin : survivor_update
         integer k;
 
-        if (tag_valid[6]) begin
+        if (tag_valid[4]) begin
             for (k = 0; k < 4; k = k + 1)
                 survivor[4*best_ch+k] <= select_survivor[k];
         end
@@ -317,28 +322,25 @@ module viterbi #(
     assign best_bit = select_decision[best];
     assign best_source = select_source[best];
 
-    wire signed [17:0] chosen_real;
-    wire signed [17:0] chosen_imag;
-    wire [16:0]        chosen_real_ones;
-    wire [16:0]        chosen_imag_ones;
+    wire signed [15:0] chosen_real;
+    wire signed [15:0] chosen_imag;
+    wire [14:0]        chosen_real_ones;
+    wire [14:0]        chosen_imag_ones;
 
-    // The add-stage copy of the rotated chip is read two cycles late. It still
-    // holds, because the next chip issues two cycles later and reaches the add
-    // stage two cycles later too.
-    assign chosen_real = add_real[best_bit];
-    assign chosen_imag = add_imag[best_bit];
+    assign chosen_real = best_bit ? line_real[2] : line_real[3];
+    assign chosen_imag = best_bit ? line_imag[2] : line_imag[3];
 
     // The phase detector uses one's complements in place of negation, to keep
     // adders out of this stage. The error is then biased by one LSB at most.
-    assign chosen_real_ones = chosen_real[16:0] ^ {17{chosen_real[17]}};
-    assign chosen_imag_ones = chosen_imag[16:0] ^ {17{chosen_imag[17]}};
+    assign chosen_real_ones = chosen_real[14:0] ^ {15{chosen_real[15]}};
+    assign chosen_imag_ones = chosen_imag[14:0] ^ {15{chosen_imag[15]}};
 
     reg signed [METRIC-1:0] best_metric [0:3];
     reg [1:0]               best_state;
     reg                     best_decided;
     reg                     best_chip;
-    reg [16:0]              best_spread;
-    reg signed [17:0]       best_imag;
+    reg [14:0]              best_spread;
+    reg signed [15:0]       best_imag;
 
     always @(posedge clk) begin : best_update
         integer k;
@@ -361,10 +363,10 @@ module viterbi #(
     wire [1:0] norm_ch;
     wire       norm_first;
 
-    assign norm_ch = tag_ch[7];
-    assign norm_first = tag_first[7];
+    assign norm_ch = tag_ch[5];
+    assign norm_first = tag_first[5];
 
-    localparam signed [METRIC:0] FLOOR = -(1 <<< 16);
+    localparam signed [METRIC:0] FLOOR = -(1 <<< 14);
 
     wire signed [METRIC:0] relative [0:3];
 
@@ -378,9 +380,9 @@ module viterbi #(
     always @(posedge clk) begin : metric_update
         integer k;
 
-        if (tag_valid[7]) begin
+        if (tag_valid[5]) begin
             for (k = 0; k < 4; k = k + 1)
-                metric[4*norm_ch+k] <= (relative[k] < FLOOR) ? FLOOR[METRIC-1:0] : relative[k][METRIC-1:0];
+                metric[4*norm_ch+k] <= (relative[k] < FLOOR) ? FLOOR[METRIC-2:0] : relative[k][METRIC-2:0];
         end
     end
 
@@ -398,8 +400,8 @@ module viterbi #(
             for (i = 0; i < N; i = i + 1)
                 chip_count[i] <= 5'd0;
         end else begin
-            out_valid <= tag_valid[7] & (old_count >= DEPTH - 1);
-            if (tag_valid[7])
+            out_valid <= tag_valid[5] & (old_count >= DEPTH - 1);
+            if (tag_valid[5])
                 chip_count[norm_ch] <= (old_count == DEPTH) ? old_count : old_count + 5'd1;
         end
     end
@@ -417,14 +419,14 @@ module viterbi #(
         integer i;
 
         leading = 5'd0;
-        for (i = 0; i < 17; i = i + 1) begin
+        for (i = 0; i < 15; i = i + 1) begin
             if (best_spread[i])
                 leading = i;
         end
     end
 
-    wire signed [30:0] widened;
-    wire signed [30:0] shifted;
+    wire signed [28:0] widened;
+    wire signed [28:0] shifted;
 
     assign widened = {best_imag, 13'd0};
     assign shifted = widened >>> leading;
@@ -445,11 +447,11 @@ module viterbi #(
     wire signed [5:0]  residual;
     wire signed [15:0] step;
 
-    assign freq_ch = tag_ch[8];
-    assign freq_first = tag_first[8];
+    assign freq_ch = tag_ch[6];
+    assign freq_first = tag_first[6];
     assign error_wide = {error[14], error};
     assign old_freq = freq_first ? 16'sd0 : loop_freq[freq_ch];
-    assign residual = tag_residual[8];
+    assign residual = tag_residual[6];
     assign step = error_chip ? {{2{residual[5]}}, residual, 8'd0} :
                   16'sd0 - {{2{residual[5]}}, residual, 8'd0};
 
@@ -465,8 +467,8 @@ module viterbi #(
     wire        phase_first;
     wire [15:0] old_phase;
 
-    assign phase_ch = tag_ch[9];
-    assign phase_first = tag_first[9];
+    assign phase_ch = tag_ch[7];
+    assign phase_first = tag_first[7];
     assign old_phase = phase_first ? 16'd0 : loop_phase[phase_ch];
 
     always @(posedge clk or negedge rst_n) begin : loop_phase_update
@@ -477,7 +479,7 @@ module viterbi #(
                 loop_phase[i] <= 16'd0;
                 loop_freq[i] <= 16'd0;
             end
-        end else if (tag_valid[9]) begin
+        end else if (tag_valid[7]) begin
             loop_phase[phase_ch] <= old_phase + new_freq + correction;
             loop_freq[phase_ch] <= new_freq;
         end
@@ -492,12 +494,12 @@ module viterbi #(
             for (i = 0; i < N; i = i + 1) begin
                 if (pick_valid && pick == i)
                     channel_busy[i] <= 1'b1;
-                else if (tag_valid[9] && phase_ch == i)
+                else if (tag_valid[7] && phase_ch == i)
                     channel_busy[i] <= 1'b0;
             end
         end
     end
 
-    assign busy = (|slot_full) | (|tag_valid) | issue_second | out_valid;
+    assign busy = (|slot_full) | (|tag_valid) | out_valid;
 
 endmodule

@@ -10,11 +10,11 @@ python3 tests/demod/gen_cases.py > "$build/gen.log" || { echo "vector generation
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module demod_tb \
     --Mdir "$build/obj" -o demod_tb \
-    rtl/demod_sincos.v rtl/viterbi_sincos.v rtl/demod_mult.v rtl/nco_rotator.v rtl/matched_filter.v rtl/viterbi.v \
+    rtl/demod_sincos.v rtl/demod_tone_sincos.v rtl/viterbi_sincos.v rtl/demod_mult.v rtl/nco_rotator.v rtl/matched_filter.v rtl/viterbi.v \
     tests/demod/demod_tb.sv > "$build/build.log" 2>&1 || { echo "bench build failed, see $build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 iverilog -g2012 -o "$build/demod_tb.vvp" \
-    rtl/demod_sincos.v rtl/viterbi_sincos.v rtl/demod_mult.v rtl/nco_rotator.v rtl/matched_filter.v rtl/viterbi.v \
+    rtl/demod_sincos.v rtl/demod_tone_sincos.v rtl/viterbi_sincos.v rtl/demod_mult.v rtl/nco_rotator.v rtl/matched_filter.v rtl/viterbi.v \
     tests/demod/demod_tb.sv > "$build/icarus.log" 2>&1 || { echo "Icarus build failed, see $build/icarus.log"; echo "0 passed, 1 failed"; exit 1; }
 
 passed=0
