@@ -18,6 +18,7 @@
     "rtl/fft.v",
     "rtl/demod_mult.v",
     "rtl/demod_sincos.v",
+    "rtl/demod_tone_sincos.v",
     "rtl/viterbi_sincos.v",
     "rtl/nco_rotator.v",
     "rtl/matched_filter.v",

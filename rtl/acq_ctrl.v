@@ -96,26 +96,28 @@ module acq_ctrl #(
     wire [N-1:0] streaming;
     wire [N-1:0] issue = rp_rd_req & rp_rd_gnt;
     reg  [1:0]   pointer;
-    reg  [1:0]   pick;
-    reg          found;
-    reg  [2:0]   candidate;
 
-    integer k;
+    // Eligible channels seen from the pointer, then the first of them
+    wire [2*N-1:0] eligible_twice = {eligible, eligible};
+    wire [N-1:0]   eligible_turned = eligible_twice[pointer +: N];
+    wire [3:0]     eligible_four = {{(4-N){1'b0}}, eligible_turned};
+    wire           found = |eligible_turned;
+    reg  [1:0]     step;
 
     always @(*) begin
-        pick  = 2'd0;
-        found = 1'b0;
-        for (k = 0; k < N; k = k + 1) begin
-            candidate = {1'b0, pointer} + k[2:0];
-            if (candidate >= N) begin
-                candidate = candidate - N;
-            end
-            if (~found & eligible[candidate[1:0]]) begin
-                pick  = candidate[1:0];
-                found = 1'b1;
-            end
-        end
+        if (eligible_four[0])
+            step = 2'd0;
+        else if (eligible_four[1])
+            step = 2'd1;
+        else if (eligible_four[2])
+            step = 2'd2;
+        else
+            step = 2'd3;
     end
+
+    wire [2:0] pick_sum = {1'b0, pointer} + {1'b0, step};
+    wire [2:0] pick_wrapped = pick_sum - N;
+    wire [1:0] pick = (pick_sum >= N) ? pick_wrapped[1:0] : pick_sum[1:0];
 
     assign rp_rd_req = found ? ({{(N-1){1'b0}}, 1'b1} << pick) : {N{1'b0}};
 

@@ -18,13 +18,13 @@ module acq_rssi #(
     reg         serve_half;
     reg [1:0]   next_ch;
 
-    integer k;
+    always @(*) begin : next_pick
+        integer k;
 
-    always @(*) begin
         next_ch = 2'd0;
         for (k = N - 1; k >= 0; k = k - 1) begin
             if (pending[k]) begin
-                next_ch = k[1:0];
+                next_ch = k;
             end
         end
     end
@@ -136,7 +136,12 @@ module acq_rssi #(
         diff_base <= base_now;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Stores use a constant slice for each channel; a slice at a variable
+    // offset in a flop with an asynchronous reset is read wrongly by some
+    // synthesis front ends.
+    always @(posedge clk or negedge rst_n) begin : average_update
+        integer c;
+
         if (!rst_n) begin
             m1_valid     <= 1'b0;
             m1_half      <= 1'b0;
@@ -168,8 +173,11 @@ module acq_rssi #(
             diff_valid   <= power_valid;
             diff_ch      <= power_ch;
             upd_valid    <= diff_valid;
+            for (c = 0; c < N; c = c + 1) begin
+                if (diff_valid & (diff_ch == c))
+                    rssi[16*c +: 16] <= updated[15:0];
+            end
             if (diff_valid) begin
-                rssi[16*diff_ch +: 16] <= updated[15:0];
                 upd_ch   <= diff_ch;
                 upd_rssi <= updated[15:0];
             end

@@ -211,7 +211,9 @@ module decimator (
     reg  [15:0] sum_low;
     reg  [11:0] sum_high;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : low_update
+        integer slot;
+
         if (!rst_n) begin
             acc_low   <= {8{16'h4000}};
             sum_valid <= 1'b0;
@@ -221,8 +223,10 @@ module decimator (
             sum_q     <= 1'b0;
             sum_carry <= 1'b0;
         end else begin
-            if (prod_valid)
-                acc_low[16*prod_slot +: 16] <= low_sum[15:0];
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                if (prod_valid & (prod_slot == slot))
+                    acc_low[16*slot +: 16] <= low_sum[15:0];
+            end
             sum_valid <= prod_valid;
             sum_slot  <= prod_slot;
             sum_clear <= prod_clear;
@@ -244,14 +248,18 @@ module decimator (
     reg        total_q;
     reg [31:0] total;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : high_update
+        integer slot;
+
         if (!rst_n) begin
             acc_high    <= 128'd0;
             total_valid <= 1'b0;
             total_q     <= 1'b0;
         end else begin
-            if (sum_valid)
-                acc_high[16*sum_slot +: 16] <= high_sum;
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                if (sum_valid & (sum_slot == slot))
+                    acc_high[16*slot +: 16] <= high_sum;
+            end
             total_valid <= sum_valid & sum_last;
             total_q     <= sum_q;
         end

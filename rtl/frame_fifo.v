@@ -89,6 +89,12 @@ module frame_fifo (
     // BIST hold: the frame at the port finishes, then the owner acknowledges
     wire       hold_flush = port_hold & ~hold_req;
 
+    // One-hot masks, so that no store uses a variable bit position
+    wire [15:0] take_slot     = grant ? (16'd1 << first_free) : 16'd0;
+    wire [15:0] give_slot     = (do_abort ? (16'd1 << ch_slot) : 16'd0) | (frame_done ? (16'd1 << head_slot) : 16'd0);
+    wire [3:0]  open_channel  = grant ? (4'd1 << ff_ch) : 4'd0;
+    wire [3:0]  close_channel = (do_commit | do_abort) ? (4'd1 << ff_ch) : 4'd0;
+
     // Frame length from header byte 1: the last word index and its byte count
     wire [31:0] sram_dout;
     wire [8:0]  frame_bytes_m1 = {1'b0, sram_dout[23:16]} + 9'd5;
@@ -127,20 +133,9 @@ module frame_fifo (
             ack_seen    <= pw_ack_toggle;
             read_pipe   <= {read_pipe[1:0], read_issue};
 
-            // Slot allocation and release
-            if (grant) begin
-                free[first_free]  <= 1'b0;
-                open_valid[ff_ch] <= 1'b1;
-            end
-            if (do_commit | do_abort) begin
-                open_valid[ff_ch] <= 1'b0;
-            end
-            if (do_abort) begin
-                free[ch_slot] <= 1'b1;
-            end
-            if (frame_done) begin
-                free[head_slot] <= 1'b1;
-            end
+            // Slot allocation and release; a release wins over a grant of the same bit
+            free       <= (free & ~take_slot) | give_slot;
+            open_valid <= (open_valid | open_channel) & ~close_channel;
 
             // Committed queue
             if (do_commit) begin

@@ -68,6 +68,10 @@ module mbist #(
         end
     end
 
+    // One-hot selects, so that no store uses a variable bit position
+    wire [MEMS-1:0] next_one = {{(MEMS-1){1'b0}}, 1'b1} << next_mem;
+    wire [MEMS-1:0] mem_one  = {{(MEMS-1){1'b0}}, 1'b1} << mem;
+
     // March C-: element 0 up w0; 1 up r0 w1; 2 up r1 w0; 3 down r0 w1;
     // 4 down r1 w0; 5 up r0
     wire       start = cfg_run & ~run_q;
@@ -122,8 +126,8 @@ module mbist #(
                 ST_SELECT: begin
                     if (next_found) begin
                         mem                <= next_mem;
-                        todo[next_mem]     <= 1'b0;
-                        hold_req[next_mem] <= 1'b1;
+                        todo               <= todo & ~next_one;
+                        hold_req           <= hold_req | next_one;
                         state              <= ST_HOLD;
                     end else begin
                         done  <= 1'b1;
@@ -135,7 +139,7 @@ module mbist #(
                 ST_HOLD: begin
                     wait_count <= 4'd0;
                     if (hold_ack[mem]) begin
-                        bist_en[mem] <= 1'b1;
+                        bist_en      <= bist_en | mem_one;
                         state        <= ST_ENABLE;
                     end
                 end
@@ -175,7 +179,7 @@ module mbist #(
                 ST_DRAIN: begin
                     wait_count <= wait_count + 4'd1;
                     if (wait_count == 4'd4) begin
-                        bist_en[mem] <= 1'b0;
+                        bist_en      <= bist_en & ~mem_one;
                         wait_count   <= 4'd0;
                         state        <= ST_RELEASE;
                     end
@@ -184,7 +188,7 @@ module mbist #(
                 ST_RELEASE: begin
                     wait_count <= wait_count + 4'd1;
                     if (wait_count == 4'd4) begin
-                        hold_req[mem] <= 1'b0;
+                        hold_req      <= hold_req & ~mem_one;
                         state         <= ST_SELECT;
                     end
                 end
@@ -229,16 +233,22 @@ module mbist #(
 
     wire mismatch = compare_value ? ~(&read_data) : |read_data;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : fail_update
+        integer m;
+
         if (!rst_n) begin
             fail      <= {MEMS{1'b0}};
             fail_addr <= {9*MEMS{1'b0}};
         end else if (start & (state == ST_IDLE)) begin
             fail      <= {MEMS{1'b0}};
             fail_addr <= {9*MEMS{1'b0}};
-        end else if (compare_valid & mismatch & ~fail[mem]) begin
-            fail[mem]             <= 1'b1;
-            fail_addr[9*mem +: 9] <= compare_addr;
+        end else begin
+            for (m = 0; m < MEMS; m = m + 1) begin
+                if (compare_valid & mismatch & ~fail[m] & (mem == m)) begin
+                    fail[m]             <= 1'b1;
+                    fail_addr[9*m +: 9] <= compare_addr;
+                end
+            end
         end
     end
 
