@@ -1,0 +1,22 @@
+# Fluke-RX scan shift mode
+
+# Test inputs
+# test_mode switches the sample, ring and port trees to clk_core, and scan_en
+# selects the scan inputs of every flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift clock
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+
+source [file join [file dirname [info script]] fluke_rx_common.sdc]
+
+# Tester
+# The tester drives and strobes every pin against clk_core at the pad, 20 ns
+# into the 50 ns cycle. The chains enter on smp_iq[3:0] and leave on out_data[3:0].
+set tester_inputs [get_ports {smp_iq[*] smp_ch[*] smp_valid out_ready ring_in ring_en rst_n}]
+set_input_delay -clock clk_core -max 20.0 $tester_inputs
+set_input_delay -clock clk_core -min 0.0 $tester_inputs
+set tester_outputs [get_ports {out_data[*] out_valid out_last ring_out clk_out}]
+set_output_delay -clock clk_core -max 20.0 $tester_outputs
+set_output_delay -clock clk_core -min 0.0 $tester_outputs

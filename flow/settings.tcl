@@ -1,0 +1,20 @@
+# Fluke-RX floorplan and routing settings
+
+# Floorplan
+set core_utilization 0.53
+set pad_ring_depth 320.0
+set ring_core_gap 40.0
+set pad_pitch 80.0
+set pad_gap_min 2.0
+
+# Macros
+set macro_halo 40.0
+set macro_row_channel 260.0
+
+# Routing layers for signals and supplies
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set top_supply_layer TopMetal2
+
+# Placement
+set place_density 0.60
