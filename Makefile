@@ -46,7 +46,7 @@ SCAN_STAMP := $(STAMPS)/scan-$(shell echo '$(SCAN_HASH)' | sha256sum | cut -c1-1
 PDN_STAMP := $(STAMPS)/pdn-$(shell echo '$(PDN_HASH)' | sha256sum | cut -c1-16)
 PLACE_STAMP := $(STAMPS)/place-$(shell echo '$(PLACE_HASH)' | sha256sum | cut -c1-16)
 
-.PHONY: all flow synth floorplan pads macros scan pdn place check picture clean
+.PHONY: all flow synth floorplan pads macros scan pdn place check picture clean test ci
 all: flow
 flow: place check
 
@@ -91,6 +91,16 @@ picture: $(PLACE_STAMP)
 # Floorplan and scan targets on the placed design
 check: $(PLACE_STAMP)
 	BUILD_DIR=$(BUILD) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Unit benches, then everything CI runs
+test:
+	tests/front/run.sh
+	python3 tests/acq/run.py
+	tests/demod/run.sh
+	python3 tests/back/run.py
+
+ci:
+	tests/ci.sh
 
 clean:
 	rm -rf $(PROJECT)/build/fluke_rx $(PROJECT)/build/fluke_rx_n* $(PROJECT)/build/flow
