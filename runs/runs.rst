@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is the
+functional mode at the slow corner for setup and at the fast corner for
+hold, in ns. Overflow is the global router's, DRC the router's own count.
+The record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - c525e08
+     - synthesis, N = 4 and N = 3
+     -
+     -
+     -
+     -
+     -
+     - 82,863 and 74,021 logic cells
+     - trial-synthesis.rst
+   * - 1a9ea8b
+     - synthesis, N = 4 and N = 3
+     -
+     -
+     -
+     -
+     -
+     - 62,424 and 54,115 logic cells
+     - trial-synthesis.rst
+   * - f7be494
+     - detailed placement
+     - -0.355
+     - -2.09
+     - -0.232 (before the tree)
+     -
+     -
+     - 52.89% at the floorplan, 56.05% placed, die 2520 um
+     - placement.rst
