@@ -3,19 +3,48 @@ Design review
 
 The plan was reviewed against the requirements before design work started.
 Each finding below is a case worked through the plan that fails, with the fix
-that the plan now carries and the test or run that shows it. Findings O1 to B5
-come from that review, and R1 to R3 are further review cases found on a later
-reading of the plan. Every finding was fixed in the plan as stated. None of the
-tests or runs named here has been run yet, and every row is planned.
+that the plan now carries and the test or run that covers it. Findings O1 to
+B5 come from that review, and R1 to R3 are further review cases found on a
+later reading of the plan. Every finding was fixed in the plan as stated.
 
-Bench runs are named by their plus-argument (``+test=virus``). Unit tests sit
-under ``tests/`` in four groups: front (CDC FIFO and clocks), acq (FFT and
-acquisition), demod, and back (framer, frame FIFO, output port, ring and
-MBIST).
+The state gives what has run. Unless a row names another commit, the runs are
+on the RTL of commit 1a9ea8b. A row is open where its run is missing or
+misses its target, and not run where it needs a later stage of the flow.
+
+The top-level bench has four runs, named by their plus-argument, and all four
+pass in sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 22 5
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``+test=single``
+     - bursts on channels 0 and 1, one on the disabled channel 2 and one with
+       a length of 59 on channel 3, then a core reset and BIST of all seven
+       memories
+   * - ``+test=all``
+     - one burst on every channel at once, one of them with a bad CRC, read
+       by a reader that pauses at random
+   * - ``+test=virus``
+     - the power workload, with ``cycles_per_word`` and the start of the
+       activity window (``virus_from_ns``) printed
+   * - ``+test=recovery``
+     - ``smp_reset``, the pad reset, a burst 130 samples after the pad reset
+       (inside the first 512), a coding error, a noise burst without sync,
+       BIST started while a frame is held at byte 2, and ``core_reset``
+
+Across the runs ``core_reset`` is taken at byte positions 1, 2, 4 and the last
+byte of a frame, and bursts arrive at each of the eight chip phases. The unit
+benches sit under ``tests/`` in four groups, each run by its own script, and
+all of them pass: front (CDC FIFO, clocks and decimator, 18 runs), acq (FFT
+and acquisition, 25), demod (8) and back (framer, frame FIFO, output port,
+ring and MBIST, 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 24 8
 
    * - ID
      - Failing case
@@ -31,9 +60,8 @@ MBIST).
      - The frame FIFO has 16 slots of 16 words and one open slot per channel.
        Committed slots join a queue that is read in commit order. A frame
        that finds no free slot is dropped and counted.
-     - ``+test=corrupt`` (one burst on every channel at once, one with a bad
-       CRC), back unit test of the frame FIFO
-     - planned
+     - ``+test=all``, back unit bench case ``four``
+     - pass
    * - O2
      - Manchester data puts equal energy on both tones. A single peak
        search locks to one tone, and the estimate is off by half the tone
@@ -42,9 +70,9 @@ MBIST).
      - The estimator finds two lines D bins apart and reports the midpoint of
        the two interpolated lines. The line pair is found by the centre search
        of R3.
-     - acq unit test (offsets of both signs, either tone stronger),
-       ``+test=single``
-     - planned
+     - acq FFT unit bench at 19.2 and 28.8 kHz tone spacing with offsets of
+       both signs, every estimate within +-64 units (one bin)
+     - pass
    * - O3
      - A burst that starts 4 samples into the 8-sample integration window gives
        equal mark and space energy on every preamble chip, so no sync is ever
@@ -53,9 +81,8 @@ MBIST).
      - Before decoding, 128 buffered samples pass through the matched filters
        once for each sample phase, and the best phase starts the chip counter.
        An early-late error then tracks the chip boundary in live operation.
-     - ``+test=phases`` (a burst at each of the 8 sample phases), demod unit
-       test
-     - planned
+     - demod unit bench, and the eight chip phases across the bench runs
+     - pass
    * - O4
      - An idle FFT granted at the trigger takes a window of about 480 noise
        samples and 32 burst samples, because the trigger comes L samples into
@@ -63,9 +90,8 @@ MBIST).
      - medium
      - The channel requests the FFT once 512 - L samples have been written
        since the trigger.
-     - acq unit test (one burst with the FFT idle, window starting within L
-       samples of the burst's first sample), ``+test=single``
-     - planned
+     - acq unit bench (window alignment with the FFT idle)
+     - pass
    * - L1
      - A trigger soon after reset makes the window mostly unwritten SRAM words,
        and the estimate, the NCO state and ``out_valid`` go unknown.
@@ -73,9 +99,10 @@ MBIST).
      - Each burst buffer keeps a fill count, cleared by every core reset and by
        BIST of that buffer. No FFT request is made before the count reaches
        512.
-     - ``+test=early_trigger`` (a trigger within the first 512 samples after
-       each reset), four-state simulation with traffic after reset
-     - planned
+     - ``+test=recovery`` (burst 130 samples after the pad reset),
+       four-state simulation (``scripts/xprop_sim.py``) on the RTL. The
+       four-state run on the netlist was stopped before the first estimate.
+     - pass on RTL, open on the netlist
    * - L2
      - Replay started in the state that meant "caught up". A decimator write on
        the slot at the write pointer before the first replay read sent the
@@ -84,9 +111,9 @@ MBIST).
      - medium
      - Replay starts at the slot after the write pointer, and a count of
        samples still to replay rises with each write and falls with each read.
-     - acq unit test (a decimator write forced in the estimate's cycle and in
-       each of the next N cycles)
-     - planned
+     - acq unit bench (a decimator write forced in the estimate's cycle and in
+       each of the next four)
+     - pass
    * - L3
      - Shifting a 0101 pattern through the soft-reset bits of the ring, or
        through the last stage of a reset synchronizer, clears core flops
@@ -94,9 +121,10 @@ MBIST).
      - high
      - With ``test_mode`` = 1 each domain's reset is ``rst_n`` itself, and the
        soft-reset bits and the FIFO flush terms are gated off.
-     - scan shift simulation on the final netlist, alternating and random
-       patterns through every chain, ring segment included
-     - planned
+     - scan shift simulation through every chain. The committed flow does not
+       stitch the chains yet. On a first stitched snapshot chain 3 came out one
+       shift early because of a falling-edge flop in ``out_port``.
+     - open
    * - L4
      - BIST of the frame FIFO while a frame is being sent puts BIST patterns on
        the output port, and a change of ``A_BIST_EN`` with ``A_MEN`` high is
@@ -105,9 +133,9 @@ MBIST).
      - MBIST asks each memory's owner to hold and waits for its acknowledge.
        The wrapper keeps ``A_MEN`` low for two cycles on each side of an
        ``A_BIST_EN`` change. The owner is flushed after BIST.
-     - ``+test=mbist`` (BIST of each memory started in mid-traffic, no
-       corrupted frame, traffic resumes), back unit test of MBIST
-     - planned
+     - ``+test=recovery`` (BIST started with a frame held at byte 2), back
+       unit bench hold cases
+     - pass
    * - L5
      - A core soft reset in the middle of a frame at the port leaves the
        reader with the header and first bytes of one frame followed by the
@@ -115,9 +143,9 @@ MBIST).
      - medium
      - ``core_reset`` takes effect at a frame boundary of the output port and
        waits while ``out_ready`` is low.
-     - ``+test=resets`` (core reset at every byte position of a frame),
-       ``+test=backpressure`` (reset pending with ``out_ready`` low)
-     - planned
+     - bench runs with ``core_reset`` taken at byte positions 1, 2, 4 and the
+       last byte
+     - pass
    * - B1
      - The ``clk_port`` sinks sat behind the divider and a test mux, at 3.75 to
        3.95 ns from the pad against 3.5 ns, and 0.65 to 0.85 ns from the
@@ -126,8 +154,10 @@ MBIST).
      - The divider and the test clock muxes are clocked from early taps, the
        divider is placed beside the east pads, and their sinks are balanced
        with ``clk_core``.
-     - clock tree insertion and skew measured over every sink in both modes
-     - planned
+     - clock insertion and skew over every sink in both modes. A first clock
+       tree snapshot on the working tree gave 5.24 ns insertion and 2.33 ns
+       skew against 3.5 and 0.6 ns.
+     - open
    * - B2
      - SRAM input hold is 0.91 ns at the slow corner, and about 574 inputs
        would need up to 1.23 ns of delay each.
@@ -136,8 +166,8 @@ MBIST).
        its pins, and the remaining delay cells are budgeted in the channel
        between the macro rows.
      - hold at both corners after clock tree insertion, with the hold cells on
-       SRAM inputs counted in the run record
-     - planned
+       SRAM inputs counted. Hold repair has not run yet.
+     - open
    * - B3
      - The ``out_ready`` input delay counts from ``clk_out`` at the pin, and
        both pad delays come out of the 10.4 ns. A 4 mA pad at 10 pF leaves
@@ -145,8 +175,9 @@ MBIST).
      - medium
      - 16 mA output pads on the whole output port, a stated 10 pF board load
        and a 1.2 ns input transition, which leave about 3 ns.
-     - ``out_ready`` setup at the slow corner in sign-off
-     - planned
+     - ``out_ready`` setup at the slow corner in sign-off, which needs the
+       routed layout
+     - not run
    * - B4
      - A radix-2 FFT takes about 4,710 cycles with drains and interpolation,
        and a grant up to 767 cycles after the window's last write raises the
@@ -154,18 +185,19 @@ MBIST).
      - medium
      - Four radix-4 passes and one radix-2 pass (2,560 cycles), and the grant
        in the cycle of the channel's next write.
-     - ``+test=all_channels`` (``offset_latency_cycles`` with every channel
-       requesting at once), acq unit test cycle count
-     - planned
+     - bench ``offset_latency_cycles``, 3,171 cycles against 6,000
+     - pass
    * - B5
      - The plan scaled the per-channel rate with N, but the rate is fixed at
        2.4576 MS/s, so N = 5 or 6 exceeds the port's 9.8304 MW/s.
      - medium
-     - Every budget is at 2.4576 MS/s a channel, N is 3 or 4, and the planned
-       size is corrected if trial synthesis points beyond.
-     - trial synthesis at N = 3 and N = 4, with the cell count and the choice
-       in the run record
-     - planned
+     - Every budget is at 2.4576 MS/s a channel and N is 3 or 4. Trial
+       synthesis gave 62,424 logic cells at N = 4 and 54,115 at N = 3. N = 3
+       is nearer the planned 31,000, but N = 4 is kept because the chip
+       serves four antennas, the port carries four channels and the
+       requirements place seven SRAMs.
+     - Trial synthesis and the channel count (run record)
+     - done
    * - R1
      - The power workload left the FFT idle about 96% of the time. Each
        acquisition needs a trigger and 512 - L new samples (480 x 768 =
@@ -173,11 +205,15 @@ MBIST).
        fall in that time, and none while the buffers fill. Static IR maps
        would miss the FFT's load.
      - medium
-     - The ring bit ``fft_continuous`` makes a channel in acquisition request
-       the next FFT at once after each estimate. Power activity is recorded
-       only after every buffer is full and the FFT is continuously busy.
-     - ``+test=virus`` with its activity window
-     - planned
+     - With the ring bit ``fft_continuous`` a channel searches and decodes
+       its buffered samples after each estimate and, once its replay has
+       caught up, requests the next FFT at once, with no trigger or refill.
+       Power activity is recorded only after every buffer is full and the FFT
+       is continuously busy.
+     - ``+test=virus`` prints ``cycles_per_word`` 12.000 and
+       ``virus_from_ns``, the start of the power window. Power and IR drop
+       have not run.
+     - pass for the bench, open for power and IR
    * - R2
      - A sample-domain soft reset that asynchronously cleared the CDC FIFO read
        pointers in ``clk_core`` while the decimators run could change the
@@ -187,9 +223,9 @@ MBIST).
        the read side discards words while either side is in reset, and each
        side learns the other's reset state through a two-flop synchronizer
        (Fluke-RX specification, Resets).
-     - front unit test (CDC FIFO with asynchronous clocks and both soft resets
-       in mid-traffic), ``+test=resets`` (``smp_reset`` in mid-traffic)
-     - planned
+     - front unit bench (both soft resets in mid-traffic at four clock-phase
+       pairs), ``+test=recovery`` (``smp_reset``)
+     - pass
    * - R3
      - The search "strongest bin k, then the stronger of k - D and k + D"
        misreads the offset when the line spacing is not a multiple of
@@ -200,6 +236,5 @@ MBIST).
      - The estimator searches every centre c for the largest
        M[c - D/2] + M[c + D/2], with D the spacing of the line pair in the
        ring register ``line_spacing``, separate from ``tone_step``.
-     - acq unit test with 19.2 and 28.8 kHz tone spacings and offsets of both
-       signs
-     - planned
+     - acq FFT unit bench at 28.8 kHz tone spacing with D = 64
+     - pass

@@ -2,14 +2,16 @@ Floorplan and clocking
 ======================
 
 Fluke-RX is one flat level on a square die: a ring of 69 pads inside the seal
-ring, and a core with seven SRAMs and about 31,000 standard cells. The layout
-follows the data flow. Samples enter on the west and south edges and are
-captured and decimated in the south-west, the burst buffers and the FFT
-memories stand in two rows across the north half, the demodulator sits in the
-centre, and frames leave through the frame FIFO and the output port on the
-east edge. The clock pad is at the south-west corner, far from the SRAMs and
-the FFT that it mostly drives. The clock is therefore carried to them on a
-trunk of its own.
+ring, and a core with seven SRAMs and the standard cells (62,424 logic cells
+at N = 4 in trial synthesis of commit 1a9ea8b). The layout follows the data
+flow. Samples enter on the west and south edges, the burst buffers and the FFT
+memories stand in two rows across the north half, and frames leave through
+the frame FIFO and the output port on the east edge. The clock pad is at the
+south-west corner, far from the SRAMs and the FFT that it mostly drives. The
+clock is therefore carried to them on a trunk of its own.
+
+The figures below are the flow's own, from commit f7be494 on the RTL of
+commit 1a9ea8b (Placement at 8.474 ns, run record).
 
 Sizes
 -----
@@ -35,23 +37,25 @@ Sizes
      - 0.528
 
 The core side follows from the starting utilization U = 53%, counted as the
-synthesized standard-cell area with scan flops plus the SRAM area, over the
-core area:
+synthesized standard-cell area with every flop at the size of its scan flop,
+plus the SRAM area, over the core area. The synthesized netlist gives
+1.1815 mm2 of cells (10,106 flops):
 
 .. math::
 
    s_\mathrm{core} = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{U}}
-   = \sqrt{\frac{0.75 + 0.528}{0.53}}\ \mathrm{mm} = 1.553\ \mathrm{mm}
+   = \sqrt{\frac{1.1815 + 0.5278}{0.53}}\ \mathrm{mm} = 1.7959\ \mathrm{mm}
 
-We use 1,550 um. The synthesized area is not known yet, and 0.75 mm2 is the
-estimate for about 31,000 cells. The flow recomputes the core side from the
-area report of the first synthesis, and the outline is fixed from then on.
-Each further 0.1 mm2 of cells adds about 60 um to the side
-(1 / (2 U s_core) = 0.61 um per 1,000 um2).
+The flow rounds the width up to the 0.48 um site and the height up to the
+3.78 um row, which gives a core of 1,796.16 x 1,799.28 um and a utilization of
+(1.1815 + 0.5278) / (1.79616 x 1.79928) = 52.89%. The flow computes the side
+from the netlist on every run. Each further 0.1 mm2 of cells adds about 52 um
+to the side (1 / (2 U s_core) = 0.53 um per 1,000 um2).
 
 Each side of the pad ring is 320 um deep: 70 um of seal-ring offset, 70 um of
-bond pad and 180 um of pad cell. Pads are 80 um wide, and the longest edges
-(west and south) hold 19 pads. The die side is the larger of the two limits:
+bond pad and 180 um of pad cell. Pads are 80 um wide with at least 2 um
+between them, and the longest edges (west and south) hold 19 pads. The die
+side is the larger of the two limits:
 
 .. list-table::
    :header-rows: 1
@@ -60,16 +64,16 @@ bond pad and 180 um of pad cell. Pads are 80 um wide, and the longest edges
      - Formula
      - Side (um)
    * - pads
-     - 19 x 80 + 2 x 320
-     - 2,160
+     - 19 x 80 + 20 x 2 + 2 x 320
+     - 2,200
    * - core
-     - 1,550 + 2 x (320 + 40)
-     - 2,270
+     - 1,799.28 + 2 x (320 + 40)
+     - 2,519.28
 
-The die is core-limited at 2,270 um square (5.15 mm2), with a 40 um gap
-between the pad ring and the core for the core supply ring. Each edge then has
-1,630 um between the corner cells. Nineteen pads use 1,520 um and filler
-cells take the rest. The outline is enlarged only if the pads do not fit.
+The die is core-limited and rounded up to 2,520 um square (6.35 mm2), with a
+40 um gap between the pad ring and the core for the core supply ring. Each
+edge then has 1,880 um between the corner cells. Nineteen pads use 1,520 um
+and filler cells take the rest.
 
 Pads
 ----
@@ -111,19 +115,19 @@ Pads
      - 69
 
 The scan chains enter on ``smp_iq[3:0]`` (south) and leave on
-``out_data[3:0]`` (east). The north signal pads are grouped toward the
-north-east corner, next to the ring logic.
+``out_data[3:0]`` (east). The four ring pads sit toward the north-east
+corner.
 
 Macros
 ------
 
-Coordinates below are in the core, with the origin at its south-west corner,
-for a core side of 1,550 um. The macros stand in three columns of 416.64 um:
-one flush with the west core edge, one flush with the east edge and one
-centred between them. The two gaps between the columns are
-(1,550 - 3 x 416.64) / 2 = 150 um wide, and each SRAM keeps a 40 um halo, which
-leaves 70 um of standard-cell rows in each gap. Every position is snapped down
-to the site and row grid, so the figures below move by up to one row (3.78 um).
+Coordinates below are in the core, with the origin at its south-west corner
+(361.92, 360.36 um on the die). The macros stand in three columns of
+416.64 um: one flush with the west core edge, one flush with the east edge and
+one centred between them. The two gaps between the columns are
+(1,796.16 - 3 x 416.64) / 2 = 272.16 um wide, and each SRAM keeps a 40 um
+halo, which leaves 192 um of standard-cell rows in each gap. Every position
+is snapped down to the site and row grid.
 
 .. list-table::
    :header-rows: 1
@@ -132,49 +136,48 @@ to the site and row grid, so the figures below move by up to one row (3.78 um).
      - Instances, west to east
      - Orientation
      - Pins face
+     - x (um)
      - y (um)
    * - North
      - ``u_core.u_bb[0]``, ``u_bb[1]``, ``u_bb[2]`` (``.u_sram``)
      - R0
      - south
-     - 1,357 to the north edge
+     - 0, 689.76, 1,379.52
+     - 1,605.24 to 1,796.58
    * - Middle
      - ``u_core.u_bb[3].u_sram``, ``u_core.u_fft.u_mem_a``,
        ``u_core.u_fft.u_mem_b``
      - MX
      - north
-     - 903 to 1,095
+     - 0, 689.76, 1,379.52
+     - 1,151.64 to 1,342.98
    * - East edge
-     - ``u_core.u_frame_fifo.u_sram`` (x from 1,431)
+     - ``u_core.u_frame_fifo.u_sram``
      - R270
      - west
-     - 200 to 617
+     - 1,677.12 to 1,795.90
+     - 327.60 to 744.24
 
-The two rows face each other across a channel of 260 um, which leaves 180 um
-of standard-cell rows once the halos are taken out. The channel holds the FFT
-datapath, the burst-buffer read multiplexer, the registers at the SRAM pins and
-their hold delay cells. ``A_DOUT`` of every SRAM goes straight into a register
-at the pin edge, and these registers must stay in the channel. The middle row
-fills the columns from the east, so with N = 3 it holds only the two FFT
-memories in the centre and east columns. The frame FIFO stands against the east
-core edge beside the output pads, turned so that its pins face west, and
-centred in the height left below the middle row and the two halos.
+The two rows face each other across a channel of 1,605.24 - 1,342.98 =
+262 um. The flow asks for 260 um, and snapping the middle row down to the row
+grid adds the rest. Once the halos are taken out, 182 um of standard-cell rows
+remain. The channel holds the FFT datapath, the burst-buffer read multiplexer,
+the registers at the SRAM pins and their hold delay cells. ``A_DOUT`` of every
+SRAM goes straight into a register at the pin edge, and these registers must
+stay in the channel. The middle row fills the columns from the east, so with
+N = 3 it holds only the two FFT memories in the centre and east columns.
 
-The standard cells follow the data flow:
+The frame FIFO stands against the east core edge beside the output pads,
+turned R270 so that its pins face west toward the core. It is centred in the
+height left below the middle row and two halos:
+(1,151.64 - 2 x 40 - 416.64) / 2 = 327.5 um, which the grid makes 327.60 um.
 
-* sample capture and the CDC FIFOs in the south-west corner, next to the
-  sample pads
-* the decimators along the south edge
-* the NCO and rotator, matched filters and Viterbi detector in the centre,
-  below the middle row
-* the framer and the output port toward the east, the clock divider beside
-  the east pads
-* the register ring and MBIST at the east end of the channel between the rows,
-  which the north pads reach through the gap between the north row's centre
-  and east macros
-
-Outside the macros and their halos about 1.6 mm2 is left for 0.75 mm2 of
-cells, a local density of about 46%.
+No placement regions are set. Global placement, at a target density of 60%,
+draws each unit toward the pins and macros it connects to. Outside the macros
+and their halos the rows hold 1,336,726 sites (2.43 mm2), so the 1.18 mm2 of
+cells sit at a local density of about 49% before repair. The placed picture in
+the placement run record shows the cells spread under and between the macro
+rows, with the south-west and south-east corners nearly empty.
 
 Power grid
 ----------
@@ -183,17 +186,20 @@ The core supply comes from twelve pads (six VDD, six VSS): a pair on every edge
 and a second pair on the north and east edges, which face the SRAM rows and the
 output logic. A core ring in the 40 um gap collects them. The grid keeps the
 kit's TopMetal1 and TopMetal2 straps, 2.2 um wide on a 75.6 um pitch, which
-gives about 20 strap pairs across the core in each direction. The Metal1 rails
+gives about 24 strap pairs across the core in each direction. The Metal1 rails
 of the standard cells connect to TopMetal1 through via stacks. The supply pins
-of each SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4. The six
-macros in the rows get horizontal Metal5 straps across them, tied up to
-TopMetal1. The turned frame FIFO has these pins lying east to west, parallel to
-Metal5, and close-pitch TopMetal1 straps cross them instead.
+of each SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4 in the
+macro's own frame. The six macros in the rows get horizontal Metal5 straps
+across them on a 15 um pitch, tied up to TopMetal1. In the frame FIFO, turned
+R270, the same pins lie east to west, and Metal5 straps would run parallel to
+them and never cross. TopMetal1 straps on the same 15 um pitch cross them
+instead, with stacked vias down to Metal4.
 
 The static drop limit is 24 mV (2% of 1.2 V) on each rail at 1.25 times the
 virus power. Static drop scales with the current, and at the virus power that
 the bench gives it is 24 / 1.25 = 19.2 mV, or 1.6%, which is the figure in the
 limits. Because the chip is flat, the whole budget belongs to this level.
+Static IR drop has not been analysed yet.
 
 Hot spots are cleared in this order:
 
@@ -207,7 +213,8 @@ Clocks
 
 ``clk_core`` enters at the south-west corner. We expect the centroid of its
 sinks near the core centre, pulled north by the SRAMs and the channel
-registers, which puts it about 1.8 mm (Manhattan) from the pad. A dedicated
+registers, which puts it about 2 mm (Manhattan) from the pad on the
+2,520 um die. A dedicated
 trunk with a non-default rule (double width and spacing) carries the clock from
 the pad to that centroid, and the tree is built below that point. The flow
 finds the centroid by querying every ``clk_core`` sink.
@@ -232,13 +239,17 @@ Skew is held to 0.6 ns over every sink of the tree in both modes, SRAM clock
 pins and ``clk_port`` registers included. Two groups of sinks are tapped off
 the tree early on purpose:
 
-* The clock divider (beside the east pads) and the test clock muxes of
+* The clock divider and the test clock muxes of
   ``clk_smp``, ``clk_ring`` and ``clk_port`` are tapped about 0.7 ns ahead of a
   leaf. The sinks behind them then arrive inside the same window after the
   divider or mux delay. Without the early tap the ``clk_port`` sinks landed at
   3.75 to 3.95 ns from the pad.
 * Each SRAM clock pin is tapped about 0.25 ns ahead of the registers at its
   pins, for hold.
+
+The tree does not meet this budget yet. A first clock tree snapshot on the
+working tree, not yet in a commit, gave 5.24 ns of insertion and 2.33 ns of
+skew against 3.5 and 0.6 ns.
 
 The SRAM input hold is 0.91 ns at the slow corner and 0.36 ns at the fast one,
 taken from the kit's slow and fast Liberty models of the macro. With the macro
@@ -300,6 +311,10 @@ only signal layer that crosses a macro.
 
 Targets checked on the placed design
 ------------------------------------
+
+The floorplan check of the CI holds the placed design to these targets. At
+commit f7be494 every item passes, except that the scan chains are not
+stitched at placement and are only noted.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,8 @@ Supplies and pads
      - 4 and 4, a pair on every edge
 
 Sign-off checks setup at the slow corner (1.08 V core, 125 C) and hold at both
-the slow and the fast corner. The IR-drop analysis assumes that all twelve core
-supply pads are bonded and supplied. None of them may be left open.
+the slow and the fast corner. The power grid is designed for all twelve core
+supply pads bonded and supplied, and none of them may be left open.
 
 Board load and drive
 --------------------
@@ -86,16 +86,17 @@ Reset sequencing
    a release from an unrelated source is also safe in functional use, because
    every domain releases through a two-flop synchronizer.
 4. From the third rising edge of ``clk_ring`` the ring accepts accesses, and
-   from the third rising edge of ``clk_smp`` that follows ``rst_n`` by at least
-   40 ns the sample port accepts words.
+   from the third rising edge of ``clk_smp`` (at the latest the fourth) the
+   sample port accepts words.
 5. Write the configuration. Each channel needs 512 decimated samples (3.3 ms)
    in its burst buffer before its first acquisition, and a burst that starts
    earlier may be missed.
 
 The ring bits ``smp_reset`` and ``core_reset`` reset the sample domain or the
-core alone and keep the configuration. ``core_reset`` waits for the end of the
-frame that is leaving the output port, and it waits for as long as the reader
-holds ``out_ready`` low. The Fluke-RX interface document (Resets) lists the
+core alone and keep the configuration. Both are asserted and released
+synchronously inside the chip. ``core_reset`` waits for the end of the frame
+that is leaving the output port, and it waits for as long as the reader holds
+``out_ready`` low. The Fluke-RX interface document (Resets) lists the
 first accepted transfer after each reset.
 
 Configuration
@@ -165,9 +166,12 @@ Status and BIST through the ring
 --------------------------------
 
 Reading takes two accesses. The update edge that ends an access captures a
-status snapshot, and the next access shifts it out while it writes the
-configuration again. A host that polls the chip therefore repeats the same
-configuration and reads the snapshot of the previous access each time.
+status snapshot, at most about 0.6 us old, and the next access shifts it out
+while it writes the configuration again. The writable bits shifted out are the
+configuration written by the previous access, which is the one in use. A host
+that polls the chip therefore repeats the same configuration and reads the
+snapshot of the previous access each time. A written configuration is in use
+in the core about 0.35 us after the update edge.
 
 The counters worth watching in normal use:
 
@@ -199,9 +203,10 @@ for all seven) with ``mbist_run`` changing from 0 to 1, and it is finished
 when ``mbist_done`` reads 1. ``mbist_fail`` and ``mbist_fail_addr`` then give
 the result of each memory. A run of all seven memories takes at least 0.28 ms.
 BIST can run in mid-traffic. Each memory's owner finishes or gives up its work
-first. The contents are lost, which makes the channels refill and loses the
-frames waiting in the frame FIFO when the FIFO is tested. Write ``mbist_run``
-back to 0 before the next start.
+first. The contents are lost, which makes the channels refill and, when the
+frame FIFO is tested, loses its committed and open frames (``frames_ok`` keeps
+its count). Mask bits of channels that are not built are ignored. Write
+``mbist_run`` back to 0 before the next start.
 
 Test mode and scan
 ------------------
@@ -213,17 +218,20 @@ alone. With ``scan_en`` = 1 the four chains shift in on ``smp_iq[3:0]`` and out
 on ``out_data[3:0]``. The tester drives the inputs and strobes the outputs 20
 ns into each 50 ns cycle. A board that is to support scan test must let the
 tester drive ``smp_iq[3:0]``, and the front end's drivers on those pins need to
-be released in test. The chain lengths come from scan insertion after the first
-synthesis.
+be released in test. The chains are not stitched in the flow yet, so their
+lengths are not known.
 
 ``gates_open`` and ``fft_continuous`` exist for power measurement. They raise
-the power of the chip and are left at 0 in normal use.
+the power of the chip and are left at 0 in normal use. With
+``fft_continuous`` a channel decodes only the samples it has buffered and then
+requests the next estimate, so frames that run past the buffer are lost.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed design once the
-layout exists. None of them is kept in the repository.
+The hand-off views are not built yet. The flow stops after placement, and
+``make views`` is to build them from the routed design. None of them is kept
+in the repository.
 
 .. list-table::
    :header-rows: 1

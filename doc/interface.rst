@@ -178,8 +178,15 @@ margin on every output.
 Resets
 ------
 
-The chip has four reset domains. Every reset is asserted asynchronously and
-released through a two-flop synchronizer on the clock of its domain.
+The chip has four reset domains. The pad reset ``rst_n`` is asserted
+asynchronously in every domain and released through a two-flop synchronizer
+on the clock of each domain. The soft resets are asserted and released
+synchronously in their own domain. ``smp_reset`` passes through two flops on
+``clk_smp``, and ``core_reset`` comes from a ``clk_core`` register of the
+reset sequencer, which also drives the port domain because ``clk_port`` is
+derived from ``clk_core``. Every clock gate is open while the core is in
+reset, and the port clock divider has no reset, so gated and port flops see
+clock edges during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +219,11 @@ registers on the ``clk_core`` side, are reset by ``rst_n`` alone. A core reset
 therefore keeps the configuration in use.
 
 ``rst_n`` resets every domain at once and is never deferred. It returns the
-configuration to its reset values. The ring bit ``smp_reset`` resets the
-sample domain at once. The ring bit ``core_reset`` resets the core and port
-domains, but only at a frame boundary of the output port, as described under
-soft resets below. Both soft-reset bits hold their reset while they are 1, and
-the reset ends when a ring update clears the bit.
+configuration to its reset values. The ring bit ``smp_reset`` resets the sample
+domain without waiting for the traffic. The ring bit ``core_reset`` resets the
+core and port domains, but only at a frame boundary of the output port, as
+described under soft resets below. Both soft-reset bits hold their reset while
+they are 1, and the reset ends when a ring update clears the bit.
 
 A soft reset never clears a CDC FIFO pointer. While either side of a FIFO is in
 reset, the write side drops every word and the read side discards every word it
@@ -235,23 +242,26 @@ accepted transfer after each reset is as follows.
    * - Reset ends by
      - First accepted transfer
    * - ``rst_n`` rising
-     - Sample port: the word at the third rising edge of ``clk_smp`` that
-       follows ``rst_n`` by at least 40 ns. Ring: the shift at the third
-       rising edge of ``clk_ring`` after ``rst_n`` rises. Output port:
+     - Sample port: the word at the third rising edge of ``clk_smp`` after
+       ``rst_n`` rises, or at the latest the fourth. Ring: the shift at the
+       third rising edge of ``clk_ring`` after ``rst_n`` rises. Output port:
        ``out_valid`` stays low until a frame is committed.
    * - ``smp_reset`` cleared by a ring update
      - the word at the third rising edge of ``clk_smp`` after the update edge
        of ``clk_ring``, or at the latest the fourth
    * - ``core_reset`` cleared by a ring update
-     - Sample port: the word at the fourth rising edge of ``clk_smp`` after the
-       update edge of ``clk_ring``, or at the latest the fifth. Output port:
+     - Sample port: the word at the first rising edge of ``clk_smp`` after the
+       update edge of ``clk_ring``, or at the latest the second. Output port:
        ``out_valid`` stays low until a frame is committed. The ring is not
        affected.
 
-``smp_reset`` is asserted from its update edge. A word that arrives in the
-``clk_smp`` period that contains the update edge may be accepted or dropped,
-and every later word is dropped until the reset ends. ``core_reset`` is
-asserted when it is taken at the frame boundary.
+The later edge applies when a synchronizer resolves one cycle late.
+
+``smp_reset`` is asserted at the second rising edge of ``clk_smp`` after its
+update edge, or at the latest the third. The word at the last rising edge of
+``clk_smp`` before the update edge may be accepted or dropped, and every later
+word is dropped until the reset ends. ``core_reset`` is asserted when it is
+taken at the frame boundary.
 
 With ``test_mode`` = 1 every domain is reset by ``rst_n`` alone. The soft-reset
 bits and the FIFO flush terms are gated off, so that a pattern shifted through
@@ -460,9 +470,12 @@ rising edge with ``ring_en`` = 1 it shifts toward bit 0. Bit 295 takes
 edge with ``ring_en`` = 0 after one or more shifts is the update edge. At that
 edge every writable field is copied from the shift register into its
 configuration register, and the shift register is loaded with the
-configuration and the latest status snapshot. Values shifted into read-only
-positions are ignored. After ``rst_n`` the shift register holds the reset
-configuration and a status of all zeros.
+configuration just written and the latest status snapshot. Values shifted
+into read-only positions are ignored. After ``rst_n`` the shift register holds
+the reset configuration and a status of all zeros, so the first access shifts
+out the reset values and every read-only field reads 0. From then on the
+writable bits that an access shifts out are the configuration written by the
+access before, which is the configuration in use.
 
 An access is therefore 296 shifts followed by an update edge. The host sends
 bit 0 first, and it samples ``ring_out`` at each shifting edge, which gives the
@@ -474,10 +487,11 @@ shifts it out. An access with fewer than 296 shifts is legal but writes the
 shifted contents, and hosts do not use one.
 
 The new configuration reaches the core through a request and acknowledge
-handshake that repeats continuously. All fields written in one update arrive
-in the core as one consistent copy within 1 us of the update edge. The status
-snapshot travels back the same way and is at most 2 us old when the update
-edge captures it.
+handshake that repeats continuously. All fields written in one update arrive in
+the core as one consistent copy within about three ring cycles and three core
+cycles of the update edge (333 ns at most in the ring unit bench of commit
+1a9ea8b). The status snapshot travels back the same way and is at most about
+0.6 us old when the update edge captures it (600 ns in the same bench).
 
 Example access: set ``rssi_threshold`` to 0x0200 and leave every other field at
 its reset value. The writable bits 73 to 0 are 0x332_DD48_4010_0200_F000, and
@@ -517,7 +531,7 @@ the read-only bits are sent as 0.
      - new bit 0
      - update: configuration copied, status captured
 
-About 1 us after edge 297 the RSSI detectors compare against 0x0200. The
+About 0.35 us after edge 297 the RSSI detectors compare against 0x0200. The
 status captured at edge 297 comes out in the next access.
 
 Writable fields
@@ -561,7 +575,8 @@ Writable fields
      - ``fft_continuous``
      - 0
      - RW
-     - after each estimate a channel in acquisition requests the next FFT at
+     - after each estimate a channel searches and decodes its buffered
+       samples and, once its replay has caught up, requests the next FFT at
        once, with no new trigger or refill (power workload)
    * - 15:12
      - ``chan_enable``
@@ -608,7 +623,8 @@ Writable fields
 Read-only fields
 ~~~~~~~~~~~~~~~~
 
-Every read-only field reads 0 after the reset that clears it. Counters in the
+Every read-only field reads 0 until the first update after ``rst_n``, and in
+the first snapshot after each reset that clears it. Counters in the
 sample domain are read as binary numbers. Fields of channels at or above N
 read 0.
 
@@ -631,7 +647,8 @@ read 0.
    * - 76
      - ``mbist_busy``
      - ``rst_n``, core reset
-     - BIST is running, holds included
+     - BIST is running, holds included, and for one core cycle after
+       ``mbist_run`` is cleared
    * - 77
      - ``mbist_done``
      - ``rst_n``, core reset
@@ -668,7 +685,8 @@ read 0.
    * - 195:188
      - ``frames_aborted``
      - ``rst_n``, core reset
-     - sync timeouts, coding errors and bad lengths, wrapping
+     - sync timeouts, coding errors, bad lengths, frames discarded by a
+       pending ``core_reset`` and frames cut by a new decoding start, wrapping
    * - 207:196
      - ``chan_state``
      - ``rst_n``, core reset
@@ -735,8 +753,10 @@ MBIST runs March C- with all-zero and all-one words: up (w0); up (r0, w1); up
 (r1, w0); down (r0, w1); down (r1, w0); up (r0). It tests the memories of the
 mask one after another, in rising order of m. The mask is taken when the core
 copy of ``mbist_run`` changes from 0 to 1, and later changes of the mask or of
-``mbist_run`` do not affect a run in progress. A mask bit of a burst buffer
-that does not exist (m at or above N) is skipped and its fail bit reads 0.
+``mbist_run`` do not affect a run in progress. Bits 0 to 3 of the mask are the
+burst buffers, and a bit of a burst buffer that does not exist (m from N to 3)
+is ignored and its fail bit reads 0. A core reset with ``mbist_run`` = 1 does
+not start a run.
 
 A run through the ring goes like this:
 
@@ -789,8 +809,8 @@ memory or unit, or states that their order is free.
      - one opening a cycle, in the order the framer decodes the length bytes
    * - configuration
      - ring update, core use
-     - one consistent copy within 1 us, each field taking effect as listed
-       below
+     - one consistent copy within about 0.35 us, each field taking effect as
+       listed below
    * - every memory
      - MBIST, owner
      - owner holds and acknowledges, then BIST, then the owner is flushed
@@ -836,9 +856,10 @@ A channel requests the FFT once its fill count is 512 and 512 - L (480)
 samples have been written since its trigger. Among several requesting
 channels the FFT grants the one whose decimator write comes first, and the
 lowest channel when two writes fall in one cycle. A request stays up until it
-is granted. With ``fft_continuous`` = 1 a channel in acquisition requests the
-next FFT as soon as its estimate is done. It then stays in acquisition. It
-does not go on to the chip-phase search and does not replay.
+is granted. With ``fft_continuous`` = 1 a decoding channel requests the
+next FFT as soon as its replay has caught up. Each estimate is still
+followed by the chip-phase search and by decoding of the buffered samples, and
+the next request needs no trigger and no refill.
 
 Frame FIFO
 ~~~~~~~~~~
@@ -868,7 +889,8 @@ A full access takes 297 ring cycles. Two updates are therefore at least
      - a 0 to 1 change of ``mbist_run`` starts BIST with the mask of the same
        copy
    * - ``fft_continuous``
-     - at the next estimate
+     - in the first cycle in which a decoding channel has no samples left to
+       replay (a frame being decoded live on that channel is then lost)
    * - ``chan_enable``
      - clearing bit c stops channel c at once: a frame in progress on it is
        lost, its words are dropped and not counted, and setting the bit again
@@ -922,24 +944,27 @@ a change of ``A_BIST_EN``.
        counted in ``frames_dropped``, and frames already open are lost
        without being counted. If the reader holds
        ``out_ready`` low, the hold, and with it BIST, waits.
-     - All slots are freed, and committed frames not yet sent are lost.
+     - All slots are freed. Committed frames not yet sent and open frames are
+       lost, and ``frames_ok`` keeps its count.
 
 Soft resets and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``core_reset`` is deferred to a frame boundary of the output port. Once the
-bit is set, ``core_reset_pending`` reads 1, the framer stops
-committing (a frame not yet committed is discarded), and ``out_port`` sends
-the rest of the frame it has started. The core and port domains are then
-reset and ``core_reset_taken`` reads 1. Committed frames that have not started
-at the port are lost. If the reader holds ``out_ready`` low, the reset waits.
+bit is set, ``core_reset_pending`` reads 1, the framer stops committing (a
+frame not yet committed is discarded), and ``out_port`` sends the rest of the
+frame it has started. At least eight core cycles after the bit reaches the
+core, the reset is taken in the first core cycle in which the port is between
+frames, and ``core_reset_taken`` then reads 1. Committed frames that have not
+started at the port are lost. If the reader holds ``out_ready`` low, the reset
+waits.
 If the bit is cleared again before the reset is taken, the request is
 withdrawn, nothing is reset and the framer commits again.
 
-``smp_reset`` is taken at once, in mid-traffic. Sample words are dropped and
-the words already in the CDC FIFOs are discarded. The core keeps running and
-sees a gap in each channel's samples. A burst that is being received may be
-lost.
+``smp_reset`` is taken in mid-traffic, with no wait for a boundary. Sample
+words are dropped and the words already in the CDC FIFOs are discarded. The
+core keeps running and sees a gap in each channel's samples. A burst that is
+being received may be lost.
 
 ``rst_n`` is taken at once in every domain. A frame being sent is cut without
 ``out_last``, so after ``rst_n`` the reader must treat the next byte with

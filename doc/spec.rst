@@ -34,7 +34,9 @@ Signal formats
      - 24 bits of phase per decimated sample; one bin is 32768, so the
        derotating word is ``-offset * 512``
    * - RSSI
-     - 16-bit unsigned mean of ``(I*I + Q*Q) >> 15`` over the averaging length
+     - 16-bit unsigned exponential average of the sample power, updated with
+       each decimated sample as ``rssi += (power - rssi) >> 5``, where
+       ``power = min(65535, (I*I + Q*Q) >> 15)``
 
 The decimated rate is 2.4576 MS/s / 16 = 153.6 kS/s on every channel. With the
 nominal 8 samples per chip the chip rate is 19.2 kchip/s and the bit rate
@@ -118,10 +120,16 @@ Resets
 The pad ``rst_n`` resets every domain. It is asserted asynchronously and
 released through a two-flop synchronizer in each domain. Two ring bits reset
 one domain alone. A soft reset is asserted and released synchronously in its
-own domain: ``smp_reset`` passes through two flops on ``clk_smp``, and
-``core_reset`` comes from a ``clk_core`` register of the reset sequencer. We
-keep soft resets synchronous so that no write strobe falls at a random moment
-beside a FIFO pointer that the soft reset does not clear.
+own domain. ``smp_reset`` passes through two flops on ``clk_smp``, and
+``core_reset`` comes from a ``clk_core`` register of the reset sequencer,
+which also resets the port domain because ``clk_port`` is derived from
+``clk_core``. We keep soft resets synchronous so that no write strobe falls at
+a random moment beside a FIFO pointer that the soft reset does not clear.
+
+Every clock gate is also open while the core is in reset, and the port clock
+divider has no reset, so the gated flops and the port flops see clock edges
+during a reset. The divider needs no reset because each state of its two
+flops lies on its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -150,12 +158,14 @@ edge before ``smp_reset`` takes effect is written as the reset asserts and is
 discarded by the read side.
 
 ``core_reset`` is deferred to a frame boundary of the output port. Once the
-ring bit is set, the framer stops committing frames (a frame not yet committed
-is discarded), ``out_port`` sends the rest of the frame it has started, and the
-core and port domains are then reset. If the reader holds ``out_ready`` low,
-the reset waits. The reset is held while the bit is 1. The ring status bits
-``core_reset_pending`` and ``core_reset_taken`` read back the state. The pad
-reset is never deferred.
+ring bit reaches the core, the framer stops committing frames (a frame not yet
+committed is discarded) and ``out_port`` sends the rest of the frame it has
+started. The port sees the stop only on its own edges, so the sequencer waits
+eight core cycles (two port cycles) before it trusts ``port_frame_idle``, and
+then takes the reset in the first cycle in which that signal is high. If the
+reader holds ``out_ready`` low, the reset waits. The reset is held while the
+bit is 1. The ring status bits ``core_reset_pending`` and
+``core_reset_taken`` read back the state. The pad reset is never deferred.
 
 With ``test_mode`` = 1 each domain's reset is ``rst_n`` itself, and the soft
 reset bits and the FIFO flush terms are gated off, so that shifting through
@@ -317,16 +327,21 @@ edge with ``ring_en`` = 1 it shifts toward bit 0: bit ``RING_LEN-1`` takes
 ends in bit 0 after ``RING_LEN`` shifts. The first rising edge with
 ``ring_en`` = 0 after one or more shifts is the update edge. At that edge every
 writable field is copied from the shift register into its configuration
-register, and the shift register is loaded with the configuration (writable
-fields) and the latest status snapshot (read-only fields). Reading a field
-therefore takes two accesses: the update of the first captures it and the
-second shifts it out.
+register, and the shift register is loaded with the configuration just written
+(writable fields) and the latest status snapshot (read-only fields). A read of
+a writable field therefore returns the configuration written by the access
+before, which is the one in use. After ``rst_n`` the shift register holds the
+reset configuration, which the first access shifts out. Reading a status field
+takes two accesses: the update of the first captures it and the second shifts
+it out.
 
-The configuration reaches the core through a request and acknowledge
-handshake that repeats continuously, so a written value is in use in the core
-within 1 us (about three ring cycles and three core cycles). The status
-snapshot comes back the same way and is at most 1 us old when captured.
-Read-only fields read 0 until the first update after the pad reset.
+The configuration reaches the core through a request and acknowledge handshake
+that repeats continuously, so a written value is in use in the core within
+about three ring cycles and three core cycles of the update edge (333 ns at
+most in the ring unit bench of commit 1a9ea8b). The status snapshot comes back
+the same way and is at most about 0.6 us old when the update edge captures it
+(600 ns in the same bench). Read-only fields read 0 until the first update
+after ``rst_n``.
 
 .. list-table:: Writable fields (reset value in brackets)
    :header-rows: 1
@@ -394,7 +409,8 @@ Read-only fields read 0 until the first update after the pad reset.
      - the core and port domains are in soft reset
    * - 76
      - ``mbist_busy``
-     -
+     - BIST is running, holds included, and for one cycle after ``mbist_run``
+       is cleared
    * - 77
      - ``mbist_done``
      - BIST finished since the last start
@@ -485,12 +501,44 @@ ones. Its BIST port drives ``A_BIST_*``; while ``bist_en`` is high the
 functional inputs are ignored, and ``A_MEN`` and ``A_BIST_MEN`` are held low
 for two cycles on each side of a change of ``A_BIST_EN``.
 
+Size and channel count
+----------------------
+
+The plan called for about 31,000 cells. Trial synthesis of the RTL of commit
+1a9ea8b, counted as logic cells without buffers and ties, gave the following
+(Trial synthesis and the channel count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Logic cells
+     - Flops
+     - SRAMs
+   * - 4
+     - 62,424
+     - 10,106
+     - 7
+   * - 3
+     - 54,115
+     - 8,544
+     - 6
+
+N = 3 is nearer the planned size, but we keep N = 4. The chip serves a
+truck's four tire antennas, the sample port is full with four channels at
+2.4576 MS/s, and the requirements place seven SRAMs, which only N = 4 has.
+The RTL keeps ``NUM_CHANNELS`` as a parameter (3 or 4), and the excess over
+the planned size stays open.
+
 Units
 -----
 
-The core is pipelined for 8.474 ns at the slow corner. Every multiplier is
-registered on both sides and split into two stages, and no adder wider than 24
-bits shares a stage with other logic.
+The core is pipelined for 8.474 ns at the slow corner, and every multiplier is
+registered on both sides. The multipliers of the rotator, the matched filters
+and the Viterbi detector (``demod_mult``) and the FFT twiddle multiplier
+(``fft_cmul``) are radix-4 Booth arrays in one stage. The decimator multiplier
+and the RSSI squarer form two partial products, one for each byte of the
+coefficient or operand, and add them in a second stage.
 
 Sample capture and CDC FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,34 +573,39 @@ same buffer at once.
 Acquisition control
 ~~~~~~~~~~~~~~~~~~~
 
-``acq_ctrl`` keeps a state per channel. The RSSI detector is an exponential
-average with time constant L = 32 samples, and triggers when the RSSI exceeds
-``rssi_threshold`` in the armed state, which a channel enters once its fill
-count is 512. The channel requests the FFT once the
-fill count is 512 and 512 - L samples have been written since the trigger.
-The FFT grants a request in the cycle of that channel's next decimator write,
-and the window is the 512 samples newest after that write.
+``acq_ctrl`` keeps a state per channel. The RSSI detector (``acq_rssi``) is the
+exponential average given under Signal formats, with a time constant of L = 32
+samples, and one shared squarer serves every channel. A channel triggers only
+in the armed state, which it enters once its fill count is 512, and it triggers
+at the first RSSI update above ``rssi_threshold``. The channel requests the FFT
+once the fill count is 512 and 512 - L samples have been written since the
+trigger. The FFT grants a request in the cycle of that channel's next decimator
+write, and the window is the 512 samples newest after that write.
 
 After the estimate, the channel runs the chip-phase search: 128 buffered
-samples, starting at the slot after the write pointer, pass through the
-matched filters once for each of the ``chip_len`` sample phases. The phase
-with the largest sum of ``| mag(Zm) - mag(Zs) |`` over the 16 chips starts the
-chip counter, where ``mag(z) = max(|re|, |im|) + min(|re|, |im|) / 2`` stands
-in for the magnitude, so no squarer is needed. The search takes several thousand cycles, in which a few
-decimator writes overwrite the oldest slots. Decoding therefore starts at slot
-``S + search_phase + k * chip_len`` for the smallest k >= 0 that is not yet
-overwritten, where S is the slot after the write pointer at the estimate.
-Only the first chip or two of the preamble are given up. A count of samples still to replay rises with each
-write and falls with each read, and the channel runs on live samples once it
-is zero. Replay reads are issued round-robin over the channels, at most one
-sample a cycle in total.
+samples, starting at the slot after the write pointer, pass through the matched
+filters once for each of the ``chip_len`` sample phases. The phase with the
+largest sum of ``| mag(Zm) - mag(Zs) |`` over the 16 chips starts the chip
+counter, where ``mag(z) = max(|re|, |im|) + min(|re|, |im|) / 2`` stands in for
+the magnitude, so no squarer is needed. The search takes several thousand
+cycles, in which a few decimator writes overwrite the oldest slots. Decoding
+therefore starts at slot ``S + search_phase + k * chip_len`` for the smallest k
+>= 0 that is not yet overwritten, where S is the slot after the write pointer
+at the estimate. Only the first chip or two of the preamble are given up. A
+count of samples still to replay rises with each write and falls with each
+read, and the channel runs on live samples once it is zero. Replay reads are
+issued round-robin over the channels, at most one sample a cycle in total.
 
 A channel returns to the armed state when its frame ends, is aborted, or when
-no sync word is found within 256 chips of the start of decoding. With
-``fft_continuous`` set, a channel instead requests the next FFT as soon as its
-replay has caught up with the write pointer, so the FFT, the buffer reads and
-the demodulator all stay busy. A new decoding start of a channel aborts any
-frame that channel still has open in the framer.
+no sync word is found within 256 chips of the start of decoding.
+
+With ``fft_continuous`` set, every estimate is still followed by the
+chip-phase search and by decoding of the buffered samples. Once the replay
+has caught up with the write pointer, the channel requests the next FFT at
+once, with no trigger and no refill, so the FFT, the buffer reads and the
+demodulator all stay busy. A frame that ends before that still returns the
+channel to the armed state. A new decoding start of a channel aborts any frame
+that channel still has open in the framer.
 
 FFT and offset estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -645,10 +698,11 @@ and makes no new grant, and ``out_port`` finishes the frame in progress and
 holds ``out_valid`` low. After the test the owner is flushed: a burst buffer's
 fill count is cleared, the frame FIFO's slots are all freed (committed frames
 not yet sent and open frames are lost, and ``frames_ok`` keeps its count), and
-acquisition restarts. Mask bits of absent channels are ignored. Because the
-MBIST clock gate opens only while ``mbist_run`` or ``mbist_busy`` is high,
-``mbist_busy`` is also high for one cycle when ``mbist_run`` is cleared, so
-that the controller sees the change.
+acquisition restarts. Mask bits 0 to 3 are the burst buffers, and the bits of
+absent channels (N to 3) are ignored. Because the MBIST clock gate opens only
+while ``mbist_run`` or ``mbist_busy`` is high, ``mbist_busy`` is also high for
+one cycle when ``mbist_run`` is cleared, so that the controller sees the
+change.
 
 Clock gates
 ~~~~~~~~~~~
@@ -656,7 +710,8 @@ Clock gates
 ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with its test pin on
 ``test_mode``. One gate for each decimator with its burst buffer, one for the
 FFT, one for the rotator, matched filters and Viterbi, one for the framer and
-frame FIFO, and one for MBIST. ``gates_open`` holds every gate open.
+frame FIFO, and one for MBIST. ``gates_open`` holds every gate open, and
+every gate is also open while the core is in reset.
 
 Internal interfaces
 -------------------
