@@ -61,3 +61,8 @@ reason = "scan flops replace the synthesized flops and are stitched after global
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain moves from one test-mode clock tree to another"
+
+# Power window of the virus run: from the first estimate, once every buffer
+# is full and the FFT runs back to back
+[power]
+from_ns = "virus_from_ns"
