@@ -62,13 +62,17 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/bench_fir_taps.hex",
+      "tests/cases/bench_fft_cos.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=single",
       "+test=all",
       "+test=virus",
-      "+test=recovery"
+      "+test=recovery",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

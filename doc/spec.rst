@@ -686,6 +686,21 @@ and the RSSI; word 1 holds the offset and payload bytes 0 and 1; word k >= 2
 holds payload bytes 4 k - 6 to 4 k - 3, most significant byte first. The last
 word is padded with zeros.
 
+
+Timing rules the bench relies on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After any reset of the core, decimator output m of a channel (counted from 1)
+is complete at that channel's 16 m-th accepted sample word. A channel whose
+RSSI is already above the threshold when it is armed triggers on the sample
+whose write brings the fill count to 512. The header's RSSI is the average
+just after the trigger sample's update, and with the FFT free the window's
+last write is the 481st write after the trigger. On an idle chip
+``mbist_busy`` is high for exactly 10 W + 16 M + 1 core cycles, where W is
+the number of words in the masked memories and M the number of memories
+(33,393 cycles for the mask 0x7F). While the core is held in soft reset,
+``mbist_busy`` reads 1.
+
 Memory BIST
 ~~~~~~~~~~~
 

@@ -218,6 +218,7 @@ initial begin : sample_port
       smp_valid = 1'b1;
     end else if (traffic_on) begin
       next_sample(next_channel, word);
+      model_take(next_channel, word);
       smp_iq = word;
       smp_ch = 3'(next_channel);
       smp_valid = 1'b1;

@@ -59,6 +59,7 @@ module fluke_rx_tb;
   endtask
 
   `include "burst_gen.svh"
+  `include "chain_model.svh"
   `include "ring_host.svh"
   `include "port_reader.svh"
 
@@ -93,6 +94,7 @@ module fluke_rx_tb;
       noise_from_q[c] = 0.0;
       noise_to_i[c] = 0.0;
       noise_to_q[c] = 0.0;
+      model_valid[c] = 1'b0;
     end
     // The decimator scales 12-bit input to 16 bits, so a tone of amplitude A
     // reads as RSSI (16 A)^2 / 2^15. The reset threshold 0x0100 is then
@@ -114,8 +116,12 @@ module fluke_rx_tb;
     status = '0;
     ring_update_smp_edge = 0;
     ring_accesses = 0;
+    ring_update_time = 0.0;
+    ring_snapshot_time = 0.0;
+    bist_start_time = 0.0;
 
     expect_count = 0;
+    window_slack = 20;
     for (int e = 0; e < MAX_EXPECTED; e++)
       expect_seen[e] = 1'b0;
     frame_bytes.delete();
@@ -134,16 +140,20 @@ module fluke_rx_tb;
   endtask
 
   // The reset needs a falling edge, or flops whose clocks stand still in
-  // reset would never see it. Traffic runs throughout, so the first words
-  // are dropped.
+  // reset would never see it. Traffic starts at the fifth clk_smp edge after
+  // the release, so every word is accepted and the model sees the same
+  // stream as the chip.
   task automatic power_on();
-    traffic_on = 1'b1;
     #5;
     rst_n = 1'b0;
     repeat (60) @(posedge clk_core);
     #1;
     rst_n = 1'b1;
     reset_done = 1'b1;
+    repeat (4) @(posedge clk_smp);
+    if (!full_scale)
+      model_restart();
+    traffic_on = 1'b1;
   endtask
 
   task automatic send_frame(input int ch, input int delay_decimated, input int chip_phase,
@@ -207,29 +217,78 @@ module fluke_rx_tb;
     retire_expectations();
   endtask
 
+  // Words up to the first clk_smp edge after the clearing update go to
+  // channels above N, so the first word each decimator takes is known
   task automatic clear_core_reset();
+    @(posedge clk_smp);
+    #(SMP_DRIVE_NS + 1.0);
+    spare_last = 32'h7FFF_FFFF;
+    spare_first = smp_edges + 2;
+    model_restart();
     set_config(F_CORE_RESET, 1, 0);
     ring_write();
+    spare_last = ring_update_smp_edge + 1;
     port_idle_required = 1'b0;
   endtask
 
   // BIST through the ring
+  realtime bist_start_time;
+
+  // Longest BIST of an idle chip, as a factor on the March C- accesses
+  localparam real BIST_OVERHEAD = 1.05;
+
   task automatic start_bist(input logic [6:0] mask);
+    for (int c = 0; c < NUM_CH; c++)
+      if (mask[c])
+        model_arm_lost(c);
     set_config(F_MBIST_MASK, 7, int'(mask));
     set_config(F_MBIST_RUN, 1, 1);
     ring_write();
+    bist_start_time = ring_update_time;
   endtask
 
-  task automatic finish_bist(input logic [6:0] mask);
-    int polls;
+  // A single-port memory takes at most one access a cycle, so March C-
+  // needs at least 10 cycles a word. Every snapshot from 2 us after the
+  // start update up to that time must show the run busy. Polling with
+  // single accesses gives one snapshot every 29.8 us.
+  task automatic finish_bist(input logic [6:0] mask, input bit timed = 1'b0);
+    int      polls;
+    int      words;
+    real     shortest_ns;
+    realtime elapsed;
+    realtime last_busy;
+
+    words = 0;
+    for (int m = 0; m < 7; m++)
+      if (mask[m] && (m >= 4 || m < NUM_CH))
+        words += (m == 6) ? 256 : 512;
+    shortest_ns = 10.0 * real'(words) * period_ns;
+    last_busy = 0.0;
     polls = 0;
     do begin
-      ring_read();
+      ring_write();
+      status = ring_read_data;
+      elapsed = ring_snapshot_time - bist_start_time;
       polls++;
-    end while (!status[F_MBIST_DONE] && polls < 60);
+      if (elapsed >= 2000.0) begin
+        if (status[F_MBIST_BUSY] && !status[F_MBIST_DONE])
+          last_busy = elapsed;
+        else if (!status[F_MBIST_DONE])
+          fail($sformatf("BIST neither busy nor done %0.1f us after the start", elapsed / 1000.0));
+        else if (elapsed < shortest_ns)
+          fail($sformatf("BIST of mask %02x done %0.1f us after the start, March C- needs %0.1f us",
+                         mask, elapsed / 1000.0, shortest_ns / 1000.0));
+      end
+    end while (!(status[F_MBIST_DONE] && elapsed >= 2000.0) && polls < 120);
     show_status("BIST done");
     if (!status[F_MBIST_DONE])
       fatal("BIST not done");
+    $display("BIST of mask %02x: done between %0.1f and %0.1f us after the start (%0.0f to %0.0f cycles), at least %0.1f us",
+             mask, (last_busy - 1000.0) / 1000.0, elapsed / 1000.0, (last_busy - 1000.0) / period_ns,
+             elapsed / period_ns, shortest_ns / 1000.0);
+    if (timed && last_busy - 1000.0 > shortest_ns * BIST_OVERHEAD)
+      fail($sformatf("BIST of mask %02x still busy %0.1f us after the start, expected done by %0.1f us",
+                     mask, last_busy / 1000.0, shortest_ns * BIST_OVERHEAD / 1000.0));
     if (status[F_MBIST_BUSY])
       fail("mbist_busy with mbist_done");
     expect_field("mbist_fail", F_MBIST_FAIL, 7, 0);
@@ -331,6 +390,19 @@ module fluke_rx_tb;
     return input_count[0] / 16;
   endfunction
 
+  task automatic pad_reset();
+    @(posedge clk_core);
+    #1;
+    rst_n = 1'b0;
+    config_word = CONFIG_RESET;
+    for (int c = 0; c < NUM_CH; c++)
+      model_invalidate(c);
+    repeat (100) @(posedge clk_core);
+    #1;
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk_ring);
+  endtask
+
   // Runs
 
   // Ring configuration and status, then one burst into full buffers with a
@@ -340,9 +412,15 @@ module fluke_rx_tb;
     int  last_offset;
     byte bad_length [];
 
+    // The configuration check pulses both soft resets, so the traffic
+    // pauses and the model starts again once they have ended
     power_on();
+    traffic_on = 1'b0;
     repeat (3) @(posedge clk_ring);
     check_ring_config();
+    repeat (6) @(posedge clk_smp);
+    model_restart();
+    traffic_on = 1'b1;
     check_idle_status();
     check_smp_dropped();
 
@@ -354,15 +432,18 @@ module fluke_rx_tb;
 
     // Channel 2 is disabled and hears a burst at the same time, and the
     // burst on channel 3 gives a length of 59
+    // Channels 1 and 3 start 15 and 21 samples after channel 0, so no FFT
+    // request waits and every window ends at the first write after it
     set_config(F_CHAN_ENABLE, 4, 4'hB);
     ring_write();
+    window_slack = 1;
     send_frame(0, 0, 0, 12345.0, 1200.0, 1200.0, 1, 1'b0, NO_ERROR, FRAME_MUST);
-    send_frame(1, 0, 7, -4400.0, 1200.0, 1200.0, 1, 1'b0, NO_ERROR, FRAME_MUST);
+    send_frame(1, 8, 7, -4400.0, 1200.0, 1200.0, 1, 1'b0, NO_ERROR, FRAME_MUST);
     send_frame(2, 0, 3, 18800.0, 1200.0, 1200.0, 1, 1'b0, NO_ERROR, FRAME_NONE);
     bad_length = new[1];
     bad_length[0] = 8'h5A;
     build_chips(3, 16'h2DD4, bad_length, 1, 1'b0, NO_ERROR, 59);
-    start_fsk(3, 0, 5, 26100.0, 1200.0, 1200.0);
+    start_fsk(3, 16, 5, 26100.0, 1200.0, 1200.0);
     stall_after_frames = 1;
     stall_at = 1;
     wait_stalled(burst_left(0) + 300);
@@ -388,11 +469,19 @@ module fluke_rx_tb;
     core_reset_at_boundary();
     clear_core_reset();
     start_bist(7'h7F);
-    finish_bist(7'h7F);
+    finish_bist(7'h7F, 1'b1);
     for (int c = 0; c < NUM_CH; c++)
       if (c != 2)
         expect_field($sformatf("chan_state[%0d] after BIST", c), F_CHAN_STATE + 3 * c, 3, 0);
     expect_counters(0, 0, 0);
+
+    // A second BIST must clear mbist_done at its start
+    start_bist(7'h70);
+    finish_bist(7'h70, 1'b1);
+
+    // Pad reset in mid-traffic: every field returns to its reset value
+    pad_reset();
+    check_idle_status();
     finish_run();
   endtask
 
@@ -491,6 +580,8 @@ module fluke_rx_tb;
     // to its fourth clk_smp edge goes to a channel above N, so smp_dropped
     // counts exactly the ones accepted after the reset.
     set_config(F_SMP_RESET, 1, 1);
+    for (int c = 0; c < NUM_CH; c++)
+      model_invalidate(c);
     ring_write();
     #3000;
     ring_read();
@@ -535,6 +626,7 @@ module fluke_rx_tb;
     #1;
     rst_n = 1'b1;
     spare_last = smp_edge + 3;
+    model_restart();
     send_frame(0, 130, 5, -6500.0, 1200.0, 1200.0, 1, 1'b0, NO_ERROR, FRAME_MUST);
     send_frame(1, 130, 0, 14000.0, 1200.0, 1200.0, 1, 1'b0, 51, FRAME_NONE);
     start_noise_burst(2, 130, 400, 1200.0);
@@ -621,6 +713,49 @@ module fluke_rx_tb;
     finish_run();
   endtask
 
+  // Test mode at the shift clock: the sample and ring trees run on
+  // clk_core, and the soft reset bits must not reset anything
+  task automatic send_core_words(input int count);
+    for (int k = 0; k < count; k++) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+      smp_iq = 24'($urandom);
+      smp_ch = 3'(4 + k % 4);
+      smp_valid = 1'b1;
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+      smp_valid = 1'b0;
+    end
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  task automatic run_shift();
+    #5;
+    rst_n = 1'b0;
+    repeat (20) @(posedge clk_core);
+    #1;
+    rst_n = 1'b1;
+    reset_done = 1'b1;
+    repeat (3) @(posedge clk_ring);
+    check_idle_status();
+
+    send_core_words(7);
+    ring_read();
+    show_status("test mode, 7 words above N");
+    expect_field("smp_dropped", F_SMP_DROPPED, 8, 7);
+
+    set_config(F_SMP_RESET, 1, 1);
+    set_config(F_CORE_RESET, 1, 1);
+    ring_write();
+    send_core_words(5);
+    ring_read();
+    show_status("test mode, soft resets set");
+    expect_field("smp_dropped with smp_reset set", F_SMP_DROPPED, 8, 12);
+    if (status[F_CORE_RESET_TAKEN])
+      fail("core_reset taken in test mode");
+    finish_run();
+  endtask
+
   // Clocks, watchdog and run selection
   initial begin
     real watchdog_ns;
@@ -638,22 +773,42 @@ module fluke_rx_tb;
     if (test == "virus")
       smp_period_ns = 12.0 * period_ns;
 
-    fork
-      forever #(period_ns / 2.0) clk_core = ~clk_core;
-      begin
-        #3.3;
-        forever #(smp_period_ns / 2.0) clk_smp = ~clk_smp;
-      end
-      // The ring phase keeps its edges at least 50 ps from any clk_smp edge
-      begin
-        #41.75;
-        forever #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
-      end
-    join_none
+    // The shift run drives clk_core at 20 MHz and the ring host from it
+    if (test == "shift") begin
+      period_ns = 50.0;
+      ring_period_ns = 50.0;
+      test_mode = 1'b1;
+    end
+    ring_sample_ns = RING_DRIVE_NS + ring_period_ns / 2.0;
+    load_model_tables();
+
+    if (test == "shift") begin
+      fork
+        forever #(period_ns / 2.0) clk_core = ~clk_core;
+        forever begin
+          @(clk_core);
+          clk_ring = clk_core;
+        end
+      join_none
+    end else begin
+      fork
+        forever #(period_ns / 2.0) clk_core = ~clk_core;
+        begin
+          #3.3;
+          forever #(smp_period_ns / 2.0) clk_smp = ~clk_smp;
+        end
+        // The ring phase keeps its edges at least 50 ps from any clk_smp edge
+        begin
+          #41.75;
+          forever #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
+        end
+      join_none
+    end
 
     case (test)
       "virus":    watchdog_ns = 12.0e6;
       "recovery": watchdog_ns = 40.0e6;
+      "shift":    watchdog_ns = 2.0e6;
       default:    watchdog_ns = 20.0e6;
     endcase
     fork
@@ -669,6 +824,7 @@ module fluke_rx_tb;
       "all":      run_all();
       "virus":    run_virus();
       "recovery": run_recovery();
+      "shift":    run_shift();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
   end

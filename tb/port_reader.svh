@@ -11,6 +11,12 @@ int  expect_length [MAX_EXPECTED];
 byte expect_payload [MAX_EXPECTED][0:63];
 real expect_offset [MAX_EXPECTED];
 bit  expect_seen [MAX_EXPECTED];
+int  expect_start [MAX_EXPECTED];
+int  expect_slack [MAX_EXPECTED];
+
+// Grant delay allowed for, in samples of the channel: 1 when no other
+// channel asks for the FFT near the same time
+int  window_slack;
 
 // Reader state
 byte frame_bytes [$];
@@ -29,6 +35,8 @@ bit  last_last;
 
 task automatic expect_frame(input int ch, input int length, input byte payload [],
                             input real offset_hz);
+  expect_start[expect_count] = source_start[ch];
+  expect_slack[expect_count] = window_slack;
   expect_channel[expect_count] = ch;
   expect_length[expect_count] = length;
   for (int k = 0; k < length; k++)
@@ -93,6 +101,63 @@ task automatic check_frame();
     if (frame_bytes[6 + k] != expect_payload[entry][k])
       fail($sformatf("channel %0d payload byte %0d is %02x, expected %02x",
                      ch, k, frame_bytes[6 + k], expect_payload[entry][k]));
+  check_header_exact(entry, rssi, offset);
+endtask
+
+// RSSI and offset against the bit-true model. The trigger is the first
+// armed sample above the threshold, and the window ends at the first write
+// of the channel after 512 - L more writes, later by up to the slack when
+// the FFT is busy.
+task automatic check_header_exact(input int entry, input int rssi, input int offset);
+  int    ch;
+  int    start;
+  int    from;
+  int    trigger;
+  int    previous;
+  int    value;
+  int    threshold;
+  int    spacing;
+  bit    rssi_match;
+  bit    offset_match;
+  string seen;
+
+  ch = expect_channel[entry];
+  if (!model_valid[ch] || expect_start[entry] < model_input_base[ch]
+      || expect_start[entry] >= arm_lost_at[ch]) begin
+    $display("[%0t] channel %0d header not compared, the model lost the sample stream", $time, ch);
+    return;
+  end
+  start = (expect_start[entry] - model_input_base[ch]) / 16;
+  threshold = field(config_word, F_RSSI_THRESHOLD, 16);
+  spacing = field(config_word, F_LINE_SPACING, 8);
+  rssi_match = 1'b0;
+  offset_match = 1'b0;
+  seen = "";
+  previous = -1;
+  for (int late = 0; late < 2; late++) begin
+    from = ARM_INDEX + late > start - 2 ? ARM_INDEX + late : start - 2;
+    trigger = model_trigger(ch, from, threshold);
+    if (trigger < 0 || trigger == previous)
+      continue;
+    previous = trigger;
+    if (rssi_after[ch][trigger % HISTORY] != rssi)
+      continue;
+    rssi_match = 1'b1;
+    for (int last = trigger + REQUEST_WRITES + 1;
+         last <= trigger + REQUEST_WRITES + 1 + expect_slack[entry] && last < model_outputs[ch]; last++) begin
+      value = model_offset(ch, last, spacing);
+      seen = {seen, $sformatf(" %0d", value)};
+      if (value == offset)
+        offset_match = 1'b1;
+    end
+  end
+  if (!rssi_match)
+    fail($sformatf("channel %0d header RSSI %0d, model %0d at sample %0d", ch, rssi,
+                   previous < 0 ? 0 : rssi_after[ch][previous % HISTORY], previous));
+  else if (!offset_match)
+    fail($sformatf("channel %0d header offset %0d, model gives%s", ch, offset, seen));
+  else
+    $display("[%0t] channel %0d header RSSI and offset match the model (offsets%s)", $time, ch, seen);
 endtask
 
 // Bytes are taken at clk_out rising edges. out_ready changes 3 ns after them.

@@ -2,7 +2,6 @@
 
 localparam int  RING_LEN = 296;
 localparam real RING_DRIVE_NS = 10.0;
-localparam real RING_SAMPLE_NS = 60.0;
 
 // Writable fields
 localparam int F_CORE_RESET = 0;
@@ -61,6 +60,11 @@ logic [RING_LEN-1:0]    ring_read_data;
 logic [RING_LEN-1:0]    status;
 int                     ring_update_smp_edge;
 int                     ring_accesses;
+realtime                ring_update_time;
+realtime                ring_snapshot_time;
+
+// ring_out is read half a ring period after the drive
+real                    ring_sample_ns;
 
 function automatic int field(input logic [RING_LEN-1:0] word, input int lsb, input int width);
   int value;
@@ -83,7 +87,7 @@ task automatic ring_access(input logic [RING_LEN-1:0] write_data);
     #(RING_DRIVE_NS);
     ring_en = 1'b1;
     ring_in = write_data[k];
-    #(RING_SAMPLE_NS - RING_DRIVE_NS);
+    #(ring_sample_ns - RING_DRIVE_NS);
     read_data[k] = ring_out;
     if (ring_accesses > 0 && $isunknown(ring_out))
       fail("ring_out unknown");
@@ -94,6 +98,8 @@ task automatic ring_access(input logic [RING_LEN-1:0] write_data);
   ring_in = 1'b0;
   @(posedge clk_ring);
   ring_update_smp_edge = smp_edges;
+  ring_snapshot_time = ring_update_time;
+  ring_update_time = $realtime;
   ring_read_data = read_data;
   ring_accesses = ring_accesses + 1;
 endtask
