@@ -106,4 +106,4 @@ clean:
 	rm -rf $(PROJECT)/build/fluke_rx $(PROJECT)/build/fluke_rx_n* $(PROJECT)/build/flow
 
 # Stages after placement
--include flow/late.mk
+include flow/late.mk

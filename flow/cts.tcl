@@ -1,0 +1,307 @@
+# Fluke-RX clock tree: a trunk from the clock pad, the tree below it, repair after it
+source [file join [file dirname [info script]] setup.tcl]
+source $project_dir/flow/scan_chains.tcl
+
+load_stage $build_dir/scan_stitch.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Sinks of clk_core, through the clock gates
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[clock_leaves [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+set clock_root [pad_net clk_core p2c]
+set sum_x 0.0
+set sum_y 0.0
+set leaves [clock_leaves $clock_root]
+foreach iterm $leaves {
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centroid_x [expr {$sum_x / [llength $leaves] / $dbu}]
+set centroid_y [expr {$sum_y / [llength $leaves] / $dbu}]
+puts [format "clk_core: %d sinks, centroid at %.1f %.1f um" [llength $leaves] $centroid_x $centroid_y]
+
+# Trunk from the pad to the centroid
+# One strong buffer right at the pad, then one every 450 um of Manhattan
+# distance, the last one at the centroid. insert_buffer keeps the net's name on
+# the load side, so the pad net becomes the tap net below the trunk. New nets
+# take names apart from the buffers', because a SPEF reader takes a node of a
+# net that shares an instance's name for a pin of that instance.
+lassign [[driver_of $clock_root] getAvgXY] found pad_x pad_y
+set pad_x [expr {$pad_x / double($dbu)}]
+set pad_y [expr {$pad_y / double($dbu)}]
+set trunk_length [expr {abs($centroid_x - $pad_x) + abs($centroid_y - $pad_y)}]
+set trunk_stages [expr {max(1, int(ceil($trunk_length / 450.0)))}]
+set tap_net [$clock_root getName]
+set trunk_nets {}
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+  set fraction [expr {double($stage) / $trunk_stages}]
+  set x [expr {$pad_x + 20.0 + ($centroid_x - $pad_x - 20.0) * $fraction}]
+  set y [expr {$pad_y + 20.0 + ($centroid_y - $pad_y - 20.0) * $fraction}]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $tap_net -location [list $x $y] \
+    -buffer_name clk_core_trunk -net_name clk_core_trunk_net]
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
+}
+puts [format "clk_core trunk: %.0f um in %d stages to net %s" $trunk_length [expr {$trunk_stages + 1}] $tap_net]
+
+# Double width and spacing on the trunk
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# Clock gates at the centroid of their sinks
+# Each gate gets a strong buffer at its output, because its own small output
+# stage would otherwise drive the long wires to the roots of its register and
+# SRAM trees.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set gated [clock_leaves [[$inst findITerm GCLK] getNet]]
+  foreach iterm $gated {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $gated] / $dbu}]
+  set y [expr {$sum_y / [llength $gated] / $dbu}]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  set gated_net [[[$inst findITerm GCLK] getNet] getName]
+  lappend gated_nets $gated_net
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $gated_net \
+    -buffer_name clk_gate_drive -net_name clk_gate_drive_net]
+  [$block findInst [get_full_name $buffer]] setLocation {*}[$inst getLocation]
+}
+
+# Early tap for the divider and the test clock muxes
+# These sinks feed further trees, so they leave the trunk one stage before its
+# end, and their own sinks land in the window of the clk_core registers.
+set early_pins {}
+foreach iterm [[$block findNet $tap_net] getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {u_clk_rst\.(divider_|u_(out|port|smp|ring)_mux)} [$inst getName]]} {
+    lappend early_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $tap_net -load_pins $early_pins \
+  -location [list $centroid_x $centroid_y] -buffer_name clk_core_early -net_name clk_core_early_net]
+set early_buffer [$block findInst [get_full_name $buffer]]
+$early_buffer setLocation [expr {int($centroid_x * $dbu)}] [expr {int($centroid_y * $dbu)}]
+[$early_buffer findITerm A] disconnect
+[$early_buffer findITerm A] connect [$block findNet [lindex $trunk_nets end]]
+set early_net [[[$early_buffer findITerm X] getNet] getName]
+puts "early tap: [llength $early_pins] pins on $early_net"
+
+# Nets that get a tree: the tap, the early tap, the gated nets and the muxed trees
+set tree_nets [list $tap_net $early_net {*}$gated_nets]
+foreach inst [$block getInsts] {
+  if {[regexp {u_clk_rst\.u_(port|smp|ring)_mux} [$inst getName]]} {
+    lappend tree_nets [[[$inst findITerm X] getNet] getName]
+  }
+}
+
+# Tree
+# Sink clusters of 8 and a buffer every 200 um hold the Liberty fanout limit of 8,
+# which applies to clock nets too.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+
+detailed_placement
+
+# Timing with the built tree, both corners
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/fluke_rx_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register clock pins below a clock net, through buffers, stopping at clock gates
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[register_pins $output] }
+    } elseif {[[$inst getMaster] isBlock] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Mean slow latency of clock pins, counted from the rising edge of their clock
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set clock [lindex [get_property $pin clocks] 0]
+    set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] - $edge}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Branch balancing
+# The tree builder balances each listed net alone, so the gated branches and
+# the ungated registers of the tap net end at different depths. Buffers go in
+# at the root of every early branch until its mean is within 0.1 ns of the
+# latest one at the slow corner.
+set branch_roots {}
+foreach iterm [[$block findNet $tap_net] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {![is_buffer $inst]} continue
+  set pins [register_pins [[$inst findITerm X] getNet]]
+  if {[llength $pins]} {
+    dict set branch_roots [$inst getName]/A $pins
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    dict set branch_roots [$inst getName]/CLK [register_pins [[$inst findITerm GCLK] getNet]]
+  }
+}
+set means {}
+dict for {root pins} $branch_roots {
+  dict set means $root [mean_latency $pins]
+}
+
+# The early tap's sinks are balanced one by one, each on the registers that it
+# clocks: the divider on the clk_port registers, and each test clock mux on its
+# tree as the shift mode runs it. Neither can be timed directly here (a
+# generated clock's source latency is not updated after an edit, and the muxes
+# pass clk_core only in the shift mode), so each is taken as the arrival at its
+# pin plus the offset to its registers, measured once.
+set offsets {}
+set divider_clocks [get_pins u_core.u_clk_rst.divider_*/CLK]
+# The two divider registers feed each other, so they share one leaf and one delay
+set divider_leaf [[sta::sta_to_db_pin [lindex $divider_clocks 0]] getNet]
+foreach pin [lrange $divider_clocks 1 end] {
+  set iterm [sta::sta_to_db_pin $pin]
+  $iterm disconnect
+  $iterm connect $divider_leaf
+}
+estimate_parasitics -placement
+foreach {tree mux} {port u_port_mux smp u_smp_mux ring u_ring_mux} {
+  set mux_inst [$block findInst u_core.u_clk_rst.$mux.u_mux]
+  set registers [register_pins [[$mux_inst findITerm X] getNet]]
+  set functional_input [get_pins u_core.u_clk_rst.$mux.u_mux/A0]
+  set offset [expr {[mean_latency $registers] - [get_property $functional_input arrival_max_rise]}]
+  if {$tree eq "port"} {
+    set divider_offset [expr {[mean_latency $registers] - [mean_latency $divider_clocks]}]
+    dict set branch_roots divider $divider_clocks
+    dict set offsets divider $divider_offset
+  }
+  dict set branch_roots $mux [list [get_pins u_core.u_clk_rst.$mux.u_mux/A1]]
+  dict set offsets $mux $offset
+}
+dict for {root offset} $offsets {
+  dict set means $root [expr {[mean_latency [dict get $branch_roots $root]] + $offset}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set inserted 0
+dict for {root pins} $branch_roots {
+  set mean [dict get $means $root]
+  set offset [expr {[dict exists $offsets $root] ? [dict get $offsets $root] : 0.0}]
+  set root_pins [expr {[dict exists $offsets $root] ? $pins : [get_pins $root]}]
+  while {$mean < $latest - 0.1 && $inserted < 300} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $root_pins 0]] \
+      -load_pins $root_pins -buffer_name clk_core_balance -net_name clk_core_balance_net]
+    set new_inst [$block findInst [get_full_name $buffer]]
+    $new_inst setLocation {*}[[[sta::sta_to_db_pin [lindex $root_pins 0]] getInst] getLocation]
+    $new_inst setPlacementStatus PLACED
+    incr inserted
+    set mean [expr {[mean_latency $pins] + $offset}]
+  }
+  dict set means $root $mean
+}
+dict for {root mean} $means {
+  puts [format "branch %-45s mean %.3f ns" $root $mean]
+}
+
+# SRAM clock lead
+# Each SRAM clock pin is held 0.2 to 0.3 ns ahead of the registers at the
+# SRAM's pins, for the SRAM's input hold. The macro tree ends early, so
+# buffers go in front of both clock pins until the lead is down to that.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      set neighbours [$net getITerms]
+    } else {
+      set driver [driver_of $net]
+      while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+      }
+      set neighbours [expr {$driver eq "NULL" ? {} : [list $driver]}]
+    }
+    foreach neighbour $neighbours {
+      set flop [$neighbour getInst]
+      if {[is_scan_flop $flop]} { lappend registers [get_pins [$flop getName]/CLK] }
+    }
+  }
+  [$inst findITerm A_BIST_CLK] disconnect
+  [$inst findITerm A_BIST_CLK] connect [[$inst findITerm A_CLK] getNet]
+  set clock_pins [list [get_pins [$inst getName]/A_CLK] [get_pins [$inst getName]/A_BIST_CLK]]
+  for {set step 0} {$step < 12} {incr step} {
+    set lead [expr {[mean_latency $registers] - [get_property [lindex $clock_pins 0] arrival_max_rise]}]
+    if {$lead <= 0.3} break
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $clock_pins 0]] \
+      -load_pins $clock_pins -buffer_name clk_sram_delay -net_name clk_sram_delay_net]
+    set new_inst [$block findInst [get_full_name $buffer]]
+    lassign [[sta::sta_to_db_pin [lindex $clock_pins 0]] getAvgXY] found x y
+    $new_inst setLocation $x $y
+    $new_inst setPlacementStatus PLACED
+  }
+  puts [format "SRAM %-50s lead %.3f ns over %d registers" [$inst getName] $lead [llength [lsort -unique $registers]]]
+}
+detailed_placement
+
+# Exceptions for this session only
+# With both corners loaded the timer takes clk_port's latency from the wrong
+# corner (2.2 ns for 4.8 at the slow one), and repair had put 25 delay cells on
+# one path into it. Paths between clk_core and its divided clocks are left to
+# sign-off, which loads one corner at a time. The SDC times port inputs from
+# the pad edge of their clock, so after the tree they ask for the whole
+# insertion delay as hold (fourteen delay cells on rst_n, which then failed
+# its recovery check).
+foreach divided {clk_port clk_out} {
+  set_false_path -from [get_clocks clk_core] -to [get_clocks $divided]
+  set_false_path -from [get_clocks $divided] -to [get_clocks clk_core]
+}
+set_false_path -hold -from [all_inputs]
+
+# Timing repair after the tree
+# Setup repair is held to the worst endpoint and 20 passes while the RTL is
+# still open. Hold is repaired with a margin of 0.1 ns and may cost setup.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 20
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,57 @@
+# Fluke-RX stages after placement: scan chains, clock tree, routing, final views
+# Included by the Makefile, whose hash, stamps and PLACE_HASH it builds on.
+
+# These tools run on six threads, pinned so that runs repeat
+LATE_OPENROAD := openroad -exit -no_init -threads 6
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+# Inputs by stage
+SCAN_STITCH_HASH := $(call hash,flow/scan_stitch.tcl flow/scan_chains.tcl)-$(PLACE_HASH)
+CTS_HASH := $(call hash,flow/cts.tcl flow/report_clocks.tcl constraints/fluke_rx_shift.sdc)-$(SCAN_STITCH_HASH)
+ROUTE_HASH := $(call hash,flow/route.tcl)-$(CTS_HASH)
+FINISH_HASH := $(call hash,flow/finish.tcl)-$(ROUTE_HASH)
+GDS_HASH := $(call hash,flow/seal_fill.py)-$(FINISH_HASH)
+
+SCAN_STITCH_STAMP := $(STAMPS)/scan_stitch-$(shell echo '$(SCAN_STITCH_HASH)' | sha256sum | cut -c1-16)
+CTS_STAMP := $(STAMPS)/cts-$(shell echo '$(CTS_HASH)' | sha256sum | cut -c1-16)
+ROUTE_STAMP := $(STAMPS)/route-$(shell echo '$(ROUTE_HASH)' | sha256sum | cut -c1-16)
+FINISH_STAMP := $(STAMPS)/finish-$(shell echo '$(FINISH_HASH)' | sha256sum | cut -c1-16)
+GDS_STAMP := $(STAMPS)/gds-$(shell echo '$(GDS_HASH)' | sha256sum | cut -c1-16)
+
+.PHONY: scan_stitch cts route finish gds drc route_picture
+scan_stitch: $(SCAN_STITCH_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
+gds: $(GDS_STAMP)
+
+# Each stage reads the database of the one before. A clock report in both modes
+# and at both corners follows the tree and the final database.
+define late_stage
+$(2): | $(3) $(STAMPS)
+	BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
+	$(foreach mode,$(4),$(foreach corner,slow fast,STAGE=$(if $(filter finish,$(1)),final,$(1)) MODE=$(mode) CORNER=$(corner) BUILD_DIR=$(BUILD) \
+	  $(LATE_OPENROAD) flow/report_clocks.tcl > $(BUILD)/$(1)_clocks_$(mode)_$(corner).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)_clocks_$(mode)_$(corner).log; exit 1);))
+	touch $$@
+endef
+$(eval $(call late_stage,scan_stitch,$(SCAN_STITCH_STAMP),$(PLACE_STAMP),))
+$(eval $(call late_stage,cts,$(CTS_STAMP),$(SCAN_STITCH_STAMP),func shift))
+$(eval $(call late_stage,route,$(ROUTE_STAMP),$(CTS_STAMP),))
+$(eval $(call late_stage,finish,$(FINISH_STAMP),$(ROUTE_STAMP),func shift))
+
+# Seal ring and fill on the streamed layout
+$(GDS_STAMP): | $(FINISH_STAMP)
+	$(PYTHON_EXE) flow/seal_fill.py $(BUILD)/fluke_rx.def $(BUILD)/fluke_rx_unfilled.gds \
+	  $(BUILD)/fluke_rx_sealed.gds $(BUILD)/fluke_rx.gds > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+	touch $@
+
+# The kit's DRC with density, main rules only, as a release of this size runs it
+drc: $(GDS_STAMP)
+	rm -rf $(BUILD)/drc
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(BUILD)/fluke_rx.gds --topcell=fluke_rx --run_dir=$(BUILD)/drc \
+	  --mp=6 --density_thr=6 --disable_extra_rules > $(BUILD)/drc.log 2>&1 || (tail -20 $(BUILD)/drc.log; exit 1)
+
+# Picture of the routed design
+route_picture: $(FINISH_STAMP)
+	$(PYTHON_EXE) flow/snapshot.py $(BUILD)/fluke_rx.def $(BUILD)/route.png
