@@ -45,3 +45,12 @@ The record of each run is in the file named in the last column.
      -
      - 52.89% at the floorplan, 56.05% placed, die 2520 um
      - placement.rst
+   * - working tree between 5e8421a and 1a9ea8b
+     - routed, filled, sealed GDS
+     - -0.516
+     - -6.33
+     - -0.030 (port inputs aside)
+     - 0
+     - 0 router; density misses in the deck
+     - die 2520 um
+     - first-full-pass.rst
