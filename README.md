@@ -10,41 +10,50 @@ the decoded frames for an 8-bit output port. A serial register ring on its
 own clock carries configuration, status and memory BIST. The chip is one flat
 level with its 69-pad ring and seven SRAMs.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The figures below come from commit f7be494 (RTL of commit 1a9ea8b) unless a
-row names another run. The design is not signed off.
+The picture is the first routed pass (runs/first-full-pass.rst). The table's
+figures come from commit f7be494 (RTL of commit 1a9ea8b) for synthesis and
+placement, from commit 1e943b3 for the bench and mutants, and from the first
+routed pass, which was placed from a working tree between commits and is
+marked so. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 8.474 ns at the slow corner, 5% OCV, 0.25 ns uncertainty | placed WNS -0.355 ns, ideal clocks | runs/placement.rst |
-| Placed timing | within 5% of the period (-0.42 ns) | -0.355 ns, 6 endpoints in the FFT | runs/placement.rst |
-| Hold | met at the fast corner | -0.232 ns before the clock tree | runs/placement.rst |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 62,424 logic cells, 7 SRAMs | runs/trial-synthesis.rst |
+| Core clock, placed | 8.474 ns, slow corner, 5% OCV, 0.25 ns uncertainty; within 5% of the period (-0.42 ns) | WNS -0.355 ns, ideal clocks | runs/placement.rst |
+| Core clock, routed | WNS 0 in sign-off | -0.78 ns, 115 endpoints, FFT twiddle product to memory A | first routed pass, sign-off timing |
+| Hold | 0 at every corner | -1.64 ns at the sample inputs (port budgets count from the pin); -0.03 ns inside | first routed pass |
+| Clock insertion | at most 3.5 ns from the pad | 4.51 ns | first routed pass |
+| Clock skew | at most 0.6 ns over every sink | 0.91 ns (func), 1.46 ns (shift) | first routed pass |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 62,424 logic cells at N = 4, 7 SRAMs | runs/trial-synthesis.rst |
 | Utilization | 53% at the floorplan | 52.89% | runs/placement.rst |
 | Die | square, enlarged only for the pads | 2520 um, set by the core | runs/placement.rst |
-| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` |
-| Offset latency | at most 6,000 cycles | 3,171 | bench |
-| Coverage | 90% of lines and branches | 97.3% and 95.6% | sign-off coverage, commit ec94cef |
-| Mutants | 26 of 30 and 14 of 20 caught | 16 of 30, control passes | sign-off mutants, commit 1a9ea8b |
-| Clock insertion and skew | 3.5 ns and 0.6 ns | not yet built to target | |
+| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus`, 1e943b3 |
+| Offset latency | at most 6,000 cycles | 3,171 | bench, 1e943b3 |
+| Coverage | 90% of lines and branches | 94.7% and 90.9% | CI at ec0ffb4 |
+| Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | sign-off mutants, 1e943b3 |
+| Routing | no overflow, no router or antenna violation | 0, 0, 0 | first routed pass |
+| DRC with density | clean | Metal2 density 24.5% (35% needed), 27 Metal2 and Metal3 windows | first routed pass |
 | Static IR drop | 24 mV (1.6% at virus power) | not run | |
-| DRC, LVS, GDS with seal ring and fill | clean | not run | |
+| LVS | clean | not run | |
 
 ## Closed and open
 
 Closed: the specification, review table and interface; the reference models
 of every unit and the end-to-end model of a channel; the full RTL at four
-channels; the top-level bench (four runs, 33 s) passing in sign-off on the
+channels; the top-level bench (five runs, 34 s) passing in sign-off on the
 RTL as written and as the synthesis front end reads it; unit benches of every
 unit held bit for bit to the models; coverage; constraints for both modes;
-the flow through placement within 5% of the period; the floorplan check.
+the flow through placement within 5% of the period; the floorplan check; CI.
 
-Open: mutants (16 of 30 caught, listed in `signoff/pending`); the size
-(twice the planned 31,000 cells, see runs/trial-synthesis.rst); six FFT
-paths short by up to 0.355 ns; scan stitching, clock tree, routing, chip
-finishing, power and IR drop, DRC and LVS, which are in progress in
-`flow/late.mk`.
+Open: mutants (21 of 30 caught, listed in `signoff/pending`); the size
+(twice the planned 31,000 cells, see runs/trial-synthesis.rst); the FFT path
+from the twiddle product to memory A, which needs a register after the
+butterfly add; clock insertion and skew, which need smaller clock gates
+placed with their logic; hold at the ports; Metal2 and Metal3 fill density;
+power, IR drop and LVS, which have not run. The stages after placement
+(`make gds`) have been run one by one but not yet end to end from one
+commit, and `make signoff` does not exist yet.
 
 ## Use
 
