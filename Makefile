@@ -46,7 +46,7 @@ SCAN_STAMP := $(STAMPS)/scan-$(shell echo '$(SCAN_HASH)' | sha256sum | cut -c1-1
 PDN_STAMP := $(STAMPS)/pdn-$(shell echo '$(PDN_HASH)' | sha256sum | cut -c1-16)
 PLACE_STAMP := $(STAMPS)/place-$(shell echo '$(PLACE_HASH)' | sha256sum | cut -c1-16)
 
-.PHONY: all flow synth floorplan pads macros scan pdn place check picture clean test ci
+.PHONY: all flow synth floorplan pads macros scan pdn place check picture clean test ci signoff
 all: flow
 flow: place check
 
@@ -101,6 +101,10 @@ test:
 
 ci:
 	tests/ci.sh
+
+# Every result from this checkout to GDS, then the sign-off command and our own checks
+signoff: gds
+	tests/signoff.sh
 
 clean:
 	rm -rf $(PROJECT)/build/fluke_rx $(PROJECT)/build/fluke_rx_n* $(PROJECT)/build/flow
