@@ -34,8 +34,8 @@ marked so. The design is not signed off.
 | Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | sign-off mutants, 1e943b3 |
 | Routing | no overflow, no router or antenna violation | 0, 0, 0 | first routed pass |
 | DRC with density | clean | Metal2 density 24.5% (35% needed), 27 Metal2 and Metal3 windows | first routed pass |
-| Static IR drop | 24 mV (1.6% at virus power) | not run | |
-| LVS | clean | not run | |
+| Static IR drop | 24 mV (1.6% at virus power) | 1.51 mV on VDD, 1.48 mV on VSS (0.13%, 0.12%) | first routed pass, runs/first-signoff.rst |
+| LVS | clean | 25 of 25 items pass | first routed pass, runs/first-signoff.rst |
 
 ## Closed and open
 
@@ -50,8 +50,10 @@ Open: mutants (21 of 30 caught, listed in `signoff/pending`); the size
 (twice the planned 31,000 cells, see runs/trial-synthesis.rst); the FFT path
 from the twiddle product to memory A, which needs a register after the
 butterfly add; clock insertion and skew, which need smaller clock gates
-placed with their logic; hold at the ports; Metal2 and Metal3 fill density;
-power, IR drop and LVS, which have not run. The stages after placement
+placed with their logic; hold at the ports and the reset's removal check;
+the output pads' limits at the 10 pF board load; Metal2 and Metal3 fill
+density. Power, IR drop and LVS passed on the first routed pass, which was
+placed from a working tree, so they are not yet figures of one commit. The stages after placement
 (`make gds`) have been run one by one but not yet end to end from one
 commit, and `make signoff` does not exist yet.
 
