@@ -54,3 +54,12 @@ The record of each run is in the file named in the last column.
      - 0 router; density misses in the deck
      - die 2520 um
      - first-full-pass.rst
+   * - c8495e6
+     - routed, final views (make gds from a clean checkout)
+     - -0.477
+     - -5.83
+     - -0.034 (port inputs aside)
+     - 0
+     - 0 router, 0 antenna
+     - 56.05% placed, die 2520 um
+     - rebuild-c8495e6.rst

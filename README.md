@@ -12,19 +12,20 @@ level with its 69-pad ring and seven SRAMs.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the first routed pass (runs/first-full-pass.rst). The table's
-figures come from commit f7be494 (RTL of commit 1a9ea8b) for synthesis and
-placement, from commit 1e943b3 for the bench and mutants, and from the first
-routed pass, which was placed from a working tree between commits and is
-marked so. The design is not signed off.
+The picture is the routed layout of commit c8495e6, rebuilt from a clean
+checkout (runs/rebuild-c8495e6.rst). The table's figures come from that
+commit for synthesis, placement and routing (RTL of commit 1a9ea8b), from
+commit 1e943b3 for the bench and mutants, and from the first routed pass,
+which was placed from a working tree between commits, for the sign-off
+figures that are marked so. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, placed | 8.474 ns, slow corner, 5% OCV, 0.25 ns uncertainty; within 5% of the period (-0.42 ns) | WNS -0.355 ns, ideal clocks | runs/placement.rst |
-| Core clock, routed | WNS 0 in sign-off | -0.78 ns, 115 endpoints, FFT twiddle product to memory A | first routed pass, sign-off timing |
-| Hold | 0 at every corner | -1.64 ns at the sample inputs (port budgets count from the pin); -0.03 ns inside | first routed pass |
-| Clock insertion | at most 3.5 ns from the pad | 4.51 ns | first routed pass |
-| Clock skew | at most 0.6 ns over every sink | 0.91 ns (func), 1.46 ns (shift) | first routed pass |
+| Core clock, routed | WNS 0 in sign-off | -0.477 ns in the flow's extracted report; -0.78 ns in sign-off on the first pass (FFT twiddle product to memory A) | runs/rebuild-c8495e6.rst, runs/first-signoff.rst |
+| Hold | 0 at every corner | -0.034 ns inside the core; -1.64 ns at the sample inputs in sign-off on the first pass (port budgets count from the pin) | runs/rebuild-c8495e6.rst, runs/first-signoff.rst |
+| Clock insertion | at most 3.5 ns from the pad | 3.87 ns | runs/rebuild-c8495e6.rst |
+| Clock skew | at most 0.6 ns over every sink | 0.68 ns (func), 1.34 ns (shift) | runs/rebuild-c8495e6.rst |
 | Size | about 31,000 cells (limit 1.5 x 62,000) | 62,424 logic cells at N = 4, 7 SRAMs | runs/trial-synthesis.rst |
 | Utilization | 53% at the floorplan | 52.89% | runs/placement.rst |
 | Die | square, enlarged only for the pads | 2520 um, set by the core | runs/placement.rst |
@@ -32,7 +33,7 @@ marked so. The design is not signed off.
 | Offset latency | at most 6,000 cycles | 3,171 | bench, 1e943b3 |
 | Coverage | 90% of lines and branches | 94.7% and 90.9% | CI at ec0ffb4 |
 | Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | sign-off mutants, 1e943b3 |
-| Routing | no overflow, no router or antenna violation | 0, 0, 0 | first routed pass |
+| Routing | no overflow, no router or antenna violation | 0, 0, 0 | runs/rebuild-c8495e6.rst |
 | DRC with density | clean | Metal2 density 24.5% (35% needed), 27 Metal2 and Metal3 windows | first routed pass |
 | Static IR drop | 24 mV (1.6% at virus power) | 1.51 mV on VDD, 1.48 mV on VSS (0.13%, 0.12%) | first routed pass, runs/first-signoff.rst |
 | LVS | clean | 25 of 25 items pass | first routed pass, runs/first-signoff.rst |
@@ -53,9 +54,8 @@ butterfly add; clock insertion and skew, which need smaller clock gates
 placed with their logic; hold at the ports and the reset's removal check;
 the output pads' limits at the 10 pF board load; Metal2 and Metal3 fill
 density. Power, IR drop and LVS passed on the first routed pass, which was
-placed from a working tree, so they are not yet figures of one commit. The stages after placement
-(`make gds`) have been run one by one but not yet end to end from one
-commit, and `make signoff` does not exist yet.
+placed from a working tree, so they are not yet figures of one commit. `make gds` has run end to end from a clean
+checkout; `make signoff` exists but has not run end to end.
 
 ## Use
 
