@@ -66,3 +66,22 @@ reason = "lockup latches where a scan chain moves from one test-mode clock tree 
 # is full and the FFT runs back to back
 [power]
 from_ns = "virus_from_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_ch[*].u_fifo.rd_gray", "u_core.g_ch[*].u_fifo.wr_gray", "u_core.g_ch[*].u_fifo.rd_bin", "u_core.u_clk_rst.core_run", "u_core.u_clk_rst.smp_run", "u_core.u_reg_ring.cfg_req", "u_core.u_reg_ring.cfg_ack", "u_core.u_reg_ring.st_req", "u_core.u_reg_ring.st_ack", "u_core.u_reg_ring.setting", "u_core.u_smp_capture.dropped_gray", "u_core.u_smp_capture.overflow_gray", "u_core.u_smp_capture.dropped[7]", "u_core.u_smp_capture.overflows[7]"]
+reason = "Gray-coded FIFO pointers and counters, run states of the other side of each FIFO, the toggles of the ring's configuration and status handshakes, and the ring's soft-reset bits; synthesis merges the top bit of a binary count with the same bit of its Gray code"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clk_rst.u_ring_reset.u_sync.stage1", "u_core.u_clk_rst.u_ring_reset.u_sync.stage2", "u_core.u_clk_rst.u_smp_reset.u_sync.stage1", "u_core.u_clk_rst.u_smp_reset.u_sync.stage2"]
+modes = ["func"]
+reason = "the pad reset asserts every domain at once and is released through each domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_ring.st_snap", "u_core.u_reg_ring.cfg_hold", "u_core.g_ch[*].u_fifo.mem"]
+to = ["u_core.u_reg_ring.status_copy", "u_core.u_reg_ring.cfg_core", "u_core.g_ch[*].u_dec.sample_i", "u_core.g_ch[*].u_dec.sample_q"]
+reason = "status snapshot and configuration held stable while the synchronized request is in flight, and CDC FIFO words read only once the synchronized write pointer shows them"
