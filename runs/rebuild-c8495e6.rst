@@ -61,5 +61,40 @@ the flow's own reports, in one session per corner; the sign-off command has
 not yet run on this layout, and the seal ring and fill were still being
 added when this record was written.
 
+Own checks on the final views
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, final netlist (``scripts/scan_shift.py``)
+     - chains 1 to 3 pass (every alternating and random bit out after
+       exactly 2528, 2528 and 2522 shifts); chain 0 fails, because the
+       ``out_port`` register that captures ``out_ready`` on the falling
+       edge sits at position 2522 of 2528 and shortens the shift by one.
+       The ring's soft-reset bits and all 12 synchronizer stages are on the
+       chains, and shifting through them reset nothing.
+   * - MBIST through the ring, final netlist (``scripts/mbist_sim.py``)
+     - 7 of 7 memories pass
+   * - insertion and skew from the pad (``scripts/clock_insertion.tcl``)
+     - func: insertion 3.868 ns, skew 1.426 ns over every sink, the early
+       end being the port-clock divider at 2.442 ns, which is tapped early
+       on purpose; shift: skew 2.078 ns, the late end being the
+       ``out_ready`` register at 4.519 ns. ``clk_smp`` and ``clk_ring``
+       pass (2.152 and 1.754 ns, skew 0.219 and 0.172 ns)
+   * - hold cells on SRAM inputs (``scripts/sram_hold_cells.tcl``)
+     - 869 delay cells and 1,069 other buffers on the inputs of the seven
+       SRAMs
+   * - sign-off ``size``, ``structure``, ``placement``, ``antenna``,
+       ``crossings`` (with the crossings listed by scheme)
+     - pass
+   * - sign-off ``routing``
+     - fails only on the port nets on the bond pads (tool row)
+
+The flow's own clock report leaves the divider registers out of the skew,
+which is why it reads 0.684 ns where our script reads 1.426 ns.
+
 .. image:: routed.png
    :width: 400
