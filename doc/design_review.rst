@@ -121,9 +121,11 @@ ring and MBIST, 18).
      - high
      - With ``test_mode`` = 1 each domain's reset is ``rst_n`` itself, and the
        soft-reset bits and the FIFO flush terms are gated off.
-     - scan shift simulation through every chain. The committed flow does not
-       stitch the chains yet. On a first stitched snapshot chain 3 came out one
-       shift early because of a falling-edge flop in ``out_port``.
+     - scan shift simulation through every chain on the final netlist of
+       commit c8495e6: chains 1 to 3 pass with the ring's soft-reset bits and
+       every synchronizer stage on them and nothing reset; chain 0 comes out
+       one shift early through the falling-edge ``out_ready`` register at
+       position 2522, which must move to the head of a chain
      - open
    * - L4
      - BIST of the frame FIFO while a frame is being sent puts BIST patterns on
@@ -154,9 +156,11 @@ ring and MBIST, 18).
      - The divider and the test clock muxes are clocked from early taps, the
        divider is placed beside the east pads, and their sinks are balanced
        with ``clk_core``.
-     - clock insertion and skew over every sink in both modes. A first clock
-       tree snapshot on the working tree gave 5.24 ns insertion and 2.33 ns
-       skew against 3.5 and 0.6 ns.
+     - clock insertion and skew over every sink in both modes, on the final
+       layout of commit c8495e6: insertion 3.87 ns, skew 1.43 ns in func
+       (the divider is the early end) and 2.08 ns in shift (the ``out_ready``
+       register is the late end); the ``clk_port`` registers themselves sit at
+       3.66 to 3.72 ns, inside the window of the ``clk_core`` registers
      - open
    * - B2
      - SRAM input hold is 0.91 ns at the slow corner, and about 574 inputs
@@ -165,8 +169,10 @@ ring and MBIST, 18).
      - Each SRAM clock pin is tapped about 0.25 ns ahead of the registers at
        its pins, and the remaining delay cells are budgeted in the channel
        between the macro rows.
-     - hold at both corners after clock tree insertion, with the hold cells on
-       SRAM inputs counted. Hold repair has not run yet.
+     - hold at both corners after the tree, with the hold cells on SRAM inputs
+       counted: on the final layout of commit c8495e6 hold inside the core
+       misses by 0.034 ns at the fast corner, with 869 delay cells on the SRAM
+       inputs
      - open
    * - B3
      - The ``out_ready`` input delay counts from ``clk_out`` at the pin, and
