@@ -25,7 +25,10 @@ figures that are marked so. The design is not signed off.
 | Core clock, routed | WNS 0 in sign-off | -0.477 ns in the flow's extracted report; -0.78 ns in sign-off on the first pass (FFT twiddle product to memory A) | runs/rebuild-c8495e6.rst, runs/first-signoff.rst |
 | Hold | 0 at every corner | -0.034 ns inside the core; -1.64 ns at the sample inputs in sign-off on the first pass (port budgets count from the pin) | runs/rebuild-c8495e6.rst, runs/first-signoff.rst |
 | Clock insertion | at most 3.5 ns from the pad | 3.87 ns | runs/rebuild-c8495e6.rst |
-| Clock skew | at most 0.6 ns over every sink | 0.68 ns (func), 1.34 ns (shift) | runs/rebuild-c8495e6.rst |
+| Clock skew | at most 0.6 ns over every sink | func 0.68 ns without and 1.43 ns with the early-tapped divider registers; shift 2.08 ns | runs/rebuild-c8495e6.rst |
+| Scan shift on the final netlist | every bit through every chain | chains 1 to 3 pass, chain 0 one shift early (falling-edge register) | runs/rebuild-c8495e6.rst |
+| MBIST on the final netlist | every memory passes | 7 of 7 | runs/rebuild-c8495e6.rst |
+| Crossings | every crossing with a listed scheme | pass | sign-off on the final netlist of c8495e6 |
 | Size | about 31,000 cells (limit 1.5 x 62,000) | 62,424 logic cells at N = 4, 7 SRAMs | runs/trial-synthesis.rst |
 | Utilization | 53% at the floorplan | 52.89% | runs/placement.rst |
 | Die | square, enlarged only for the pads | 2520 um, set by the core | runs/placement.rst |
