@@ -93,6 +93,22 @@ Own checks on the final views
    * - sign-off ``routing``
      - fails only on the port nets on the bond pads (tool row)
 
+Sign-off timing on this layout (``--only timing,layout``) passes corners,
+sdc, constrained, exceptions, clocks and parasitics, and fails:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.9404 ns, u_core.u_fft.stage[2] to
+       u_core.g_ch[1].u_bb.u_sram.addr_q[7]; 117 of 20840 endpoints miss
+  fail removal/func/slow_1p08V_125C: -2.7754 ns, rst_n to the port reset synchronizer
+  fail hold/func/slow_1p08V_125C: -1.5914 ns, smp_iq[18] to u_core.u_smp_capture.iq_q[18]
+  fail output_setup/shift/slow_1p08V_125C: -2.2111 ns, clk_core to clk_out
+  fail slew and capacitance: the output pads at the 10 pF board load
+
+The FFT's read address to the burst buffers crosses the core from the FFT to
+a buffer in the north row, so the register at the SRAM pins is where the
+extra stage must go, together with the one after the butterfly add.
+
 The flow's own clock report leaves the divider registers out of the skew,
 which is why it reads 0.684 ns where our script reads 1.426 ns.
 

@@ -22,8 +22,8 @@ figures that are marked so. The design is not signed off.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, placed | 8.474 ns, slow corner, 5% OCV, 0.25 ns uncertainty; within 5% of the period (-0.42 ns) | WNS -0.355 ns, ideal clocks | runs/placement.rst |
-| Core clock, routed | WNS 0 in sign-off | -0.477 ns in the flow's extracted report; -0.78 ns in sign-off on the first pass (FFT twiddle product to memory A) | runs/rebuild-c8495e6.rst, runs/first-signoff.rst |
-| Hold | 0 at every corner | -0.034 ns inside the core; -1.64 ns at the sample inputs in sign-off on the first pass (port budgets count from the pin) | runs/rebuild-c8495e6.rst, runs/first-signoff.rst |
+| Core clock, routed | WNS 0 in sign-off | -0.94 ns in sign-off, 117 endpoints, FFT to the burst-buffer SRAM address and to memory A (-0.48 ns in the flow's report) | runs/rebuild-c8495e6.rst |
+| Hold | 0 at every corner | -0.034 ns inside the core; -1.59 ns at the sample inputs in sign-off (port budgets count from the pin) | runs/rebuild-c8495e6.rst |
 | Clock insertion | at most 3.5 ns from the pad | 3.87 ns | runs/rebuild-c8495e6.rst |
 | Clock skew | at most 0.6 ns over every sink | func 0.68 ns without and 1.43 ns with the early-tapped divider registers; shift 2.08 ns | runs/rebuild-c8495e6.rst |
 | Scan shift on the final netlist | every bit through every chain | chains 1 to 3 pass, chain 0 one shift early (falling-edge register) | runs/rebuild-c8495e6.rst |
