@@ -34,8 +34,8 @@ figures that are marked so. The design is not signed off.
 | Die | square, enlarged only for the pads | 2520 um, set by the core | runs/placement.rst |
 | Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus`, 1e943b3 |
 | Offset latency | at most 6,000 cycles | 3,171 | bench, 1e943b3 |
-| Coverage | 90% of lines and branches | 94.7% and 90.9% | CI at ec0ffb4 |
-| Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | sign-off mutants, 1e943b3 |
+| Coverage | 90% of lines and branches | 94.8% and 91.2% | CI at 6799ea7 |
+| Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | CI at 6799ea7 |
 | Routing | no overflow, no router or antenna violation | 0, 0, 0 | runs/rebuild-c8495e6.rst |
 | DRC with density | clean | Metal2 density 24.5% (35% needed), 27 Metal2 and Metal3 windows | first routed pass |
 | Static IR drop | 24 mV (1.6% at virus power) | 1.51 mV on VDD, 1.48 mV on VSS (0.13%, 0.12%) | first routed pass, runs/first-signoff.rst |
@@ -57,8 +57,9 @@ butterfly add; clock insertion and skew, which need smaller clock gates
 placed with their logic; hold at the ports and the reset's removal check;
 the output pads' limits at the 10 pF board load; Metal2 and Metal3 fill
 density. Power, IR drop and LVS passed on the first routed pass, which was
-placed from a working tree, so they are not yet figures of one commit. `make gds` has run end to end from a clean
-checkout; `make signoff` exists but has not run end to end.
+placed from a working tree, so they are not yet figures of one commit.
+`make gds` has run end to end from a clean checkout; `make signoff` exists
+but has not run end to end, and the RTL is not frozen.
 
 ## Use
 
@@ -71,6 +72,8 @@ OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout.
 | `make ci` | the test command: unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan check, and `signoff run --early` on the placed database |
 | `make test` | the unit benches alone |
 | `make flow` | synthesis to detailed placement, then the floorplan check |
+| `make gds` | every stage to the sealed and filled GDS, with the final netlist and DEF |
+| `make signoff` | `make gds`, then the whole sign-off run and our own checks on the final views |
 | `make synth NUM_CHANNELS=3` | the trial synthesis at three channels, in its own folder |
 
 `build/` holds every result and is not committed. A stage reruns when the
