@@ -15,7 +15,8 @@ level with its 69-pad ring and seven SRAMs.
 The picture is the routed layout of commit c8495e6, rebuilt from a clean
 checkout (runs/rebuild-c8495e6.rst). The table's figures come from that
 commit for synthesis, placement and routing (RTL of commit 1a9ea8b), from
-commit 1e943b3 for the bench and mutants, and from the first routed pass,
+the CI run of commit 6799ea7 for the bench, coverage and mutants, and from
+the first routed pass,
 which was placed from a working tree between commits, for the sign-off
 figures that are marked so. The design is not signed off.
 
@@ -32,8 +33,8 @@ figures that are marked so. The design is not signed off.
 | Size | about 31,000 cells (limit 1.5 x 62,000) | 62,424 logic cells at N = 4, 7 SRAMs | runs/trial-synthesis.rst |
 | Utilization | 53% at the floorplan | 52.89% | runs/placement.rst |
 | Die | square, enlarged only for the pads | 2520 um, set by the core | runs/placement.rst |
-| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus`, 1e943b3 |
-| Offset latency | at most 6,000 cycles | 3,171 | bench, 1e943b3 |
+| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus`, CI at 6799ea7 |
+| Offset latency | at most 6,000 cycles | 3,171 | bench, CI at 6799ea7 |
 | Coverage | 90% of lines and branches | 94.8% and 91.2% | CI at 6799ea7 |
 | Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | CI at 6799ea7 |
 | Routing | no overflow, no router or antenna violation | 0, 0, 0 | runs/rebuild-c8495e6.rst |
