@@ -40,19 +40,17 @@ the RTL of one commit::
      - fail
      - 49 port nets on TopMetal2, which are the bond pads (listed as a tool row)
    * - drc
-     - running when this record was written
-     -
+     - fail
+     - fill shapes: Metal2 to Metal5 fill strips narrower than the 1 um
+       minimum (M2Fil.a1 to M5Fil.a1), GatPoly fill end caps (GFil.j),
+       Metal2 density 24.5% (M2.j) and 20 Metal2 and 7 Metal3 windows
+       (M2Fil.h, M3Fil.h); no rule fails outside the fill, and the 838
+       markers where a bond pad meets its I/O cell are not counted
 
-The IR drop is small because the twelve core supply pads feed a core ring
-and a TopMetal1 and TopMetal2 grid on a 75.6 um pitch, and the virus draws
-little current per area at this size. The maps show the worst point between
-the two SRAM rows in the north, where the burst-buffer and FFT logic sits:
-
-.. image:: ir_vdd_first.png
-   :width: 256
-
-.. image:: ir_vss_first.png
-   :width: 256
+The IR drop is small on this pass because its grid was fed at the grid's own
+TopMetal2 pins: the pad ring's supplies were still on nets of their own in
+this placement. The rebuild of commit c8495e6 feeds the grid from the twelve
+supply pads, which is the real case, and reads 10.29 mV (runs/rebuild-c8495e6.rst).
 
 What the failures call for:
 
@@ -63,7 +61,9 @@ What the failures call for:
   synchronizers are there to absorb its release;
 - the output pads' outside pins at 10 pF go under ``[[timing.macro_pin]]``,
   as their tables reach that load although the Liberty limit does not;
-- eight nets of fanout 9 need one more buffer each.
+- eight nets of fanout 9 need one more buffer each;
+- the fill must use shapes of at least 1 um and GatPoly fill with its end
+  caps, and fill shaped to the Metal2 and Metal3 tracks to reach density.
 
 Not run here: the function and logic groups (bench on the netlists, gate
 simulation, equivalence, crossings, structure, size), because the netlist

@@ -105,6 +105,18 @@ sdc, constrained, exceptions, clocks and parasitics, and fails:
   fail output_setup/shift/slow_1p08V_125C: -2.2111 ns, clk_core to clk_out
   fail slew and capacitance: the output pads at the 10 pF board load
 
+Power and IR drop pass on the virus workload, from its first estimate to
+its end: 87.2 mW in all (clock 35.3 mW, sequential 40.0 mW, macros 2.6 mW,
+pads 3.7 mW) at the typical corner, and a worst static drop of 10.29 mV on
+VDD and 9.12 mV on VSS (0.86% and 0.76%, limit 1.6%). The drop is highest in
+the middle of the east half, between the supply pads:
+
+.. image:: ir_vdd.png
+   :width: 256
+
+.. image:: ir_vss.png
+   :width: 256
+
 The FFT's read address to the burst buffers crosses the core from the FFT to
 a buffer in the north row, so the register at the SRAM pins is where the
 extra stage must go, together with the one after the butterfly add.

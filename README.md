@@ -38,8 +38,8 @@ figures that are marked so. The design is not signed off.
 | Coverage | 90% of lines and branches | 94.8% and 91.2% | CI at 6799ea7 |
 | Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | CI at 6799ea7 |
 | Routing | no overflow, no router or antenna violation | 0, 0, 0 | runs/rebuild-c8495e6.rst |
-| DRC with density | clean | Metal2 density 24.5% (35% needed), 27 Metal2 and Metal3 windows | first routed pass |
-| Static IR drop | 24 mV (1.6% at virus power) | 1.51 mV on VDD, 1.48 mV on VSS (0.13%, 0.12%) | first routed pass, runs/first-signoff.rst |
+| DRC with density | clean | fails on fill only: strips under the 1 um minimum, GatPoly fill end caps, Metal2 density 24.5% (35%), 27 Metal2 and Metal3 windows | first routed pass, runs/first-signoff.rst |
+| Static IR drop | 24 mV (1.6% at virus power) | 10.29 mV on VDD, 9.12 mV on VSS (0.86%, 0.76%) at 87.2 mW | runs/rebuild-c8495e6.rst |
 | LVS | clean | 25 of 25 items pass | first routed pass, runs/first-signoff.rst |
 
 ## Closed and open
@@ -57,8 +57,8 @@ from the twiddle product to memory A, which needs a register after the
 butterfly add; clock insertion and skew, which need smaller clock gates
 placed with their logic; hold at the ports and the reset's removal check;
 the output pads' limits at the 10 pF board load; Metal2 and Metal3 fill
-density. Power, IR drop and LVS passed on the first routed pass, which was
-placed from a working tree, so they are not yet figures of one commit.
+density and fill shapes. Power and IR drop pass on the rebuild of c8495e6;
+LVS passed on the first routed pass, which was placed from a working tree.
 `make gds` has run end to end from a clean checkout; `make signoff` exists
 but has not run end to end, and the RTL is not frozen.
 
