@@ -1,6 +1,6 @@
 # Usage: [DB=cts.odb] [SPEF=file] [REPORT_DIR=dir] openroad -exit -no_init scripts/clock_insertion.tcl
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set odb [expr {[info exists ::env(DB)] ? $::env(DB) : "$project_dir/build/late/cts.odb"}]
+set odb [expr {[info exists ::env(DB)] ? $::env(DB) : "$project_dir/build/fluke_rx/final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$project_dir/build/own/clock"}]
 

@@ -120,7 +120,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("ir_dir", nargs="?", default=str(PROJECT / "build/signoff/fluke_rx/ir"))
     parser.add_argument("--die", help="die area in um")
-    parser.add_argument("--def", dest="def_file", default=str(PROJECT / "build/late/final.def"))
+    parser.add_argument("--def", dest="def_file", default=str(PROJECT / "build/fluke_rx/fluke_rx.def"))
     parser.add_argument("--vdd", type=float, default=1.2, help="supply of the power rail at the corner")
     parser.add_argument("--out", default=str(PROJECT / "build/own/ir"))
     args = parser.parse_args()

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist_sim as sim
 
 parser = argparse.ArgumentParser()
-parser.add_argument("netlist", nargs="?", default=str(sim.PROJECT / "build/late/final.v"))
+parser.add_argument("netlist", nargs="?", default=str(sim.PROJECT / "build/fluke_rx/fluke_rx.v"))
 parser.add_argument("--sram-model", help="replaces the kit's behavioral SRAM core model")
 parser.add_argument("--out", default=str(sim.OWN / "mbist"))
 parser.add_argument("--limit-us", type=int, default=2000)

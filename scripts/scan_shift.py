@@ -190,7 +190,7 @@ def check_stream(trace, chain, length, inverted, alternating):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", nargs="?", default=str(sim.PROJECT / "build/late/final.v"))
+    parser.add_argument("netlist", nargs="?", default=str(sim.PROJECT / "build/fluke_rx/fluke_rx.v"))
     parser.add_argument("--out", default=str(sim.OWN / "scan"))
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()

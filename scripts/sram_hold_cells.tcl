@@ -1,6 +1,6 @@
 # Usage: [DB=cts.odb] openroad -exit -no_init scripts/sram_hold_cells.tcl
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set odb [expr {[info exists ::env(DB)] ? $::env(DB) : "$project_dir/build/late/cts.odb"}]
+set odb [expr {[info exists ::env(DB)] ? $::env(DB) : "$project_dir/build/fluke_rx/final.odb"}]
 
 if {![file readable $odb]} {
   puts "FAIL cannot read $odb"

@@ -78,7 +78,7 @@ def run_one(label, sources, models, out, run_us):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("designs", nargs="*", default=["rtl", str(sim.PROJECT / "build/late/final.v")])
+    parser.add_argument("designs", nargs="*", default=["rtl", str(sim.PROJECT / "build/fluke_rx/fluke_rx.v")])
     parser.add_argument("--run-us", type=int)
     parser.add_argument("--out", default=str(sim.OWN / "xprop"))
     args = parser.parse_args()
