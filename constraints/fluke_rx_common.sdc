@@ -8,6 +8,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Fanout
+# The kit's cells are characterized for a fanout of eight.
+set_max_fanout 8 [current_design]
+
 # Board
 # Every input, clocks too, is driven by a four-times buffer that itself sees a
 # 1.2 ns edge, and every output drives 10 pF.

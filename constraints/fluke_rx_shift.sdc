@@ -9,6 +9,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift clock
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 
+# clk_out forwards clk_core in shift mode for the tester, so it is a clock at
+# its pin and not a strobed output.
+create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 1 [get_ports clk_out]
+
 source [file join [file dirname [info script]] fluke_rx_common.sdc]
 
 # Tester
@@ -17,6 +21,6 @@ source [file join [file dirname [info script]] fluke_rx_common.sdc]
 set tester_inputs [get_ports {smp_iq[*] smp_ch[*] smp_valid out_ready ring_in ring_en rst_n}]
 set_input_delay -clock clk_core -max 20.0 $tester_inputs
 set_input_delay -clock clk_core -min 0.0 $tester_inputs
-set tester_outputs [get_ports {out_data[*] out_valid out_last ring_out clk_out}]
+set tester_outputs [get_ports {out_data[*] out_valid out_last ring_out}]
 set_output_delay -clock clk_core -max 20.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs

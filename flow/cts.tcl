@@ -288,7 +288,8 @@ detailed_placement
 # sign-off, which loads one corner at a time. The SDC times port inputs from
 # the pad edge of their clock, so after the tree they ask for the whole
 # insertion delay as hold (fourteen delay cells on rst_n, which then failed
-# its recovery check).
+# its recovery check). Those inputs get their delay in flow/port_hold.tcl, one
+# corner at a time.
 foreach divided {clk_port clk_out} {
   set_false_path -from [get_clocks clk_core] -to [get_clocks $divided]
   set_false_path -from [get_clocks $divided] -to [get_clocks clk_core]
@@ -301,6 +302,10 @@ set_false_path -hold -from [all_inputs]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 20
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+
+# Removing rebuffer chains in placement can leave nine loads on one net, which
+# breaks the fanout limit of 8 that the SDC sets
+repair_design
 detailed_placement
 check_placement -verbose
 

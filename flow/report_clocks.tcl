@@ -10,23 +10,7 @@ set corner $::env(CORNER)
 # One corner per session
 # With both corners loaded the timer takes a divided clock's latency from the
 # other corner, which puts paths into clk_port off by 2.6 ns.
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $platform_dir/lef/sg13g2_io.lef
-read_lef $platform_dir/lef/bondpad_70x70.lef
-foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
-}
-set libraries [dict get {
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-} $corner]
-lassign $libraries cells pads srams
-read_liberty $platform_dir/lib/$cells.lib
-read_liberty $platform_dir/lib/$pads.lib
-foreach master $sram_masters {
-  read_liberty $sram_dir/lib/${master}_$srams.lib
-}
+read_corner_views $corner
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/fluke_rx_$mode.sdc

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage $build_dir/cts.odb
+load_stage $build_dir/port_hold.odb
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

@@ -55,6 +55,16 @@ proc flop_tree {inst} {
   return [tree_of [[$inst findITerm CLK] getNet]]
 }
 
+# A flop that samples on the falling edge has an inverter at the head of its
+# clock net, found through the tree's buffers
+proc falls {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  return [expr {$driver ne "NULL" && [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # A synchronizer's first stage is the stage1 register of a sync_2ff
 proc is_first_stage {inst} {
   return [string match *.stage1\$* [$inst getName]]
@@ -157,14 +167,23 @@ proc report_chains {report_file {chains 4}} {
       if {[source_of [[$inst findITerm SCE] getNet]] ne $scan_enable} {
         lappend faults "chain $chain: [$inst getName] SCE is not on scan_en"
       }
+      # A rising-edge flop hands on to a falling-edge one through a lockup
+      # latch, even inside one tree, while a falling-edge flop needs none after it
+      set after_falling [expr {$last ne "NULL" && [falls $last]}]
+      set into_falling [expr {$last ne "NULL" && !$after_falling && [falls $inst]}]
       if {![llength $domains]} {
         lappend domains $tree
       } elseif {[lindex $domains end] ne $tree} {
-        if {$pending_lockup ne [lindex $domains end]} {
+        if {!$after_falling && $pending_lockup ne [lindex $domains end]} {
           lappend faults "chain $chain: [lindex $domains end] to $tree at [$inst getName] without a lockup latch on the earlier tree"
         }
+        if {$after_falling && $pending_lockup ne ""} {
+          lappend faults "chain $chain: lockup latch after a falling-edge flop before [$inst getName]"
+        }
         lappend domains $tree
-      } elseif {$pending_lockup ne ""} {
+      } elseif {$into_falling && $pending_lockup ne $tree} {
+        lappend faults "chain $chain: falling-edge [$inst getName] without a lockup latch before it"
+      } elseif {!$into_falling && $pending_lockup ne ""} {
         lappend faults "chain $chain: lockup latch inside the $tree tree before [$inst getName]"
       }
       set pending_lockup ""

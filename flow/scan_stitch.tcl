@@ -92,8 +92,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # Lockup latch where the chain leaves one test-mode tree for another. It is
     # open while the earlier flop's clock is low, so the next tree samples the
-    # bit that was launched a half cycle before.
-    if {$previous ne "" && [flop_tree $previous] ne [flop_tree $inst]} {
+    # bit that was launched a half cycle before. A falling-edge flop (out_ready)
+    # gets one from a rising-edge flop of its own tree too, or it would take the
+    # bit launched in the same cycle and shorten the chain by one. After a
+    # falling-edge flop the half cycle is there already.
+    if {$previous ne "" && ![falls $previous] && ([flop_tree $previous] ne [flop_tree $inst] || [falls $inst])} {
       set clock [[$previous findITerm CLK] getNet]
       set name scan_lockup_${chain}_$lockups
       set latch [odb::dbInst_create $block $latch_master $name]

@@ -9,7 +9,7 @@ set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 
 source $project_dir/flow/settings.tcl
 
-proc read_views {} {
+proc read_lefs {} {
   global platform_dir sram_dir sram_masters
 
   read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -19,6 +19,12 @@ proc read_views {} {
   foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
   }
+}
+
+proc read_views {} {
+  global platform_dir sram_dir sram_masters
+
+  read_lefs
 
   # Slow for setup, fast for hold
   define_corners slow fast
@@ -31,6 +37,24 @@ proc read_views {} {
     foreach master $sram_masters {
       read_liberty -corner $corner $sram_dir/lib/${master}_$srams.lib
     }
+  }
+}
+
+# One corner per session, for reports and repairs that a divided clock's
+# latency would otherwise take from the other corner
+proc read_corner_views {corner} {
+  global platform_dir sram_dir sram_masters
+
+  read_lefs
+  set libraries [dict get {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  } $corner]
+  lassign $libraries cells pads srams
+  read_liberty $platform_dir/lib/$cells.lib
+  read_liberty $platform_dir/lib/$pads.lib
+  foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_$srams.lib
   }
 }
 

@@ -111,15 +111,37 @@ module fft #(
     reg [9:0] wr_count;
     reg [2:0] drain;
 
-    wire [8:0] rd_pos    = position(stage, rd_index);
-    wire       pass      = (phase == P_PASS);
-    wire       first     = (stage == 3'd0);
-    wire       read_step = pass & reading & (first ? rd_gnt : 1'b1);
-    wire       mem_read  = pass & reading & ~first;
-    wire       src_a     = stage[0];
+    wire [8:0] rd_pos = position(stage, rd_index);
+    wire       pass   = (phase == P_PASS);
+    wire       first  = (stage == 3'd0);
+    wire       src_a  = stage[0];
 
-    assign rd_req  = pass & reading & first;
-    assign rd_addr = base + rd_pos;
+    // Read issue register. The burst-buffer address crosses the core, so every read leaves
+    // from this register, and a read refused for a decimator write waits here for its grant.
+    reg       issue_valid;
+    reg [8:0] issue_pos;
+    reg [8:0] issue_addr;
+
+    wire issue_taken = issue_valid & (first ? rd_gnt : 1'b1);
+    wire read_step   = pass & reading & (~issue_valid | issue_taken);
+    wire mem_read    = issue_valid & ~first;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_valid <= 1'b0;
+            issue_pos   <= 9'd0;
+            issue_addr  <= 9'd0;
+        end else if (read_step) begin
+            issue_valid <= 1'b1;
+            issue_pos   <= rd_pos;
+            issue_addr  <= base + rd_pos;
+        end else if (issue_taken) begin
+            issue_valid <= 1'b0;
+        end
+    end
+
+    assign rd_req  = issue_valid & first;
+    assign rd_addr = issue_addr;
 
     reg [2:0] mem_pending;
 
@@ -378,8 +400,7 @@ module fft #(
     );
 
     // Magnitude max + 3/8 min in the last pass, and in the others the peak bound max + min/2
-    // for the next pass's scaling. Both share one adder, and the magnitude goes to the
-    // memory's input register straight from it.
+    // for the next pass's scaling. Both share one adder.
     wire [15:0] abs_re     = z_re[15] ? -z_re : z_re;
     wire [15:0] abs_im     = z_im[15] ? -z_im : z_im;
     wire [15:0] greater    = (abs_re > abs_im) ? abs_re : abs_im;
@@ -396,8 +417,30 @@ module fft #(
     wire [8:0] wr_pos    = position(stage, wr_count[8:0]);
     wire [8:0] wr_bin    = {wr_pos[0], wr_pos[2:1], wr_pos[4:3], wr_pos[6:5], wr_pos[8:7]};
     wire [8:0] wr_addr   = last_pass ? wr_bin : wr_pos;
-    wire       wr_a      = wr_strobe & ~stage[0];
-    wire       wr_b      = wr_strobe & stage[0];
+
+    // Write register, because the magnitude adder and the wire to the memory pins do not fit in
+    // one cycle. The pass still ends on wr_count while its last write sits in this register,
+    // and the drain cycles cover that before the next pass reads the memory.
+    reg        wr_a;
+    reg        wr_b;
+    reg [8:0]  wr_at;
+    reg [31:0] wr_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_a  <= 1'b0;
+            wr_b  <= 1'b0;
+            wr_at <= 9'd0;
+        end else begin
+            wr_a  <= wr_strobe & ~stage[0];
+            wr_b  <= wr_strobe & stage[0];
+            wr_at <= wr_addr;
+        end
+    end
+
+    always @(posedge clk) begin
+        wr_data <= last_pass ? {16'd0, magnitude} : {z_re, z_im};
+    end
 
     // Line search over centres -128 to 127, two reads a centre, three cycles to the data
     reg       s_reading;
@@ -643,7 +686,7 @@ module fft #(
     // Working memories
     wire       rd_a    = (mem_read & src_a) | s_read | i_read;
     wire       rd_b    = mem_read & ~src_a;
-    wire [8:0] rd_a_at = pass ? rd_pos : (s_read ? s_addr : i_addr);
+    wire [8:0] rd_a_at = pass ? issue_pos : (s_read ? s_addr : i_addr);
 
     sram_sp #(.ADDR_W(9)) u_mem_a (
         .clk       (clk),
@@ -651,8 +694,8 @@ module fft #(
         .men       (rd_a | wr_a),
         .wen       (wr_a),
         .ren       (rd_a),
-        .addr      (wr_a ? wr_addr : rd_a_at),
-        .din       (last_pass ? {16'd0, magnitude} : {z_re, z_im}),
+        .addr      (wr_a ? wr_at : rd_a_at),
+        .din       (wr_data),
         .dout      (dout_a),
         .bist_en   (bist_en_a),
         .bist_men  (bist_men),
@@ -668,8 +711,8 @@ module fft #(
         .men       (rd_b | wr_b),
         .wen       (wr_b),
         .ren       (rd_b),
-        .addr      (wr_b ? wr_addr : rd_pos),
-        .din       ({z_re, z_im}),
+        .addr      (wr_b ? wr_at : issue_pos),
+        .din       (wr_data),
         .dout      (dout_b),
         .bist_en   (bist_en_b),
         .bist_men  (bist_men),

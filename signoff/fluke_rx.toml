@@ -32,6 +32,13 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# Output pads at the board load
+# The 16 mA pad's Liberty limits (about 2.6 pF and 1.2 ns) lie below the 10 pF
+# that the board puts on every output, while its delay tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["g_out_data[0].u_pad/pad", "g_out_data[1].u_pad/pad", "g_out_data[2].u_pad/pad", "g_out_data[3].u_pad/pad", "g_out_data[4].u_pad/pad", "g_out_data[5].u_pad/pad", "g_out_data[6].u_pad/pad", "g_out_data[7].u_pad/pad", "u_pad_clk_out/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_pad_ring_out/pad"]
+reason = "the board's 10 pF on each output pad lies inside the pad's delay tables but above its Liberty capacitance and slew limits"
+
 # Tester budgets in scan shift, 20 ns of the 50 ns cycle
 [[timing.port]]
 name = "*"
