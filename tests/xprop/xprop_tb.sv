@@ -62,7 +62,9 @@ module xprop_tb;
     end
   endtask
 
-  always @(out_valid or out_last or ring_out or clk_out or out_data) begin
+  // Checked on every change and on every core clock edge, because an output
+  // that is unknown from the start never changes and raises no event
+  always @(out_valid or out_last or ring_out or clk_out or out_data or posedge clk_core) begin
     if (checking) begin
       if (^out_valid === 1'bx) begin bad_valid = bad_valid + 1; note_bad("out_valid", $sformatf("%b", out_valid)); end
       if (^out_last === 1'bx) begin bad_last = bad_last + 1; note_bad("out_last", $sformatf("%b", out_last)); end
