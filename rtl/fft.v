@@ -155,8 +155,25 @@ module fft #(
 
     wire [31:0] dout_a;
     wire [31:0] dout_b;
-    wire        in_valid = pass & (first ? rd_valid : mem_pending[2]);
-    wire [31:0] in_data  = first ? rd_data : (src_a ? dout_a : dout_b);
+    wire        arrival_valid = pass & (first ? rd_valid : mem_pending[2]);
+    wire [31:0] arrival_data  = first ? rd_data : (src_a ? dout_a : dout_b);
+
+    // Butterfly input register. The burst-buffer data reach us through the core's channel mux,
+    // whose select is buffered across the chip, so they must not go on into the adders.
+    reg        in_valid;
+    reg [31:0] in_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+        end else begin
+            in_valid <= arrival_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        in_data <= arrival_data;
+    end
 
     // First rank: a leg that completes a pair is added to its held partner on arrival.
     // Radix-4 pairs legs 0 with 2 and 1 with 3, radix-2 pairs 0 with 1 and 2 with 3.
@@ -173,19 +190,18 @@ module fft #(
     wire pair_second = radix2 ? leg_count[0] : leg_count[1];
     wire pair_index  = radix2 ? leg_count[1] : leg_count[0];
 
-    reg [31:0] partner_0;
-    reg [31:0] partner_1;
+    // The partner of the next leg is loaded ahead, the previous leg in radix 2 and the one
+    // before it in radix 4, so that no select lies between this register and the adders.
+    reg [31:0] previous;
+    reg [31:0] partner;
 
     always @(posedge clk) begin
-        if (in_valid & ~pair_second & ~pair_index) begin
-            partner_0 <= in_data;
-        end
-        if (in_valid & ~pair_second & pair_index) begin
-            partner_1 <= in_data;
+        if (in_valid) begin
+            previous <= in_data;
+            partner  <= radix2 ? in_data : previous;
         end
     end
 
-    wire [31:0]        partner = pair_index ? partner_1 : partner_0;
     wire signed [15:0] p_re    = partner[31:16];
     wire signed [15:0] p_im    = partner[15:0];
     wire signed [15:0] n_re    = in_data[31:16];
@@ -266,9 +282,13 @@ module fft #(
     wire subtract_re = out_leg[1];
     wire subtract_im = out_leg[1] ^ out_leg[0];
 
+    // The rounding bias of the block floating point goes into the second-rank adders, so the
+    // scaling after this register is a shift and a saturation only.
+    wire signed [18:0] round_bias = (shift == 2'd2) ? 19'sd2 : ((shift == 2'd1) ? 19'sd1 : 19'sd0);
+
     reg               y_valid;
-    reg signed [17:0] y_re;
-    reg signed [17:0] y_im;
+    reg signed [18:0] y_re;
+    reg signed [18:0] y_im;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -279,8 +299,8 @@ module fft #(
     end
 
     always @(posedge clk) begin
-        y_re <= subtract_re ? (a_re - b_re) : (a_re + b_re);
-        y_im <= subtract_im ? (a_im - b_im) : (a_im + b_im);
+        y_re <= (subtract_re ? (a_re - b_re) : (a_re + b_re)) + round_bias;
+        y_im <= (subtract_im ? (a_im - b_im) : (a_im + b_im)) + round_bias;
     end
 
     // Twiddle exponent (n * q) << 2s, with n the group index within its span
@@ -314,11 +334,8 @@ module fft #(
     end
 
     // Block floating point: round half up, then saturate
-    wire signed [18:0] round_bias = (shift == 2'd2) ? 19'sd2 : ((shift == 2'd1) ? 19'sd1 : 19'sd0);
-    wire signed [18:0] biased_re  = y_re + round_bias;
-    wire signed [18:0] biased_im  = y_im + round_bias;
-    wire signed [18:0] scaled_re  = biased_re >>> shift;
-    wire signed [18:0] scaled_im  = biased_im >>> shift;
+    wire signed [18:0] scaled_re = y_re >>> shift;
+    wire signed [18:0] scaled_im = y_im >>> shift;
 
     reg signed [15:0] x_re;
     reg signed [15:0] x_im;
@@ -400,20 +417,41 @@ module fft #(
     );
 
     // Magnitude max + 3/8 min in the last pass, and in the others the peak bound max + min/2
-    // for the next pass's scaling. Both share one adder.
+    // for the next pass's scaling. Both share one adder, a cycle after the absolute values
+    // have been ordered.
     wire [15:0] abs_re     = z_re[15] ? -z_re : z_re;
     wire [15:0] abs_im     = z_im[15] ? -z_im : z_im;
-    wire [15:0] greater    = (abs_re > abs_im) ? abs_re : abs_im;
-    wire [15:0] lesser     = (abs_re > abs_im) ? abs_im : abs_re;
+    wire        re_greater = (abs_re > abs_im);
+
+    reg        order_valid;
+    reg [15:0] greater;
+    reg [15:0] lesser;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order_valid <= 1'b0;
+        end else begin
+            order_valid <= z_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        greater <= re_greater ? abs_re : abs_im;
+        lesser  <= re_greater ? abs_im : abs_re;
+    end
+
     wire [17:0] triple     = {2'b00, lesser} + {1'b0, lesser, 1'b0};
     wire [14:0] addend     = radix2 ? triple[17:3] : lesser[15:1];
     wire [16:0] mag_sum    = {1'b0, greater} + {2'b00, addend};
     wire [15:0] magnitude  = mag_sum[15:0];
     wire        bound_high = (stage == 3'd3) ? (|mag_sum[16:14]) : (|mag_sum[16:13]);
 
-    // Pass writes: spectrum words in passes 1 to 4, magnitudes by bin after the last
+    // Pass writes: spectrum words in passes 1 to 4, magnitudes by bin after the last. Passes 1
+    // to 4 write the product as it leaves the multiplier, and their bound sets the overflow flag
+    // a cycle after the write strobe, still three cycles before the pass end reads the flag.
     wire       last_pass = radix2;
-    wire       wr_strobe = pass & z_valid;
+    wire       wr_strobe = pass & (last_pass ? order_valid : z_valid);
+    wire       bound_hit = pass & order_valid & ~last_pass & bound_high;
     wire [8:0] wr_pos    = position(stage, wr_count[8:0]);
     wire [8:0] wr_bin    = {wr_pos[0], wr_pos[2:1], wr_pos[4:3], wr_pos[6:5], wr_pos[8:7]};
     wire [8:0] wr_addr   = last_pass ? wr_bin : wr_pos;
@@ -570,7 +608,7 @@ module fft #(
                 wr_count <= wr_count + 10'd1;
             end
 
-            if (pass & z_valid & ~last_pass & bound_high) begin
+            if (bound_hit) begin
                 overflow <= 1'b1;
             end
 

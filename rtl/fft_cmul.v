@@ -13,8 +13,8 @@ module fft_cmul (
     input  wire signed [9:0]  w_re,
     input  wire signed [9:0]  w_im,
     output reg                out_valid,
-    output reg  signed [15:0] z_re,
-    output reg  signed [15:0] z_im
+    output wire signed [15:0] z_re,
+    output wire signed [15:0] z_im
 );
 
     // -2^16 per row at weights 4^0 to 4^4, twice, plus 2^7 for rounding, modulo 2^26
@@ -100,26 +100,18 @@ module fft_cmul (
         end
     endgenerate
 
-    // Scale by 2^-8 and saturate
-    wire signed [17:0] scaled_re = sum_re[5][25:8];
-    wire signed [17:0] scaled_im = sum_im[5][25:8];
+    // Scale by 2^-8 and saturate. We saturate after the output register, because the tree's
+    // carry-propagate adder leaves no time for the range check and its fanout to 32 bits.
+    reg signed [17:0] product_re;
+    reg signed [17:0] product_im;
 
     always @(posedge clk) begin
-        if (scaled_re > 18'sd32767) begin
-            z_re <= 16'sd32767;
-        end else if (scaled_re < -18'sd32768) begin
-            z_re <= -16'sd32768;
-        end else begin
-            z_re <= scaled_re[15:0];
-        end
-        if (scaled_im > 18'sd32767) begin
-            z_im <= 16'sd32767;
-        end else if (scaled_im < -18'sd32768) begin
-            z_im <= -16'sd32768;
-        end else begin
-            z_im <= scaled_im[15:0];
-        end
+        product_re <= sum_re[5][25:8];
+        product_im <= sum_im[5][25:8];
     end
+
+    assign z_re = (product_re > 18'sd32767) ? 16'sd32767 : ((product_re < -18'sd32768) ? -16'sd32768 : product_re[15:0]);
+    assign z_im = (product_im > 18'sd32767) ? 16'sd32767 : ((product_im < -18'sd32768) ? -16'sd32768 : product_im[15:0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
