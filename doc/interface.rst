@@ -185,8 +185,10 @@ synchronously in their own domain. ``smp_reset`` passes through two flops on
 ``clk_smp``, and ``core_reset`` comes from a ``clk_core`` register of the
 reset sequencer, which also drives the port domain because ``clk_port`` is
 derived from ``clk_core``. Every clock gate is open while the core is in
-reset, and the port clock divider has no reset, so gated and port flops see
-clock edges during a reset.
+reset, so gated flops see clock edges during a reset. The pad reset holds
+``clk_out`` high and ``clk_port`` low, and the first divider edge after it is a
+``clk_port`` rising edge while the port domain is still in reset. A reader
+ignores ``clk_out`` while ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1

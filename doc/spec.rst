@@ -126,10 +126,14 @@ which also resets the port domain because ``clk_port`` is derived from
 ``clk_core``. We keep soft resets synchronous so that no write strobe falls at
 a random moment beside a FIFO pointer that the soft reset does not clear.
 
-Every clock gate is also open while the core is in reset, and the port clock
-divider has no reset, so the gated flops and the port flops see clock edges
-during a reset. The divider needs no reset because each state of its two
-flops lies on its cycle.
+Every clock gate is also open while the core is in reset, so the gated flops
+see clock edges during a reset. The port clock divider is loaded with
+``clk_out`` high and ``clk_port`` low by the pad reset, and runs through a core
+soft reset. Its first edge after the pad reset ends is a rising edge of
+``clk_port`` while the port domain is still in reset, three core cycles before
+the first rising edge of ``clk_out``, so the port flops also see a clock edge
+in reset. A reader ignores ``clk_out`` while ``rst_n`` is low, because it is
+held high then and can rise once as the reset asserts.
 
 .. list-table::
    :header-rows: 1

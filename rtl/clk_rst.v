@@ -40,15 +40,24 @@ module clk_rst (
     // Port clock divider: a two-flop Johnson counter, so clk_out and the port
     // clock are high two core cycles in four and the port clock trails by one.
     // Each register feeds a mux cell, on whose output the generated clocks are
-    // defined. The divider has no reset: every state of a two-flop Johnson
-    // counter is on its cycle, and the port clock must run while the port
-    // domain is in reset so that its flops are reset in every start state.
+    // defined, and the divider runs through a core soft reset.
+    //
+    // The pad reset loads clk_out high and clk_port low, so the first edge after
+    // the release is a clk_port rising edge while the port is still in reset, three
+    // core cycles ahead of the reader's first clk_out edge. A simulator whose reset
+    // net starts low clears the port flops only on that edge. The reset is
+    // synchronous because the kit has no plain flop with an asynchronous set.
     reg divider_out;
     reg divider_port;
 
     always @(posedge clk_core) begin
-        divider_out  <= ~divider_port;
-        divider_port <= divider_out;
+        if (!rst_core_pad_n) begin
+            divider_out  <= 1'b1;
+            divider_port <= 1'b0;
+        end else begin
+            divider_out  <= ~divider_port;
+            divider_port <= divider_out;
+        end
     end
 
     // Test clock muxes: shift mode runs every tree on clk_core. clk_out then
