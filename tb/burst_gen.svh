@@ -41,6 +41,12 @@ int      spare_last;
 int      next_channel;
 longint  words_sent;
 
+// Held words reach the chip but not the model, up to a ring update
+bit      hold_for_update;
+bit      restart_model;
+int      update_edge_channel;
+realtime ring_update_due;
+
 function automatic int saturate12(real value);
   int rounded;
   rounded = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
@@ -208,15 +214,35 @@ endtask
 // spare_last go to channels 4 to 7, which the chip drops and counts.
 initial begin : sample_port
   logic [23:0] word;
+  realtime     edge_time;
   forever begin
     @(posedge clk_smp);
     smp_edges = smp_edges + 1;
+    edge_time = $realtime;
     #(SMP_DRIVE_NS);
-    if (spare_first >= 0 && smp_edges + 1 >= spare_first && smp_edges + 1 <= spare_last) begin
+
+    // The word captured at the last edge before the update goes to the
+    // chosen channel, and the one at the first edge after it to a spare one
+    if (hold_for_update && update_edge_channel >= 0
+        && ring_update_due > edge_time + smp_period_ns
+        && ring_update_due <= edge_time + 2.0 * smp_period_ns)
+      next_channel = update_edge_channel;
+    if (hold_for_update && ring_update_due > edge_time
+        && ring_update_due <= edge_time + smp_period_ns) begin
+      hold_for_update = 1'b0;
+      restart_model = 1'b1;
+      smp_iq = 24'($urandom);
+      smp_ch = 3'(4 + smp_edges % 4);
+      smp_valid = 1'b1;
+    end else if (spare_first >= 0 && smp_edges + 1 >= spare_first && smp_edges + 1 <= spare_last) begin
       smp_iq = 24'($urandom);
       smp_ch = 3'(4 + smp_edges % 4);
       smp_valid = 1'b1;
     end else if (traffic_on) begin
+      if (restart_model) begin
+        model_restart();
+        restart_model = 1'b0;
+      end
       next_sample(next_channel, word);
       model_take(next_channel, word);
       smp_iq = word;

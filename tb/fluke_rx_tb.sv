@@ -110,6 +110,10 @@ module fluke_rx_tb;
     spare_last = -1;
     next_channel = 0;
     words_sent = 0;
+    hold_for_update = 1'b0;
+    restart_model = 1'b0;
+    update_edge_channel = -1;
+    ring_update_due = -1.0;
 
     config_word = CONFIG_RESET;
     ring_read_data = '0;
@@ -124,6 +128,7 @@ module fluke_rx_tb;
     window_slack = 20;
     for (int e = 0; e < MAX_EXPECTED; e++)
       expect_seen[e] = 1'b0;
+    forget_headers();
     frame_bytes.delete();
     frames_received = 0;
     ready_percent = 100;
@@ -215,19 +220,30 @@ module fluke_rx_tb;
       fail("core_reset not taken after the frame ended");
     port_idle_required = 1'b1;
     retire_expectations();
+    forget_headers();
+
+    // Core status while the core is held in reset
+    if (!status[F_MBIST_BUSY])
+      fail("mbist_busy reads 0 while the core is held in soft reset");
+    expect_counters(0, 0, 0);
+    expect_field("fft_count in reset", F_FFT_COUNT, 8, 0);
+    expect_field("fft_latency_max in reset", F_FFT_LATENCY_MAX, 16, 0);
+    expect_chan_states("in reset", 0);
+    for (int c = 0; c < NUM_CH; c++)
+      expect_field($sformatf("last_offset[%0d] in reset", c), F_LAST_OFFSET + 16 * c, 16, 0);
   endtask
 
-  // Words up to the first clk_smp edge after the clearing update go to
-  // channels above N, so the first word each decimator takes is known
-  task automatic clear_core_reset();
-    @(posedge clk_smp);
-    #(SMP_DRIVE_NS + 1.0);
-    spare_last = 32'h7FFF_FFFF;
-    spare_first = smp_edges + 2;
-    model_restart();
+  // Traffic runs on through the clearing access, and every word up to the
+  // update must be dropped. The word at the last edge before it goes to
+  // edge_channel, the one at the first edge after it, which may be taken or
+  // not, to a channel above N, and the model restarts with the next word.
+  task automatic clear_core_reset(input int edge_channel);
+    for (int c = 0; c < NUM_CH; c++)
+      model_invalidate(c);
+    update_edge_channel = edge_channel;
+    hold_for_update = 1'b1;
     set_config(F_CORE_RESET, 1, 0);
     ring_write();
-    spare_last = ring_update_smp_edge + 1;
     port_idle_required = 1'b0;
   endtask
 
@@ -395,6 +411,7 @@ module fluke_rx_tb;
     #1;
     rst_n = 1'b0;
     config_word = CONFIG_RESET;
+    forget_headers();
     for (int c = 0; c < NUM_CH; c++)
       model_invalidate(c);
     repeat (100) @(posedge clk_core);
@@ -463,11 +480,15 @@ module fluke_rx_tb;
       fail("reset or BIST status bits set");
     if (field(status, F_FFT_COUNT, 8) == 0)
       fail("fft_count is 0 after a frame");
+
+    // One estimate for each of channels 0, 1 and 3
+    expect_field("fft_count", F_FFT_COUNT, 8, 3);
+    expect_last_offsets();
     report_latency();
 
     // A core reset on byte 1, then BIST of every memory with the chip idle
     core_reset_at_boundary();
-    clear_core_reset();
+    clear_core_reset(3);
     start_bist(7'h7F);
     finish_bist(7'h7F, 1'b1);
     for (int c = 0; c < NUM_CH; c++)
@@ -504,10 +525,12 @@ module fluke_rx_tb;
     show_status("last frame stalled");
     expect_counters(3, 1, 0);
     expect_field("fifo_overflow", F_FIFO_OVERFLOW, 8, 0);
+    expect_field("fft_count", F_FFT_COUNT, 8, 4);
+    expect_last_offsets();
     report_latency();
 
     core_reset_at_boundary();
-    clear_core_reset();
+    clear_core_reset(0);
     ring_read();
     show_status("after core reset");
     expect_counters(0, 0, 0);
@@ -607,6 +630,7 @@ module fluke_rx_tb;
     #1;
     rst_n = 1'b0;
     config_word = CONFIG_RESET;
+    forget_headers();
     repeat (3) @(posedge clk_core);
     repeat (100) begin
       @(posedge clk_core);
@@ -680,6 +704,8 @@ module fluke_rx_tb;
     ring_read();
     show_status("last byte stalled");
     expect_counters(2, 0, 2);
+    expect_field("fft_count", F_FFT_COUNT, 8, 4);
+    expect_last_offsets();
     expect_field("fifo_overflow", F_FIFO_OVERFLOW, 8, 0);
     expect_field("smp_dropped", F_SMP_DROPPED, 8, 1);
     report_latency();
@@ -697,7 +723,7 @@ module fluke_rx_tb;
     chip_inputs = 6 * 16;
     tone_hz = 21.0 * 600.0;
     send_frame(1, 260, 1, -23456.0, 1200.0, 1200.0, 1, 1'b0, NO_ERROR, FRAME_MUST);
-    clear_core_reset();
+    clear_core_reset(1);
     ring_read();
     show_status("after core reset");
     expect_counters(0, 0, 0);
@@ -709,6 +735,8 @@ module fluke_rx_tb;
     ring_read();
     show_status("end");
     expect_counters(1, 0, 0);
+    expect_field("fft_count", F_FFT_COUNT, 8, 1);
+    expect_last_offsets();
     report_latency();
     finish_run();
   endtask

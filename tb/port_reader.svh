@@ -18,6 +18,10 @@ int  expect_slack [MAX_EXPECTED];
 // channel asks for the FFT near the same time
 int  window_slack;
 
+// Header offset of the last frame of each channel since a core reset
+int  header_offset [NUM_CH];
+bit  header_seen [NUM_CH];
+
 // Reader state
 byte frame_bytes [$];
 int  frames_received;
@@ -84,6 +88,8 @@ task automatic check_frame();
 
   rssi = {frame_bytes[2], frame_bytes[3]};
   offset = int'($signed({frame_bytes[4], frame_bytes[5]}));
+  header_offset[ch] = offset;
+  header_seen[ch] = 1'b1;
   error = real'(offset) - expect_offset[entry];
   $display("[%0t] frame: channel %0d length %0d rssi %0d offset %0d (true %0.1f)",
            $time, ch, frame_bytes[1], rssi, offset, expect_offset[entry]);

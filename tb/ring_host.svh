@@ -84,6 +84,8 @@ task automatic ring_access(input logic [RING_LEN-1:0] write_data);
   logic [RING_LEN-1:0] read_data;
   for (int k = 0; k < RING_LEN; k++) begin
     @(posedge clk_ring);
+    if (k == 0)
+      ring_update_due = $realtime + real'(RING_LEN + 1) * ring_period_ns;
     #(RING_DRIVE_NS);
     ring_en = 1'b1;
     ring_in = write_data[k];
@@ -152,6 +154,19 @@ task automatic report_latency();
     fail("fft_latency_max is 0 after an estimate");
   if (latency > 6000)
     fail($sformatf("offset latency %0d cycles over 6000", latency));
+endtask
+
+// Each channel's last estimate is the one in its latest header
+task automatic expect_last_offsets();
+  for (int c = 0; c < NUM_CH; c++)
+    if (header_seen[c])
+      expect_field($sformatf("last_offset[%0d]", c), F_LAST_OFFSET + 16 * c, 16,
+                   header_offset[c] & 16'hFFFF);
+endtask
+
+task automatic forget_headers();
+  for (int c = 0; c < NUM_CH; c++)
+    header_seen[c] = 1'b0;
 endtask
 
 // Every channel state must be one of the seven codes
