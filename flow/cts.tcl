@@ -65,34 +65,87 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 
-# Clock gates at the centroid of their sinks
-# Each gate gets a strong buffer at its output, because its own small output
-# stage would otherwise drive the long wires to the roots of its register and
-# SRAM trees.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  set gated [clock_leaves [[$inst findITerm GCLK] getNet]]
-  foreach iterm $gated {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set x [expr {$sum_x / [llength $gated] / $dbu}]
-  set y [expr {$sum_y / [llength $gated] / $dbu}]
-  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  set gated_net [[[$inst findITerm GCLK] getNet] getName]
-  lappend gated_nets $gated_net
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $gated_net \
-    -buffer_name clk_gate_drive -net_name clk_gate_drive_net]
-  [$block findInst [get_full_name $buffer]] setLocation {*}[$inst getLocation]
+# Clock gates cloned down to the leaves
+# Each gate is replaced by clones that drive at most 8 sinks within 60 um,
+# grouped by recursive bisection of their locations, so that the one tree of
+# the tap net reaches every gated register and no gated net needs a tree. The
+# original gate keeps its first group, and with it its name and output net.
+# Each SRAM gets a clone of its own.
+proc bisect {items size span} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && max($width, $height) <= $span} { return [list $items] }
+  set items [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {max(1, int(ceil([llength $items] / double($size) / 2.0)) * $size)}]
+  if {$half >= [llength $items]} { set half [expr {[llength $items] / 2}] }
+  return [concat [bisect [lrange $items 0 $half-1] $size $span] [bisect [lrange $items $half end] $size $span]]
 }
 
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set clones 0
+set clone_start [clock milliseconds]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set items {}
+  set groups {}
+  set macro_pins {}
+  foreach iterm [clock_leaves $gated_net] {
+    if {[[$iterm getInst] isBlock]} {
+      dict lappend macro_pins [$iterm getInst] $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $x $y $iterm]
+  }
+  dict for {macro pins} $macro_pins {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    lappend groups [lmap pin $pins { list $x $y $pin }]
+  }
+  lappend groups {*}[bisect $items 8 [expr {60 * $dbu}]]
+
+  set first 1
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    if {$first} {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      set first 0
+      continue
+    }
+    incr clones
+    set clone [odb::dbInst_create $block $gate_master clock_gate_clone_$clones]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block gated_clock_$clones]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {int($x)}] [expr {int($y)}]
+    $clone setPlacementStatus PLACED
+  }
+}
+puts [format "clock gates: %d clones in %.1f s" $clones [expr {([clock milliseconds] - $clone_start) / 1000.0}]]
+
+# Enable and test-enable nets of the clones
+# Each enable now reaches hundreds of clones across the core, so these nets are
+# buffered here, while the clock is still ideal, and timed after the tree.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # Early tap for the divider and the test clock muxes
-# These sinks feed further trees, so they leave the trunk one stage before its
-# end, and their own sinks land in the window of the clk_core registers.
+# These sinks feed further trees, so they leave the trunk two stages before its
+# end, and their own sinks land in the window of the clk_core registers. With
+# one stage the divider and the sample mux were the latest branches, and every
+# other branch was padded up to them.
 set early_pins {}
 foreach iterm [[$block findNet $tap_net] getITerms] {
   set inst [$iterm getInst]
@@ -105,12 +158,12 @@ set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $tap_net -load_pins $e
 set early_buffer [$block findInst [get_full_name $buffer]]
 $early_buffer setLocation [expr {int($centroid_x * $dbu)}] [expr {int($centroid_y * $dbu)}]
 [$early_buffer findITerm A] disconnect
-[$early_buffer findITerm A] connect [$block findNet [lindex $trunk_nets end]]
+[$early_buffer findITerm A] connect [$block findNet [lindex $trunk_nets [expr {max(0, [llength $trunk_nets] - 2)}]]]
 set early_net [[[$early_buffer findITerm X] getNet] getName]
 puts "early tap: [llength $early_pins] pins on $early_net"
 
-# Nets that get a tree: the tap, the early tap, the gated nets and the muxed trees
-set tree_nets [list $tap_net $early_net {*}$gated_nets]
+# Nets that get a tree: the tap, the early tap and the muxed trees
+set tree_nets [list $tap_net $early_net]
 foreach inst [$block getInsts] {
   if {[regexp {u_clk_rst\.u_(port|smp|ring)_mux} [$inst getName]]} {
     lappend tree_nets [[[$inst findITerm X] getNet] getName]
@@ -119,10 +172,12 @@ foreach inst [$block getInsts] {
 
 # Tree
 # Sink clusters of 8 and a buffer every 200 um hold the Liberty fanout limit of 8,
-# which applies to clock nets too.
+# which applies to clock nets too. The tree builder files clock gates with the
+# macros, so the clones get the register clustering too.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
   -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
 
 detailed_placement
@@ -133,7 +188,7 @@ read_sdc $project_dir/constraints/fluke_rx_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Register clock pins below a clock net, through buffers, stopping at clock gates
+# Register clock pins below a clock net, through buffers and clock gates
 proc register_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -142,7 +197,11 @@ proc register_pins {net} {
     if {[is_buffer $inst]} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} { lappend pins {*}[register_pins $output] }
-    } elseif {[[$inst getMaster] isBlock] || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    } elseif {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+        lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet]]
+      }
+    } elseif {[[$inst getMaster] isBlock]} {
       continue
     } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -163,9 +222,9 @@ proc mean_latency {pins} {
 }
 
 # Branch balancing
-# The tree builder balances each listed net alone, so the gated branches and
-# the ungated registers of the tap net end at different depths. Buffers go in
-# at the root of every early branch until its mean is within 0.1 ns of the
+# The tree builder puts the clones and the registers of the tap net on two
+# trees of their own, and the clones add their delay to the first. Buffers go
+# in at the root of every early branch until its mean is within 0.1 ns of the
 # latest one at the slow corner.
 set branch_roots {}
 foreach iterm [[$block findNet $tap_net] getITerms] {
@@ -175,11 +234,6 @@ foreach iterm [[$block findNet $tap_net] getITerms] {
   set pins [register_pins [[$inst findITerm X] getNet]]
   if {[llength $pins]} {
     dict set branch_roots [$inst getName]/A $pins
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    dict set branch_roots [$inst getName]/CLK [register_pins [[$inst findITerm GCLK] getNet]]
   }
 }
 set means {}
@@ -303,9 +357,33 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 20
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 
-# Removing rebuffer chains in placement can leave nine loads on one net, which
-# breaks the fanout limit of 8 that the SDC sets
+# Electrical repair after the hold buffers
 repair_design
+
+# Nets of more than eight pins
+# repair_design counts the SRAM pins by their Liberty fanout load and leaves
+# nine BIST inputs on one net, so such a net's loads go behind buffers, eight
+# to a buffer.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [driver_of $net] eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  if {$groups < 2 || $groups > 8} continue
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]
+    set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [[lindex $members 0] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name fanout_split -net_name fanout_split_net
+  }
+  incr split
+}
+puts "nets split for fanout: $split"
 detailed_placement
 check_placement -verbose
 
