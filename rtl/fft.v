@@ -417,11 +417,27 @@ module fft #(
     );
 
     // Magnitude max + 3/8 min in the last pass, and in the others the peak bound max + min/2
-    // for the next pass's scaling. Both share one adder, a cycle after the absolute values
-    // have been ordered.
-    wire [15:0] abs_re     = z_re[15] ? -z_re : z_re;
-    wire [15:0] abs_im     = z_im[15] ? -z_im : z_im;
-    wire        re_greater = (abs_re > abs_im);
+    // for the next pass's scaling. Both share one adder. The absolute values are registered,
+    // then ordered into a second register, because the multiplier's saturation now sits in
+    // front of the negation.
+    reg        absolute_valid;
+    reg [15:0] abs_re;
+    reg [15:0] abs_im;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            absolute_valid <= 1'b0;
+        end else begin
+            absolute_valid <= z_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        abs_re <= z_re[15] ? -z_re : z_re;
+        abs_im <= z_im[15] ? -z_im : z_im;
+    end
+
+    wire re_greater = (abs_re > abs_im);
 
     reg        order_valid;
     reg [15:0] greater;
@@ -431,7 +447,7 @@ module fft #(
         if (!rst_n) begin
             order_valid <= 1'b0;
         end else begin
-            order_valid <= z_valid;
+            order_valid <= absolute_valid;
         end
     end
 
@@ -448,7 +464,7 @@ module fft #(
 
     // Pass writes: spectrum words in passes 1 to 4, magnitudes by bin after the last. Passes 1
     // to 4 write the product as it leaves the multiplier, and their bound sets the overflow flag
-    // a cycle after the write strobe, still three cycles before the pass end reads the flag.
+    // two cycles after the write strobe, still two cycles before the pass end reads the flag.
     wire       last_pass = radix2;
     wire       wr_strobe = pass & (last_pass ? order_valid : z_valid);
     wire       bound_hit = pass & order_valid & ~last_pass & bound_high;
