@@ -351,10 +351,12 @@ foreach divided {clk_port clk_out} {
 set_false_path -hold -from [all_inputs]
 
 # Timing repair after the tree
-# Setup repair is held to the worst endpoint and 20 passes while the RTL is
-# still open. Hold is repaired with a margin of 0.1 ns and may cost setup.
+# Setup is repaired on every endpoint to a margin of 0.3 ns, because sign-off
+# read -0.94 ns on the routed layout of c8495e6 where this stage had estimated
+# -0.49 ns for the same design. Hold is repaired with a margin of 0.1 ns and
+# may cost setup.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 
 # Electrical repair after the hold buffers
