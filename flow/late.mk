@@ -11,7 +11,7 @@ CTS_HASH := $(call hash,flow/cts.tcl flow/report_clocks.tcl constraints/fluke_rx
 PORT_HOLD_HASH := $(call hash,flow/port_hold.tcl)-$(CTS_HASH)
 ROUTE_HASH := $(call hash,flow/route.tcl)-$(PORT_HOLD_HASH)
 FINISH_HASH := $(call hash,flow/finish.tcl)-$(ROUTE_HASH)
-GDS_HASH := $(call hash,flow/seal_fill.py)-$(FINISH_HASH)
+GDS_HASH := $(call hash,flow/seal_fill.py flow/fill.py)-$(FINISH_HASH)
 
 SCAN_STITCH_STAMP := $(STAMPS)/scan_stitch-$(shell echo '$(SCAN_STITCH_HASH)' | sha256sum | cut -c1-16)
 CTS_STAMP := $(STAMPS)/cts-$(shell echo '$(CTS_HASH)' | sha256sum | cut -c1-16)
