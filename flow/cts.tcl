@@ -342,7 +342,7 @@ detailed_placement
 # sign-off, which loads one corner at a time. The SDC times port inputs from
 # the pad edge of their clock, so after the tree they ask for the whole
 # insertion delay as hold (fourteen delay cells on rst_n, which then failed
-# its recovery check). Those inputs get their delay in flow/port_hold.tcl, one
+# its recovery check). Those inputs get their delay in flow/hold.tcl, one
 # corner at a time.
 foreach divided {clk_port clk_out} {
   set_false_path -from [get_clocks clk_core] -to [get_clocks $divided]
@@ -360,7 +360,10 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 
 # Electrical repair after the hold buffers
-repair_design
+# Sign-off of 455b496 read SRAM output pins at 83 fF against 64 fF and an SRAM
+# address pin at 1.15 ns of slew against 0.6 ns where this estimate passed, so
+# the repair keeps 30% margins.
+repair_design -slew_margin 30 -cap_margin 30
 
 # Nets of more than eight pins
 # repair_design counts the SRAM pins by their Liberty fanout load and leaves

@@ -8,22 +8,22 @@ KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 # Inputs by stage
 SCAN_STITCH_HASH := $(call hash,flow/scan_stitch.tcl flow/scan_chains.tcl)-$(PLACE_HASH)
 CTS_HASH := $(call hash,flow/cts.tcl flow/report_clocks.tcl constraints/fluke_rx_shift.sdc)-$(SCAN_STITCH_HASH)
-PORT_HOLD_HASH := $(call hash,flow/port_hold.tcl)-$(CTS_HASH)
-ROUTE_HASH := $(call hash,flow/route.tcl)-$(PORT_HOLD_HASH)
+HOLD_HASH := $(call hash,flow/hold.tcl)-$(CTS_HASH)
+ROUTE_HASH := $(call hash,flow/route.tcl)-$(HOLD_HASH)
 FINISH_HASH := $(call hash,flow/finish.tcl)-$(ROUTE_HASH)
 GDS_HASH := $(call hash,flow/seal_fill.py flow/fill.py)-$(FINISH_HASH)
 
 SCAN_STITCH_STAMP := $(STAMPS)/scan_stitch-$(shell echo '$(SCAN_STITCH_HASH)' | sha256sum | cut -c1-16)
 CTS_STAMP := $(STAMPS)/cts-$(shell echo '$(CTS_HASH)' | sha256sum | cut -c1-16)
-PORT_HOLD_STAMP := $(STAMPS)/port_hold-$(shell echo '$(PORT_HOLD_HASH)' | sha256sum | cut -c1-16)
+HOLD_STAMP := $(STAMPS)/hold-$(shell echo '$(HOLD_HASH)' | sha256sum | cut -c1-16)
 ROUTE_STAMP := $(STAMPS)/route-$(shell echo '$(ROUTE_HASH)' | sha256sum | cut -c1-16)
 FINISH_STAMP := $(STAMPS)/finish-$(shell echo '$(FINISH_HASH)' | sha256sum | cut -c1-16)
 GDS_STAMP := $(STAMPS)/gds-$(shell echo '$(GDS_HASH)' | sha256sum | cut -c1-16)
 
-.PHONY: scan_stitch cts port_hold route finish gds drc route_picture
+.PHONY: scan_stitch cts hold route finish gds drc route_picture
 scan_stitch: $(SCAN_STITCH_STAMP)
 cts: $(CTS_STAMP)
-port_hold: $(PORT_HOLD_STAMP)
+hold: $(HOLD_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)
 gds: $(GDS_STAMP)
@@ -41,18 +41,18 @@ endef
 $(eval $(call late_stage,scan_stitch,$(SCAN_STITCH_STAMP),$(PLACE_STAMP),))
 $(eval $(call late_stage,cts,$(CTS_STAMP),$(SCAN_STITCH_STAMP),func shift))
 
-# Delay behind the input pads, one mode and corner a session, each from the
-# database of the session before
-$(PORT_HOLD_STAMP): | $(CTS_STAMP) $(STAMPS)
+# Delay behind the input pads and hold repair, one mode and corner a session,
+# each from the database of the session before
+$(HOLD_STAMP): | $(CTS_STAMP) $(STAMPS)
 	@from=cts; \
-	for step in func:slow:port_hold_1 func:fast:port_hold_2 shift:slow:port_hold_3 shift:fast:port_hold; do \
+	for step in func:slow:hold_1 func:fast:hold_2 shift:slow:hold_3 shift:fast:hold; do \
 	  IFS=: read mode corner to <<< "$$step"; \
-	  MODE=$$mode CORNER=$$corner FROM=$$from TO=$$to BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/port_hold.tcl \
-	    > $(BUILD)/port_hold_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/port_hold_$${mode}_$$corner.log; exit 1; }; \
+	  MODE=$$mode CORNER=$$corner FROM=$$from TO=$$to BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/hold.tcl \
+	    > $(BUILD)/hold_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/hold_$${mode}_$$corner.log; exit 1; }; \
 	  from=$$to; \
 	done
 	touch $@
-$(eval $(call late_stage,route,$(ROUTE_STAMP),$(PORT_HOLD_STAMP),))
+$(eval $(call late_stage,route,$(ROUTE_STAMP),$(HOLD_STAMP),))
 $(eval $(call late_stage,finish,$(FINISH_STAMP),$(ROUTE_STAMP),func shift))
 
 # Seal ring and fill on the streamed layout

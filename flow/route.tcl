@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage $build_dir/port_hold.odb
+load_stage $build_dir/hold.odb
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -29,15 +29,18 @@ check_placement -verbose
 # Detailed route, signals up to Metal5 and pin access on Metal1
 detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
-# Antennas left after detailed routing get one more repair and route
+# Antennas left after detailed routing get up to three more repairs and routes
+# One round left two nets on the run of 455b496, among them the test-mode net
+# to every clock gate's SCE pin.
 set antennas [check_antennas -report_file $build_dir/route_antennas.rpt]
-if {$antennas} {
+for {set round 1} {$antennas && $round <= 3} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   set antennas [check_antennas -report_file $build_dir/route_antennas.rpt]
+  puts "antenna round $round: $antennas nets"
 }
 
 write_db $build_dir/route.odb
