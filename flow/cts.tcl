@@ -66,11 +66,12 @@ foreach net $trunk_nets {
 }
 
 # Clock gates cloned down to the leaves
-# Each gate is replaced by clones that drive at most 8 sinks within 60 um,
+# Each gate is replaced by clones that drive at most 4 sinks within 40 um,
 # grouped by recursive bisection of their locations, so that the one tree of
 # the tap net reaches every gated register and no gated net needs a tree. The
 # original gate keeps its first group, and with it its name and output net.
-# Each SRAM gets a clone of its own.
+# Each SRAM gets a clone of its own. With eight sinks a clone's output slew
+# reached 208 ps at the typical corner against 150 ps.
 proc bisect {items size span} {
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
@@ -104,7 +105,7 @@ foreach inst [$block getInsts] {
     lassign [[lindex $pins 0] getAvgXY] found x y
     lappend groups [lmap pin $pins { list $x $y $pin }]
   }
-  lappend groups {*}[bisect $items 8 [expr {60 * $dbu}]]
+  lappend groups {*}[bisect $items 4 [expr {40 * $dbu}]]
 
   set first 1
   foreach group $groups {
@@ -137,9 +138,14 @@ puts [format "clock gates: %d clones in %.1f s" $clones [expr {([clock milliseco
 # Enable and test-enable nets of the clones
 # Each enable now reaches hundreds of clones across the core, so these nets are
 # buffered here, while the clock is still ideal, and timed after the tree.
+# repair_design leaves a net under case analysis alone, and sign-off read 29 ns
+# of slew on the test-mode net to every SCE pin of 4330239, so test_mode is
+# released for this step.
 detailed_placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Early tap for the divider and the test clock muxes
 # These sinks feed further trees, so they leave the trunk two stages before its
