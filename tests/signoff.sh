@@ -28,6 +28,7 @@ step four_state python3 scripts/xprop_sim.py rtl $final/fluke_rx.v
 step clock_insertion env DB=$final/final.odb SPEF=$final/final_func_slow.spef openroad -exit -no_init scripts/clock_insertion.tcl
 step sram_hold_cells env DB=$final/final.odb openroad -exit -no_init scripts/sram_hold_cells.tcl
 step ir_maps python3 scripts/ir_maps.py build/signoff/fluke_rx/ir --def $final/fluke_rx.def --out runs
+step antenna_strict scripts/antenna_strict.sh $final/fluke_rx.gds build/own/antenna
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
