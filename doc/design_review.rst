@@ -8,10 +8,10 @@ B5 come from that review, and R1 to R3 are further review cases found on a
 later reading of the plan. Every finding was fixed in the plan as stated.
 
 The state gives what has run. Unless a row names another commit, the runs are
-on the RTL of commit 1a9ea8b. A row is open where its run is missing or
-misses its target, and not run where it needs a later stage of the flow.
+those of ``make signoff`` on commit 4330239, whose RTL is the frozen RTL of
+commit ea7f7fd. A row is open where its run is missing or misses its target.
 
-The top-level bench has four runs, named by their plus-argument, and all four
+The top-level bench has five runs, named by their plus-argument, and all five
 pass in sign-off.
 
 .. list-table::
@@ -34,6 +34,9 @@ pass in sign-off.
      - ``smp_reset``, the pad reset, a burst 130 samples after the pad reset
        (inside the first 512), a coding error, a noise burst without sync,
        BIST started while a frame is held at byte 2, and ``core_reset``
+   * - ``+test=shift``
+     - the test mode at the shift clock, with the sample and ring trees on
+       ``clk_core``, where setting the soft-reset bits must reset nothing
 
 Across the runs ``core_reset`` is taken at byte positions 1, 2, 4 and the last
 byte of a frame, and bursts arrive at each of the eight chip phases. The unit
@@ -100,9 +103,9 @@ ring and MBIST, 18).
        BIST of that buffer. No FFT request is made before the count reaches
        512.
      - ``+test=recovery`` (burst 130 samples after the pad reset),
-       four-state simulation (``scripts/xprop_sim.py``) on the RTL. The
-       four-state run on the netlist was stopped before the first estimate.
-     - pass on RTL, open on the netlist
+       four-state simulation (``scripts/xprop_sim.py``) on the RTL (8 ms,
+       past every channel's first estimate) and on the final netlist (300 us)
+     - pass
    * - L2
      - Replay started in the state that meant "caught up". A decimator write on
        the slot at the write pointer before the first replay read sent the
@@ -121,11 +124,11 @@ ring and MBIST, 18).
      - high
      - With ``test_mode`` = 1 each domain's reset is ``rst_n`` itself, and the
        soft-reset bits and the FIFO flush terms are gated off.
-     - scan shift simulation through every chain on the final netlist of
-       commit c8495e6: chains 1 to 3 pass with the ring's soft-reset bits and
-       every synchronizer stage on them and nothing reset; chain 0 comes out
-       one shift early through the falling-edge ``out_ready`` register at
-       position 2522, which must move to the head of a chain
+     - scan shift simulation through every chain on the final netlist:
+       chains 1 to 3 pass with the ring's soft-reset bits and every
+       synchronizer stage on them and nothing reset; chain 0 still comes out
+       one shift early, although a lockup latch now stands ahead of the
+       falling-edge ``out_ready`` register at position 2561
      - open
    * - L4
      - BIST of the frame FIFO while a frame is being sent puts BIST patterns on
@@ -156,11 +159,12 @@ ring and MBIST, 18).
      - The divider and the test clock muxes are clocked from early taps, the
        divider is placed beside the east pads, and their sinks are balanced
        with ``clk_core``.
-     - clock insertion and skew over every sink in both modes, on the final
-       layout of commit c8495e6: insertion 3.87 ns, skew 1.43 ns in func
-       (the divider is the early end) and 2.08 ns in shift (the ``out_ready``
-       register is the late end); the ``clk_port`` registers themselves sit at
-       3.66 to 3.72 ns, inside the window of the ``clk_core`` registers
+     - clock insertion and skew over every sink in both modes on the final
+       layout: in func insertion 3.480 ns and skew 0.40 ns over registers and
+       SRAM pins, 1.39 ns with the early-tapped divider registers; in shift
+       2.02 ns, with the falling-edge ``out_ready`` register as the late end
+       at 4.117 ns; the ``clk_port`` registers sit at 3.25 to 3.34 ns, inside
+       the window of the ``clk_core`` registers
      - open
    * - B2
      - SRAM input hold is 0.91 ns at the slow corner, and about 574 inputs
@@ -169,10 +173,9 @@ ring and MBIST, 18).
      - Each SRAM clock pin is tapped about 0.25 ns ahead of the registers at
        its pins, and the remaining delay cells are budgeted in the channel
        between the macro rows.
-     - hold at both corners after the tree, with the hold cells on SRAM inputs
-       counted: on the final layout of commit c8495e6 hold inside the core
-       misses by 0.034 ns at the fast corner, with 869 delay cells on the SRAM
-       inputs
+     - hold in sign-off at every corner, with the hold cells on SRAM inputs
+       counted: five FFT memory inputs miss by up to 0.05 ns, with 773 delay
+       cells on the inputs of the seven SRAMs
      - open
    * - B3
      - The ``out_ready`` input delay counts from ``clk_out`` at the pin, and
@@ -181,9 +184,8 @@ ring and MBIST, 18).
      - medium
      - 16 mA output pads on the whole output port, a stated 10 pF board load
        and a 1.2 ns input transition, which leave about 3 ns.
-     - ``out_ready`` setup at the slow corner in sign-off, which needs the
-       routed layout
-     - not run
+     - ``out_ready`` setup at the slow corner in sign-off
+     - pass
    * - B4
      - A radix-2 FFT takes about 4,710 cycles with drains and interpolation,
        and a grant up to 767 cycles after the window's last write raises the
@@ -191,7 +193,7 @@ ring and MBIST, 18).
      - medium
      - Four radix-4 passes and one radix-2 pass (2,560 cycles), and the grant
        in the cycle of the channel's next write.
-     - bench ``offset_latency_cycles``, 3,171 cycles against 6,000
+     - bench ``offset_latency_cycles``, 3,183 cycles against 6,000
      - pass
    * - B5
      - The plan scaled the per-channel rate with N, but the rate is fixed at
@@ -217,9 +219,9 @@ ring and MBIST, 18).
        Power activity is recorded only after every buffer is full and the FFT
        is continuously busy.
      - ``+test=virus`` prints ``cycles_per_word`` 12.000 and
-       ``virus_from_ns``, the start of the power window. Power and IR drop
-       have not run.
-     - pass for the bench, open for power and IR
+       ``virus_from_ns``, the start of the power window; power and static IR
+       drop in sign-off on that window
+     - R1_STATE
    * - R2
      - A sample-domain soft reset that asynchronously cleared the CDC FIFO read
        pointers in ``clk_core`` while the decimators run could change the

@@ -244,12 +244,16 @@ the tree early on purpose:
   leaf. The sinks behind them then arrive inside the same window after the
   divider or mux delay. Without the early tap the ``clk_port`` sinks landed at
   3.75 to 3.95 ns from the pad.
-* Each SRAM clock pin is tapped about 0.25 ns ahead of the registers at its
-  pins, for hold.
+* Each SRAM clock pin was planned about 0.25 ns ahead of the registers at its
+  pins, for hold. With the clock-gate clones below it sits at their depth.
 
-The tree does not meet this budget yet. A first clock tree snapshot on the
-working tree, not yet in a commit, gave 5.24 ns of insertion and 2.33 ns of
-skew against 3.5 and 0.6 ns.
+The RTL has one clock gate for each unit, and a gate with a tree of its own
+below it put its registers 0.4 ns past this budget. The tree step therefore
+replaces each gate by clones of at most four sinks each, placed with their
+registers, so one tree from the trunk reaches every clone and every ungated
+register, and the trunk's tap sits at the end of that tree
+(runs/clock-gate-clones.rst). The SRAM clock pins then sit at the same depth
+as the registers at their pins, and their hold is met by delay cells.
 
 The SRAM input hold is 0.91 ns at the slow corner and 0.36 ns at the fast one,
 taken from the kit's slow and fast Liberty models of the macro. With the macro
