@@ -2,6 +2,10 @@
 include = "signoff/fluke_rx.limits.toml"
 design = "design.json"
 
+# The final netlist simulates at about 10 us a second, so a 28 ms bench run
+# needs close to an hour; the gate-level runs of 4330239 stopped at 20 minutes.
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fluke_rx_func.sdc"]
