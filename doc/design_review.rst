@@ -221,7 +221,7 @@ ring and MBIST, 18).
      - ``+test=virus`` prints ``cycles_per_word`` 12.000 and
        ``virus_from_ns``, the start of the power window; power and static IR
        drop in sign-off on that window
-     - R1_STATE
+     - pass: 81.3 mW, worst static drop 9.04 mV on VDD and 8.36 mV on VSS
    * - R2
      - A sample-domain soft reset that asynchronously cleared the CDC FIFO read
        pointers in ``clk_core`` while the decimators run could change the

@@ -63,3 +63,39 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna
      - 56.05% placed, die 2520 um
      - rebuild-c8495e6.rst
+   * - 455b496
+     - make signoff, stopped in DRC and gate-level simulation
+     - -0.569
+     - -18.34
+     - -0.33 (shift)
+     - 0
+     - 0 router, 2 antenna
+     - die 2520 um
+     - signoff-455b496.rst
+   * - e834aec
+     - clock tree (stopped)
+     - -0.609 placed
+     - -9.96
+     - 
+     - 
+     - 
+     - 56.01% placed
+     - fft-pipeline.rst, clock-gate-clones.rst
+   * - 4330239
+     - make signoff, verdict SIGNOFF FAIL
+     - -0.615
+     - -5.70
+     - -0.12 (shift)
+     - 0
+     - 0 router, 3 antenna; kit deck pass
+     - 52.97% at the floorplan, die 2531 um
+     - release-4330239.rst
+   * - 16d727c
+     - make gds
+     - -0.453 (flow)
+     - -1.57
+     - -0.060
+     - 0
+     - 0 router, 0 antenna
+     - die 2531 um
+     - release-4330239.rst

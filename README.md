@@ -12,55 +12,72 @@ level with its 69-pad ring and seven SRAMs.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of commit c8495e6, rebuilt from a clean
-checkout (runs/rebuild-c8495e6.rst). The table's figures come from that
-commit for synthesis, placement and routing (RTL of commit 1a9ea8b), from
-the CI run of commit 6799ea7 for the bench, coverage and mutants, and from
-the first routed pass,
-which was placed from a working tree between commits, for the sign-off
-figures that are marked so. The design is not signed off.
+The picture is the routed layout of commit 4330239, built by `make signoff`
+from a clean checkout (runs/release-4330239.rst). The table's figures come
+from that run unless the last column names another. The design is not signed
+off: the sign-off command's verdict on that run is SIGNOFF FAIL: 21 checks pass, DRC with density and LVS among them;
+slack, electrical, clocks, antenna, routing and mutants are open in
+`signoff/pending`; gatesim failed on a 20-minute time-out of the final
+netlist's runs (commit 0da9afe sets the patience, not yet rerun) and record
+on the missing first `--record` row.
+
+The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
+report, a review finding or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, placed | 8.474 ns, slow corner, 5% OCV, 0.25 ns uncertainty; within 5% of the period (-0.42 ns) | WNS -0.355 ns, ideal clocks | runs/placement.rst |
-| Core clock, routed | WNS 0 in sign-off | -0.94 ns in sign-off, 117 endpoints, FFT to the burst-buffer SRAM address and to memory A (-0.48 ns in the flow's report) | runs/rebuild-c8495e6.rst |
-| Hold | 0 at every corner | -0.034 ns inside the core; -1.59 ns at the sample inputs in sign-off (port budgets count from the pin) | runs/rebuild-c8495e6.rst |
-| Clock insertion | at most 3.5 ns from the pad | 3.87 ns | runs/rebuild-c8495e6.rst |
-| Clock skew | at most 0.6 ns over every sink | func 0.68 ns without and 1.43 ns with the early-tapped divider registers; shift 2.08 ns | runs/rebuild-c8495e6.rst |
-| Scan shift on the final netlist | every bit through every chain | chains 1 to 3 pass, chain 0 one shift early (falling-edge register) | runs/rebuild-c8495e6.rst |
-| MBIST on the final netlist | every memory passes | 7 of 7 | runs/rebuild-c8495e6.rst |
-| Crossings | every crossing with a listed scheme | pass | sign-off on the final netlist of c8495e6 |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 62,424 logic cells at N = 4, 7 SRAMs | runs/trial-synthesis.rst |
-| Utilization | 53% at the floorplan | 52.89% | runs/placement.rst |
-| Die | square, enlarged only for the pads | 2520 um, set by the core | runs/placement.rst |
-| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus`, CI at 6799ea7 |
-| Offset latency | at most 6,000 cycles | 3,171 | bench, CI at 6799ea7 |
-| Coverage | 90% of lines and branches | 94.8% and 91.2% | CI at 6799ea7 |
-| Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | CI at 6799ea7 |
-| Routing | no overflow, no router or antenna violation | 0, 0, 0 | runs/rebuild-c8495e6.rst |
-| DRC with density | clean | fails on fill only: strips under the 1 um minimum, GatPoly fill end caps, Metal2 density 24.5% (35%), 27 Metal2 and Metal3 windows | first routed pass, runs/first-signoff.rst |
-| Static IR drop | 24 mV (1.6% at virus power) | 10.29 mV on VDD, 9.12 mV on VSS (0.86%, 0.76%) at 87.2 mW | runs/rebuild-c8495e6.rst |
-| LVS | clean | 25 of 25 items pass | first routed pass, runs/first-signoff.rst |
+| Core clock, placed | 8.474 ns, slow corner, 5% OCV, 0.25 ns uncertainty; within 5% of the period (-0.42 ns) | WNS -0.022 ns, ideal clocks | place.rpt |
+| Core clock, routed | WNS 0 in sign-off | -0.615 ns on 20 endpoints, in the FFT multiplier's tree and a decimator accumulator | sign-off |
+| Hold | 0 at every corner | -0.05 ns at five FFT memory inputs in func, -0.12 ns on 29 endpoints in shift; every port input and the reset's removal pass | sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.480 ns in func; 4.117 ns in shift at the falling-edge `out_ready` register | `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over every sink | 0.40 ns over registers and SRAM pins in func; 1.39 ns with the early-tapped divider registers, 2.02 ns in shift | `scripts/clock_insertion.tcl` |
+| Clock-pin slew | 150 ps at the typical corner | 208 ps on 5,282 pins behind clock-gate clones of eight | sign-off |
+| Scan shift on the final netlist | every bit through every chain | chains 1 to 3 pass; chain 0 still one shift early | `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | `scripts/mbist_sim.py` |
+| Crossings | every crossing with a listed scheme | pass | sign-off |
+| Equivalence, netlist with RTL | every register | pass | sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,964 logic cells at N = 4, 7 SRAMs | synth_cells.rpt |
+| Utilization | 53% at the floorplan | 52.97% | floorplan.rpt |
+| Die | square, enlarged only for the pads | 2531 um, set by the core | floorplan.rpt |
+| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` |
+| Offset latency | at most 6,000 cycles | 3,183 | bench |
+| Coverage | 90% of lines and branches | 95.1% and 91.2% | CI at 16395a6 |
+| Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | CI at 16395a6 |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router violations; 3 nets over the antenna ratio | route.rpt, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | the test-mode net to the clone gates at 29 ns of slew; SRAM outputs at 82.5 fF against 64 fF | sign-off |
+| DRC with density | clean | pass (838 pad-to-bond-pad markers inside black boxes not counted) | sign-off |
+| Static IR drop | 24 mV (1.6% at virus power) | 9.04 mV on VDD, 8.36 mV on VSS (0.75%, 0.70%) at 81.3 mW | sign-off |
+| LVS | clean | pass, 25 of 25 items | sign-off |
 
 ## Closed and open
 
-Closed: the specification, review table and interface; the reference models
-of every unit and the end-to-end model of a channel; the full RTL at four
-channels; the top-level bench (five runs, 34 s) passing in sign-off on the
-RTL as written and as the synthesis front end reads it; unit benches of every
-unit held bit for bit to the models; coverage; constraints for both modes;
-the flow through placement within 5% of the period; the floorplan check; CI.
+Closed: the specification, review table and interface; the reference models;
+the full RTL at four channels, frozen; the top-level bench (five runs) passing
+in sign-off on the RTL, on the RTL as the synthesis front end reads it and on
+both netlists; unit benches held bit for bit to the models; coverage in CI;
+constraints for both modes; the flow from synthesis to a sealed and filled GDS
+in readable stages, each with its database; the FFT paths that missed by
+0.94 ns; clock insertion in the functional mode; hold and removal at every
+input port; the output pads at the board load; the fanout limit; fill and
+density on the first routed pass (runs/fill.rst); the four-state check on the
+RTL; MBIST on the final netlist; crossings, equivalence, power, IR drop, DRC
+with density and LVS in sign-off; CI.
 
-Open: mutants (21 of 30 caught, listed in `signoff/pending`); the size
-(twice the planned 31,000 cells, see runs/trial-synthesis.rst); the FFT path
-from the twiddle product to memory A, which needs a register after the
-butterfly add; clock insertion and skew, which need smaller clock gates
-placed with their logic; hold at the ports and the reset's removal check;
-the output pads' limits at the 10 pF board load; Metal2 and Metal3 fill
-density and fill shapes. Power and IR drop pass on the rebuild of c8495e6;
-LVS passed on the first routed pass, which was placed from a working tree.
-`make gds` has run end to end from a clean checkout; `make signoff` exists
-but has not run end to end, and the RTL is not frozen.
+Open, each listed in `signoff/pending` with its figure: setup on 20 endpoints
+and hold on a few dozen, which the flow of commit c6a171b addresses with a hold
+stage in every mode and corner; the clock-pin slew and the test-mode net's
+slew, which commit 16d727c addresses with clones of four sinks and a buffered
+test-mode net; three antenna nets and the SRAM output loads; clock skew with
+the divider registers and in the shift mode; scan chain 0; mutants (21 of 30);
+the routing layer check on the bond pads, which is a fault of the sign-off
+command (a `tool:` row, with `scripts/check_floorplan.tcl` holding the routing
+layers in its place). Commits c6a171b and 16d727c have not yet been through
+`make signoff`; `make gds` of 16d727c routed with no router or antenna
+violation, 3.371 ns of insertion and 0.368 ns of skew in the flow's report,
+and -0.453 ns of setup in the flow's extracted view (runs/release-4330239.rst).
+The gate-level runs and the `--record` row of sign-off are open as well. An own antenna check with the kit's deck counting diodes per
+net (`scripts/antenna_strict.sh`) finds gates inside the SRAMs over the ratio
+on the first routed pass; diodes at the SRAM inputs are the next step.
 
 ## Use
 
@@ -73,7 +90,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout.
 | `make ci` | the test command: unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan check, and `signoff run --early` on the placed database |
 | `make test` | the unit benches alone |
 | `make flow` | synthesis to detailed placement, then the floorplan check |
-| `make gds` | every stage to the sealed and filled GDS, with the final netlist and DEF |
+| `make gds` | every stage to the sealed and filled GDS (scan stitching, clock tree, hold, routing, final views, seal ring and fill), with the final netlist and DEF |
 | `make signoff` | `make gds`, then the whole sign-off run and our own checks on the final views |
 | `make synth NUM_CHANNELS=3` | the trial synthesis at three channels, in its own folder |
 
@@ -90,7 +107,7 @@ content of its inputs changes.
 | `tests/` | unit benches, generated cases in `tests/cases/`, simulation models of kit cells in `tests/models/` |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | ORFS configuration for synthesis and our own Tcl stages |
-| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion, SRAM hold cells, IR maps |
+| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion, SRAM hold cells, IR maps, antenna ratios with diodes per net |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes and the review table |
 | `runs/` | the table of runs and their records |
