@@ -2,9 +2,10 @@
 include = "signoff/fluke_rx.limits.toml"
 design = "design.json"
 
-# The final netlist simulates at about 10 us a second, so a 28 ms bench run
-# needs close to an hour; the gate-level runs of 4330239 stopped at 20 minutes.
-patience = 3
+# The final netlist simulates at about 10 us a second, so the 28 ms recovery
+# run needs 48 minutes on an idle core, and more beside the other checks; the
+# gate-level runs of 4330239 stopped at 20 minutes.
+patience = 5
 
 [[mode]]
 name = "func"

@@ -21,7 +21,8 @@ step() {
     tail -8 "build/own/$name.log"
 }
 
-step signoff signoff run signoff/fluke_rx.toml --out build/signoff/fluke_rx
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+step signoff signoff run signoff/fluke_rx.toml --out build/signoff/fluke_rx ${SIGNOFF_ARGS:-}
 step scan_shift python3 scripts/scan_shift.py $final/fluke_rx.v
 step mbist_netlist python3 scripts/mbist_sim.py $final/fluke_rx.v
 step four_state python3 scripts/xprop_sim.py rtl $final/fluke_rx.v
