@@ -1,6 +1,7 @@
 """Cell models and Verilator builds shared by the netlist simulations."""
 import hashlib
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -19,7 +20,11 @@ SRAM_MODELS = [PDK / "libs.ref/sg13g2_sram/verilog" / name for name in (
 OWN_MODELS = [*(PROJECT / "tests/models" / name for name in (
     "sg13g2_slgcp_1.v", "sg13g2_IOPadIn.v", "sg13g2_IOPadOut16mA.v",
     "sg13g2_IOPadVdd.v", "sg13g2_IOPadVss.v", "sg13g2_IOPadIOVdd.v", "sg13g2_IOPadIOVss.v")),
-    PROJECT / "tests/netlist/physical_cells.v"]
+    PROJECT / "tests/netlist/physical_cells.v", PROJECT / "tests/netlist/lockup_latch.v"]
+
+# Cells whose Liberty function is kept under another name, for an own model
+# that wraps it
+WRAPPED = ("sg13g2_dllrq_1",)
 
 BUILD_JOBS = 3
 
@@ -45,12 +50,20 @@ def liberty_models():
     """Verilog models of every standard cell, from the kit's Liberty."""
     folder = OWN / "models"
     folder.mkdir(parents=True, exist_ok=True)
-    target = folder / "sg13g2_stdcell_liberty.v"
+    raw = folder / "sg13g2_stdcell_liberty.v"
+    target = folder / "sg13g2_stdcell_functions.v"
     if not STDCELL_LIB.is_file():
         fail(f"cannot read {STDCELL_LIB}")
-    if not target.is_file() or target.stat().st_mtime < STDCELL_LIB.stat().st_mtime:
-        run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {STDCELL_LIB}; write_verilog -noattr {target}"],
+    if not raw.is_file() or raw.stat().st_mtime < STDCELL_LIB.stat().st_mtime:
+        run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {STDCELL_LIB}; write_verilog -noattr {raw}"],
             folder / "liberty_models.log", 300)
+    text = raw.read_text()
+    for cell in WRAPPED:
+        text, count = re.subn(rf"\bmodule {cell}\(", f"module {cell}_function(", text)
+        if count != 1:
+            fail(f"no single model of {cell} in {raw}")
+    if not target.is_file() or target.read_text() != text:
+        target.write_text(text)
     return target
 
 
