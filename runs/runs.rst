@@ -99,3 +99,12 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna
      - die 2531 um
      - release-4330239.rst
+   * - 6566784
+     - make signoff, verdict SIGNOFF OPEN
+     - -0.838
+     - -11.04
+     - -0.045 (func), -0.571 (shift removal)
+     - 0
+     - 0 router, 0 antenna; kit deck pass
+     - 52.97% at the floorplan, die 2531 um
+     - release-6566784.rst
