@@ -1,0 +1,186 @@
+# Fluke-RX ECO on the routed database: repairs timed on extracted parasitics
+# Run alone with MODE (func or shift), CORNER (slow or fast), FROM and TO
+# (stage names), after extract.tcl has written FROM's parasitics to
+# build/TO_in.spef.
+#
+# Repairs before routing time long wires with the platform's per-micron
+# estimate, whose resistance is about three times the extracted one: on the
+# routed layout of 16d727c a fanout buffer on rst_n was estimated at 0.73 ns and
+# extracted at 0.24 ns, so the shift mode's removal checks from rst_n passed in
+# the hold stage and missed by 0.57 ns once routed, and delay cells placed far
+# from an SRAM drove its address pins at 1.55 ns of slew. This stage extracts
+# the routed layout, repairs slew, capacitance, setup and hold against those
+# parasitics, places only the new and resized cells, and routes again only the
+# nets whose pins changed.
+#
+# One corner per session: with both loaded, the timer takes the port clock's
+# latency up to its divider from the slow corner at the fast one too, and
+# read hold 1.35 ns short at the port clock's reset synchronizer and 0.27 ns
+# short in the output port, which repair then chased.
+source [file join [file dirname [info script]] setup.tcl]
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set from $::env(FROM)
+set to $::env(TO)
+
+read_corner_views $corner
+read_db $build_dir/$from.odb
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set sta_recovery_removal_checks_enabled 1
+set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# The setup margin covers the 0.385 ns by which sign-off timed the worst FFT
+# path of 16d727c (-0.838 ns) below this session's reading of it (-0.453 ns)
+set setup_margin 0.4
+set hold_margin 0.05
+set fills {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Parasitics extracted from the routed layout by extract.tcl. The resizer
+# then times the nets that it makes without wires (EST-0027), so this stage
+# mends by sizing more than by buffering; an estimate beneath the SPEF stops
+# it (EST-0104).
+read_spef $build_dir/${to}_in.spef
+
+set report [open $build_dir/$to.rpt w]
+proc figures {report label} {
+  report_worst_slack -max
+  report_worst_slack -min
+  puts $report [format "%-7s setup WNS %8.3f ns  TNS %9.3f ns  hold WNS %8.3f ns  TNS %9.3f ns  slew misses %d  cap misses %d" \
+    $label [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  flush $report
+}
+puts $report "ECO in mode $mode at the $corner corner, parasitics extracted from $from"
+figures $report before
+
+# What each instance and net is before the edits
+set block [ord::get_db_block]
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_signature $net]
+}
+
+# Edits
+remove_fillers
+global_route -start_incremental
+if {$corner eq "slow"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$mode eq "func" && $corner eq "slow"} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes 50
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+figures $report edited
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} continue
+  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: those of new, resized or moved cells, and those whose
+# pins changed
+set changed 0
+set new_cells 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]} {
+    if {[dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} { incr resized }
+  } else {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set reroute([$net getName]) 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    set reroute($name) 1
+  }
+}
+foreach name [array names reroute] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts $report "new cells $new_cells, resized $resized, nets routed again $changed"
+global_route -end_incremental -congestion_report_file $build_dir/${to}_congestion.rpt
+
+# A session with nothing to change keeps the routing as it is
+if {$changed == 0} {
+  filler_placement $fills
+  global_connect
+  write_db $build_dir/$to.odb
+  puts $report "no change: routing kept"
+  close $report
+  puts [exec cat $build_dir/$to.rpt]
+  exit
+}
+
+# Fill cells before detailed routing, as in the route stage
+filler_placement $fills
+global_connect
+detailed_route -output_drc $build_dir/${to}_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Antennas on the new wires
+set antennas [check_antennas -report_file $build_dir/${to}_antennas.rpt]
+for {set round 1} {$antennas && $round <= 3} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement $fills
+  global_connect
+  detailed_route -output_drc $build_dir/${to}_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set antennas [check_antennas -report_file $build_dir/${to}_antennas.rpt]
+  puts "antenna round $round: $antennas nets"
+}
+write_db $build_dir/$to.odb
+
+set violations 0
+if {[file exists $build_dir/${to}_drc.rpt]} {
+  set violations [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/${to}_drc.rpt]]]
+}
+puts $report "router DRC violations: $violations"
+puts $report "antenna violations: $antennas"
+close $report
+puts [exec cat $build_dir/$to.rpt]
