@@ -67,6 +67,8 @@ Own checks on the final views (``build/own`` of the run):
 - MBIST 7 of 7; four-state pass on the RTL and the netlist; 890 delay cells
   on SRAM inputs; IR maps pass (``ir_vdd_6566784.png``,
   ``ir_vss_6566784.png``: 10.00 mV and 9.15 mV).
+- antenna check with diodes per net (``scripts/antenna_strict.sh``): 30 markers
+  on gates inside the SRAMs (68 on 4330239).
 - clock insertion: 3.371 ns in func (pass), 3.910 ns in shift at the
   falling-edge ``out_ready`` register; skew 1.421 ns in func with the
   early-tapped divider registers (0.368 ns over every other ``clk_core``
