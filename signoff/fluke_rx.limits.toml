@@ -92,3 +92,9 @@ max = 12.0
 [[goal]]
 figure = "bench_max_offset_latency_cycles"
 max = 6000
+
+# Outline at RTL freeze: a square die whose core holds the frozen netlist at 53%
+# starting utilization (2,531 um on a side), as the pad ring needs no more
+[[goal]]
+figure = "die_area_um2"
+max = 6406000
