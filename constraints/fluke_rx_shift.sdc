@@ -16,11 +16,18 @@ create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 1 [
 source [file join [file dirname [info script]] fluke_rx_common.sdc]
 
 # Tester
-# The tester drives and strobes every pin against clk_core at the pad, 20 ns
-# into the 50 ns cycle. The chains enter on smp_iq[3:0] and leave on out_data[3:0].
-set tester_inputs [get_ports {smp_iq[*] smp_ch[*] smp_valid out_ready ring_in ring_en rst_n}]
-set_input_delay -clock clk_core -max 20.0 $tester_inputs
-set_input_delay -clock clk_core -min 0.0 $tester_inputs
+# The tester drives every input and strobes every output 20 ns after the rising
+# edge of clk_core at the pad, within 2 ns. An input therefore changes 18 to
+# 22 ns into the cycle, and an output launched at an edge must be valid 18 ns
+# later and hold until 22 ns after that edge.
+# The chains enter on smp_iq[3:0] and leave on out_data[3:0].
+set tester_inputs [get_ports {smp_iq[*] smp_ch[*] smp_valid out_ready ring_in ring_en}]
+set_input_delay -clock clk_core -max 22.0 $tester_inputs
+set_input_delay -clock clk_core -min 18.0 $tester_inputs
 set tester_outputs [get_ports {out_data[*] out_valid out_last ring_out}]
-set_output_delay -clock clk_core -max 20.0 $tester_outputs
-set_output_delay -clock clk_core -min 0.0 $tester_outputs
+set_output_delay -clock clk_core -max 32.0 $tester_outputs
+set_output_delay -clock clk_core -min 28.0 $tester_outputs
+
+# The test protocol holds rst_n high from before the first shift to the last,
+# so no reset edge falls in this mode.
+set_case_analysis 1 [get_ports rst_n]

@@ -983,6 +983,28 @@ mode ``test_mode`` = 1 switches the ``clk_smp``, ``clk_ring`` and ``clk_port``
 trees to ``clk_core``, which then runs at 20 MHz (50 ns), and every domain is
 reset by ``rst_n`` alone. With ``scan_en`` = 1 the four scan chains shift in on
 ``smp_iq[3:0]`` and out on ``out_data[3:0]``. While ``test_mode`` is 1,
-``out_data[3:0]`` show the chain outputs. The limits give no pin budget for
-the shift mode. The shift constraints time every pin against ``clk_core`` at
-the pad, with inputs driven and outputs strobed 20 ns into the 50 ns cycle.
+``out_data[3:0]`` show the chain outputs.
+
+The tester's timing in the shift mode is given against the rising edge of
+``clk_core`` at its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time after the rising edge
+   * - inputs driven (``smp_iq``, ``smp_ch``, ``smp_valid``, ``out_ready``, ``ring_in``, ``ring_en``)
+     - 20 ns
+   * - outputs strobed (``out_data``, ``out_valid``, ``out_last``, ``ring_out``)
+     - 20 ns, for the value launched at that edge
+   * - skew of either event
+     - within 2 ns
+   * - ``clk_core`` high
+     - 0 to 25 ns of the 50 ns cycle
+
+An input therefore changes 18 to 22 ns after an edge and is sampled at the
+next one, and an output must be valid 18 ns after the edge that launches it.
+``test_mode`` and ``scan_en`` are held at 1 for the whole shift, and ``rst_n``
+is held high from before the first shift to after the last, so no reset edge
+falls in this mode. The shift constraints and the sign-off port budget of the
+shift mode follow this table.

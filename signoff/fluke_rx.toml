@@ -44,12 +44,13 @@ load_ff = 10000
 name = ["g_out_data[0].u_pad/pad", "g_out_data[1].u_pad/pad", "g_out_data[2].u_pad/pad", "g_out_data[3].u_pad/pad", "g_out_data[4].u_pad/pad", "g_out_data[5].u_pad/pad", "g_out_data[6].u_pad/pad", "g_out_data[7].u_pad/pad", "u_pad_clk_out/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_pad_ring_out/pad"]
 reason = "the board's 10 pF on each output pad lies inside the pad's delay tables but above its Liberty capacitance and slew limits"
 
-# Tester budgets in scan shift, 20 ns of the 50 ns cycle
+# Tester budgets in scan shift: drive and strobe 20 ns after the clock edge,
+# within 2 ns, in the 50 ns cycle
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [18.0, 22.0]
+output_ns = [28.0, 32.0]
 
 [files]
 synth = "build/fluke_rx/synth.v"

@@ -4,6 +4,7 @@
 module scan_shift_tb;
 
   localparam real SHIFT_NS = 50.0;
+  localparam real STROBE_NS = 20.0;
 
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b0;
@@ -30,10 +31,12 @@ module scan_shift_tb;
   int seed;
   int trace;
   logic [3:0] scan_in;
+  logic [3:0] strobed;
   string trace_file;
 
-  // Each cycle drives a bit at the falling edge and strobes the outputs 1 ns
-  // before the rising edge, so a bit driven in cycle n shows in cycle n + length.
+  // As the tester does, each cycle strobes the outputs and then drives the next
+  // bit 20 ns after the rising edge, so a bit driven in cycle n shows in cycle
+  // n + length.
   initial begin
     if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("alternating=%d", alternating)
         || !$value$plusargs("trace=%s", trace_file)) begin
@@ -55,18 +58,21 @@ module scan_shift_tb;
       #(SHIFT_NS / 2) clk_core = 1'b1;
       #(SHIFT_NS / 2) clk_core = 1'b0;
     end
+    #(SHIFT_NS / 2);
 
     for (int n = 0; n < cycles; n++) begin
+      clk_core = 1'b1;
+      #(STROBE_NS);
+      strobed = out_data[3:0];
       if (n < alternating)
         scan_in = n[0] ? 4'b1111 : 4'b0000;
       else
         scan_in = 4'($urandom);
       smp_iq[3:0] = scan_in;
       smp_iq[23:4] = 20'($urandom);
-      #(SHIFT_NS / 2 - 1.0);
-      $fwrite(trace, "%0d %h %h\n", n, smp_iq[3:0], out_data[3:0]);
-      #1.0 clk_core = 1'b1;
-      #(SHIFT_NS / 2) clk_core = 1'b0;
+      $fwrite(trace, "%0d %h %h\n", n, smp_iq[3:0], strobed);
+      #(SHIFT_NS / 2 - STROBE_NS) clk_core = 1'b0;
+      #(SHIFT_NS / 2);
     end
     $fclose(trace);
     $display("scan shift: %0d cycles recorded", cycles);
