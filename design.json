@@ -72,7 +72,9 @@
       "+test=all",
       "+test=virus",
       "+test=recovery",
-      "+test=shift"
+      "+test=shift",
+      "+test=estimate",
+      "+test=tracking"
     ]
   },
   "spec": "doc/spec.rst",

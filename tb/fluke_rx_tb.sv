@@ -741,6 +741,77 @@ module fluke_rx_tb;
     finish_run();
   endtask
 
+  // Offset estimates of four short tone pulses on a silent input, read back
+  // from the ring. A pulse of two decimated samples spreads over every bin,
+  // so the line-pair search and the interpolation are decided by the last
+  // bits of the transform. A threshold of 0 triggers at the first RSSI
+  // update above zero, and the pulses are 8 samples apart, so each channel
+  // finds the FFT free.
+  task automatic run_estimate();
+    byte preamble [];
+
+    quiet_amp = 0;
+    power_on();
+    set_config(F_RSSI_THRESHOLD, 16, 0);
+    ring_write();
+    wait_decimated(514 - now_decimated());
+
+    preamble = new[1];
+    preamble[0] = 8'h00;
+    for (int c = 0; c < NUM_CH; c++) begin
+      build_chips(c, 16'h2DD4, preamble, 1, 1'b0, NO_ERROR);
+      start_fsk(c, 8 * c, 0, 150.0 + 300.0 * c, 400.0, 400.0);
+      source_length[c] = 2 * 16;
+    end
+    wait_decimated(8 * NUM_CH + 500);
+
+    ring_read();
+    show_status("estimates");
+    for (int c = 0; c < NUM_CH; c++)
+      check_estimate(c, source_start[c], int'($signed(16'(field(status, F_LAST_OFFSET + 16 * c, 16)))));
+    expect_field("fft_count", F_FFT_COUNT, 8, NUM_CH);
+    expect_counters(0, 0, 0);
+    report_latency();
+    finish_run();
+  endtask
+
+  // Weak noiseless bursts, two of them with unequal tones, decoded with the
+  // loop at its largest phase gain and a frequency gain of 1/2. The loop then
+  // follows every chip closely, so small errors in the rotator, correlator or
+  // loop tables lose chips, and each frame must still arrive whole.
+  task automatic run_tracking();
+    byte payload [];
+    real offset_hz [NUM_CH];
+    real amp_mark [NUM_CH];
+    real amp_space [NUM_CH];
+
+    offset_hz = '{-3000.0, 8000.0, 20000.0, -28000.0};
+    amp_mark = '{260.0, 400.0, 400.0, 1200.0};
+    amp_space = '{400.0, 260.0, 400.0, 1200.0};
+    quiet_amp = 0;
+    power_on();
+    set_config(F_LOOP_KP, 3, 0);
+    set_config(F_LOOP_KI, 3, 1);
+    set_config(F_RSSI_THRESHOLD, 16, 8);
+    ring_write();
+    wait_decimated(180);
+
+    for (int c = 0; c < NUM_CH; c++) begin
+      payload = new[1];
+      payload[0] = byte'(8'h5A + 8'h35 * c);
+      build_chips(c, 16'h2DD4, payload, 1, 1'b0, NO_ERROR);
+      start_fsk(c, 0, c, offset_hz[c], amp_mark[c], amp_space[c]);
+      expect_frame(c, 1, payload, offset_hz[c]);
+    end
+    wait_frames(burst_left(0) + 300);
+    ring_read();
+    show_status("end");
+    expect_counters(NUM_CH, 0, 0);
+    expect_last_offsets();
+    report_latency();
+    finish_run();
+  endtask
+
   // Test mode at the shift clock: the sample and ring trees run on
   // clk_core, and the soft reset bits must not reset anything
   task automatic send_core_words(input int count);
@@ -853,6 +924,8 @@ module fluke_rx_tb;
       "virus":    run_virus();
       "recovery": run_recovery();
       "shift":    run_shift();
+      "estimate": run_estimate();
+      "tracking": run_tracking();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
   end

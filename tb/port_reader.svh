@@ -263,3 +263,63 @@ task automatic check_port_end();
     if (!expect_seen[e])
       fail($sformatf("frame from channel %0d never came", expect_channel[e]));
 endtask
+
+// An estimate read back from the ring, with the FFT free when the channel
+// asked for it: the window then ends exactly at the 481st write after the
+// trigger, so one model value must match.
+task automatic check_estimate(input int ch, input int source, input int offset);
+  int start;
+  int trigger;
+  int value;
+
+  start = (source - model_input_base[ch]) / 16;
+  trigger = model_trigger(ch, ARM_INDEX > start - 2 ? ARM_INDEX : start - 2,
+                          field(config_word, F_RSSI_THRESHOLD, 16));
+  if (trigger < 0) begin
+    fail($sformatf("channel %0d: no trigger in the model", ch));
+    return;
+  end
+  value = model_offset(ch, trigger + REQUEST_WRITES + 1, field(config_word, F_LINE_SPACING, 8));
+  if (value != offset)
+    fail($sformatf("channel %0d estimate %0d, model %0d (trigger at sample %0d)", ch, offset, value, trigger));
+  else
+    $display("channel %0d estimate %0d matches the model (trigger at sample %0d)", ch, offset, trigger);
+endtask
+
+// Port clock. After rst_n rises 1 ns past a clk_core edge, the two-flop
+// synchronizer releases the divider at the second edge, clk_port rises at the
+// third and clk_out at the sixth (the seventh if the synchronizer resolves
+// late). From then on clk_out is high for two core cycles in four.
+initial begin : port_clock_check
+  int edges;
+  int first_rise;
+  bit level [0:2];
+
+  edges = 0;
+  first_rise = -1;
+  level = '{1'b0, 1'b0, 1'b0};
+  forever begin
+    @(posedge clk_core);
+    if (!rst_n || test_mode) begin
+      edges = 0;
+      first_rise = -1;
+      continue;
+    end
+    edges++;
+    #(period_ns / 4.0);
+    level[2] = level[1];
+    level[1] = level[0];
+    level[0] = clk_out;
+    if (first_rise < 0 && edges > 1 && level[0] && !level[1]) begin
+      first_rise = edges;
+      if (edges != 6 && edges != 7)
+        fail($sformatf("first clk_out rise %0d core cycles after the pad reset, expected 6", edges));
+    end else if (first_rise < 0 && edges == 12) begin
+      fail("no clk_out rise within 12 core cycles of the pad reset");
+      first_rise = 0;
+    end else if (first_rise > 0 && level[0] == level[2]) begin
+      fail($sformatf("clk_out is %0d at two core edges two cycles apart", level[0]));
+      first_rise = 0;
+    end
+  end
+end
