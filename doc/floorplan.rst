@@ -10,8 +10,8 @@ the frame FIFO and the output port on the east edge. The clock pad is at the
 south-west corner, far from the SRAMs and the FFT that it mostly drives. The
 clock is therefore carried to them on a trunk of its own.
 
-The figures below are the flow's own, from commit f7be494 on the RTL of
-commit 1a9ea8b (Placement at 8.474 ns, run record).
+The figures below are the flow's own, from its floorplan report and the
+final database of commit 5b7e9e7.
 
 Sizes
 -----
@@ -39,18 +39,20 @@ Sizes
 The core side follows from the starting utilization U = 53%, counted as the
 synthesized standard-cell area with every flop at the size of its scan flop,
 plus the SRAM area, over the core area. The synthesized netlist gives
-1.1815 mm2 of cells (10,106 flops):
+1.2084 mm2 of cells (10,241 flops):
 
 .. math::
 
    s_\mathrm{core} = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{U}}
-   = \sqrt{\frac{1.1815 + 0.5278}{0.53}}\ \mathrm{mm} = 1.7959\ \mathrm{mm}
+   = \sqrt{\frac{1.2084 + 0.5278}{0.53}}\ \mathrm{mm} = 1.8099\ \mathrm{mm}
 
 The flow rounds the width up to the 0.48 um site and the height up to the
-3.78 um row, which gives a core of 1,796.16 x 1,799.28 um and a utilization of
-(1.1815 + 0.5278) / (1.79616 x 1.79928) = 52.89%. The flow computes the side
-from the netlist on every run. Each further 0.1 mm2 of cells adds about 52 um
-to the side (1 / (2 U s_core) = 0.53 um per 1,000 um2).
+3.78 um row, which gives a core of 1,810.08 x 1,810.62 um and a utilization of
+(1.2084 + 0.5278) / (1.81008 x 1.81062) = 52.97%. The rows then snap to the
+row grid of the die, so the placed core holds 478 rows and is
+1,810.08 x 1,806.84 um. The flow computes the side from the netlist on every
+run. Each further 0.1 mm2 of cells adds about 52 um to the side
+(1 / (2 U s_core) = 0.52 um per 1,000 um2).
 
 Each side of the pad ring is 320 um deep: 70 um of seal-ring offset, 70 um of
 bond pad and 180 um of pad cell. Pads are 80 um wide with at least 2 um
@@ -67,12 +69,12 @@ side is the larger of the two limits:
      - 19 x 80 + 20 x 2 + 2 x 320
      - 2,200
    * - core
-     - 1,799.28 + 2 x (320 + 40)
-     - 2,519.28
+     - 1,810.62 + 2 x (320 + 40)
+     - 2,530.62
 
-The die is core-limited and rounded up to 2,520 um square (6.35 mm2), with a
+The die is core-limited and rounded up to 2,531 um square (6.41 mm2), with a
 40 um gap between the pad ring and the core for the core supply ring. Each
-edge then has 1,880 um between the corner cells. Nineteen pads use 1,520 um
+edge then has 1,891 um between the corner cells. Nineteen pads use 1,520 um
 and filler cells take the rest.
 
 Pads
@@ -122,11 +124,11 @@ Macros
 ------
 
 Coordinates below are in the core, with the origin at its south-west corner
-(361.92, 360.36 um on the die). The macros stand in three columns of
+(360.00, 362.88 um on the die). The macros stand in three columns of
 416.64 um: one flush with the west core edge, one flush with the east edge and
 one centred between them. The two gaps between the columns are
-(1,796.16 - 3 x 416.64) / 2 = 272.16 um wide, and each SRAM keeps a 40 um
-halo, which leaves 192 um of standard-cell rows in each gap. Every position
+(1,810.08 - 3 x 416.64) / 2 = 280.08 um wide, and each SRAM keeps a 40 um
+halo, which leaves 200 um of standard-cell rows in each gap. Every position
 is snapped down to the site and row grid.
 
 .. list-table::
@@ -142,23 +144,23 @@ is snapped down to the site and row grid.
      - ``u_core.u_bb[0]``, ``u_bb[1]``, ``u_bb[2]`` (``.u_sram``)
      - R0
      - south
-     - 0, 689.76, 1,379.52
-     - 1,605.24 to 1,796.58
+     - 0, 696.48, 1,393.44
+     - 1,614.06 to 1,805.40
    * - Middle
      - ``u_core.u_bb[3].u_sram``, ``u_core.u_fft.u_mem_a``,
        ``u_core.u_fft.u_mem_b``
      - MX
      - north
-     - 0, 689.76, 1,379.52
-     - 1,151.64 to 1,342.98
+     - 0, 696.48, 1,393.44
+     - 1,160.46 to 1,351.80
    * - East edge
      - ``u_core.u_frame_fifo.u_sram``
      - R270
      - west
-     - 1,677.12 to 1,795.90
-     - 327.60 to 744.24
+     - 1,691.04 to 1,809.82
+     - 332.64 to 749.28
 
-The two rows face each other across a channel of 1,605.24 - 1,342.98 =
+The two rows face each other across a channel of 1,614.06 - 1,351.80 =
 262 um. The flow asks for 260 um, and snapping the middle row down to the row
 grid adds the rest. Once the halos are taken out, 182 um of standard-cell rows
 remain. The channel holds the FFT datapath, the burst-buffer read multiplexer,
@@ -169,12 +171,13 @@ N = 3 it holds only the two FFT memories in the centre and east columns.
 
 The frame FIFO stands against the east core edge beside the output pads,
 turned R270 so that its pins face west toward the core. It is centred in the
-height left below the middle row and two halos:
-(1,151.64 - 2 x 40 - 416.64) / 2 = 327.5 um, which the grid makes 327.60 um.
+height left below the middle row and two halos, about
+(1,160.46 - 2 x 40 - 416.64) / 2 = 332 um, and the row grid puts it at
+332.64 um.
 
 No placement regions are set. Global placement, at a target density of 60%,
 draws each unit toward the pins and macros it connects to. Outside the macros
-and their halos the rows hold 1,336,726 sites (2.43 mm2), so the 1.18 mm2 of
+and their halos the rows hold 1,361,814 sites (2.47 mm2), so the 1.21 mm2 of
 cells sit at a local density of about 49% before repair. The placed picture in
 the placement run record shows the cells spread under and between the macro
 rows, with the south-west and south-east corners nearly empty.
@@ -214,7 +217,7 @@ Clocks
 ``clk_core`` enters at the south-west corner. We expect the centroid of its
 sinks near the core centre, pulled north by the SRAMs and the channel
 registers, which puts it about 2 mm (Manhattan) from the pad on the
-2,520 um die. A dedicated
+2,531 um die. A dedicated
 trunk with a non-default rule (double width and spacing) carries the clock from
 the pad to that centroid, and the tree is built below that point. The flow
 finds the centroid by querying every ``clk_core`` sink.
@@ -235,9 +238,8 @@ finds the centroid by querying every ``clk_core`` sink.
    * - total, pad to every sink
      - 3.5
 
-Skew is held to 0.6 ns over every sink of the tree in both modes, SRAM clock
-pins and ``clk_port`` registers included. Two groups of sinks are tapped off
-the tree early on purpose:
+Insertion and skew are measured by skew group, as described below. Two
+groups of pins are tapped off the tree early on purpose:
 
 * The clock divider and the test clock muxes of
   ``clk_smp``, ``clk_ring`` and ``clk_port`` are tapped about 0.7 ns ahead of a
@@ -267,7 +269,57 @@ run measures it.
 
 ``clk_smp`` and ``clk_ring`` have small trees of their own from the west and
 north pads. In the shift mode all three muxed trees run from ``clk_core`` at
-20 MHz, and the same skew limit applies over every sink.
+20 MHz.
+
+Skew groups
+~~~~~~~~~~~
+
+Skew matters only between registers that pass data to each other, and a cell
+whose output is itself a clock belongs to the tree, not to its sinks. The port
+divider registers and the four test clock muxes are therefore nodes of the
+clock path. They are tapped early so that the registers behind them land in
+the window of the ``clk_core`` registers, and counting them as sinks would
+report that intended lead as skew. A leaf is a register, a latch or an SRAM
+clock pin. Its insertion runs from the pad of its clock to the pin, through
+the divider and the port mux for the ``clk_port`` registers, and it is counted
+from the edge that the leaf samples on. The ``out_ready`` register, which
+samples on the falling edge of its clock, is counted from that falling edge.
+
+.. list-table:: Skew groups
+   :header-rows: 1
+
+   * - Mode
+     - Group
+     - Leaves
+   * - ``func``
+     - ``clk_core``
+     - every leaf of ``clk_core`` and ``clk_port``, SRAM clock pins included
+   * - ``func``
+     - ``clk_smp``
+     - every leaf behind the ``clk_smp`` pad
+   * - ``func``
+     - ``clk_ring``
+     - every leaf behind the ``clk_ring`` pad
+   * - ``shift``
+     - ``clk_core``
+     - every scan flop, lockup latch and SRAM clock pin, all of them on
+       ``clk_core`` through the test muxes
+
+In ``func`` the sample and ring domains meet the core only through
+synchronizers and Gray-coded pointers, whose paths are bounded without clock
+latency, so their skew against ``clk_core`` does not matter and each is
+measured on its own. The ``clk_port`` registers exchange data with the core
+registers in every port cycle and share their group. In ``shift`` the chains
+cross from one tree to another, so every leaf is in one group. A register that
+is a leaf in one mode and a clock node in the other is counted in the mode
+where it is a leaf. The divider registers, for example, are nodes in ``func``.
+In ``shift`` the test muxes no longer pass their output, and they are plain
+scan flops of the shift group, still on their early tap.
+
+Every group is held to the insertion budget above and to 0.6 ns of skew at
+the slow corner. ``scripts/clock_insertion.tcl`` walks the network of each
+clock pad in both modes, lists every leaf with its insertion, and fails on a
+group over either limit or on a clock pin that it cannot place in a group.
 
 Port timing
 -----------

@@ -1,35 +1,43 @@
-# Usage: [DB=cts.odb] [SPEF=file] [REPORT_DIR=dir] openroad -exit -no_init scripts/clock_insertion.tcl
+# Usage: [DB=final.odb] [SPEF=final_func_slow.spef] [MODE=func|shift] [REPORT_DIR=dir] openroad -exit -no_init scripts/clock_insertion.tcl
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set odb [expr {[info exists ::env(DB)] ? $::env(DB) : "$project_dir/build/fluke_rx/final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$project_dir/build/own/clock"}]
 
-# Each mode runs in a session of its own, since constraints cannot be unloaded
-if {![info exists ::env(CLOCK_MODE)]} {
+# Each mode runs in a session of its own, since constraints cannot be unloaded.
+# A SPEF named for one mode is swapped for the other mode's file of the same
+# corner, as the flow writes one for each.
+if {![info exists ::env(MODE)]} {
   set status 0
   foreach mode {func shift} {
-    set ::env(CLOCK_MODE) $mode
-    if {[catch {exec openroad -exit -no_init [info script] >@ stdout 2>@ stderr}]} {
+    set ::env(MODE) $mode
+    if {$spef ne ""} {
+      set ::env(SPEF) [regsub {_(func|shift)_} $spef "_${mode}_"]
+    }
+    if {[catch {exec openroad -exit -no_init -threads 2 [info script] >@ stdout 2>@ stderr}]} {
       set status 1
     }
   }
-  puts [expr {$status ? "FAIL clock insertion and skew in some mode" : "PASS clock insertion and skew in both modes"}]
+  puts [expr {$status ? "FAIL clock insertion and skew by skew group" : "PASS clock insertion and skew by skew group in both modes"}]
   exit $status
 }
-set mode $::env(CLOCK_MODE)
+set mode $::env(MODE)
 
+# Targets of the specification, at the slow corner
 set max_insertion 3.5
 set max_skew 0.6
-set worst_shown 5
 
 set failures 0
 proc result {ok text} {
-  global failures
-  global mode
+  global failures mode
   puts "[expr {$ok ? {PASS} : {FAIL}}] $mode $text"
   if {!$ok} { incr failures }
 }
 
+if {$mode ni {func shift}} {
+  result 0 "unknown mode $mode"
+  exit 1
+}
 foreach file [concat [list $odb] [expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file readable $file]} {
     result 0 "cannot read $file"
@@ -57,33 +65,197 @@ foreach master $sram_masters {
 read_db $odb
 set block [ord::get_db_block]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc pad_output {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return NULL }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set core_pin [[$iterm getInst] findITerm p2c]
+    if {$core_pin ne "NULL" && [$core_pin getNet] ne "NULL"} { return [$core_pin getNet] }
+  }
+  return NULL
+}
+
 # A tree must exist: the core clock net alone would mean ideal clocks
 set clock_buffers 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
-    set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
-    set net [$output getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { incr clock_buffers }
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} {
+    incr clock_buffers
   }
 }
 result [expr {$clock_buffers > 0}] "clock tree: $clock_buffers buffers and inverters on clock nets"
 
-# Sinks: register clock pins and the SRAM clock pins
-set sink_names {}
-foreach inst [$block getInsts] {
+# test_mode is held at 0 in func and at 1 in shift by the mode's SDC
+set test_mode_net [pad_output test_mode]
+set test_value [expr {$mode eq "shift"}]
+if {$test_mode_net eq "NULL"} {
+  result 0 "no pad on test_mode"
+  exit 1
+}
+
+# Value that a select pin takes from test_mode through buffers and inverters,
+# or an empty string where it comes from anything else
+proc select_value {iterm} {
+  global test_mode_net test_value
+  set net [$iterm getNet]
+  set value $test_value
+  while {$net ne "NULL" && $net ne $test_mode_net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} {
+      set value [expr {!$value}]
+    } elseif {![regexp {^sg13g2_buf_} $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : $value}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Clock muxes fed directly by a net, each with the input it selects in this mode
+proc selected_muxes {net} {
+  global clock_muxes
+  set muxes {}
+  if {$net eq "NULL"} { return $muxes }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![info exists clock_muxes([$inst getName])]} continue
+    set value [select_value [$inst findITerm S]]
+    if {$value ne "" && [[$iterm getMTerm] getName] eq "A$value"} { lappend muxes $inst }
+  }
+  return $muxes
+}
+
+set leaf_pins {SRAM {A_CLK A_BIST_CLK} latch {GATE GATE_N} flop {CLK}}
+proc leaf_kind {inst pin} {
+  global leaf_pins
   set master [$inst getMaster]
-  set name [$master getName]
   if {[$master isBlock]} {
-    set pins {A_CLK A_BIST_CLK}
-  } elseif {[string match sg13g2_df* $name] || [string match sg13g2_sdf* $name]} {
-    set pins {CLK}
+    set kind SRAM
+  } elseif {[regexp {^sg13g2_dl(l|h)} [$master getName]]} {
+    set kind latch
+  } elseif {[regexp {^sg13g2_s?df} [$master getName]]} {
+    set kind flop
   } else {
-    continue
+    return ""
   }
-  foreach pin $pins {
-    lappend sink_names "[$inst getName]/$pin"
+  return [expr {$pin in [dict get $leaf_pins $kind] ? $kind : ""}]
+}
+
+# Clock network of a pad
+# Buffers, inverters, clock gates and the selected mux inputs pass the clock
+# on. A register whose output feeds a selected input of a clock mux (the port
+# divider in func) is a node too, and only the mux is followed from it, since
+# its other loads are data. Every other clock pin reached is a leaf. With
+# every_input set, both inputs of each mux are followed, which finds the clock
+# muxes of the chip in the first pass.
+proc walk {root every_input} {
+  global clock_muxes
+  set leaves {}
+  set nodes {}
+  set unexpected {}
+  set work [list $root]
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set kind [leaf_kind $inst $pin]
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} $master] && $pin eq "A"} {
+        lappend work [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+      } elseif {[regexp {^sg13g2_s?lgcp} $master] && $pin eq "CLK"} {
+        lappend work [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_mux2_* $master] && $pin in {A0 A1}} {
+        set clock_muxes([$inst getName]) 1
+        set value [select_value [$inst findITerm S]]
+        if {$value eq ""} {
+          lappend unexpected "[$inst getName]/$pin (select not from test_mode)"
+        } elseif {$every_input || $pin eq "A$value"} {
+          lappend work [[$inst findITerm X] getNet]
+        }
+      } elseif {[string match sg13g2_IOPad* $master] && $pin eq "c2p"} {
+        # Forwarded clock (clk_out) at its output pad
+      } elseif {[string match sg13g2_antenna* $master]} {
+        # Antenna diode
+      } elseif {$kind eq "flop" && [llength [set muxes [selected_muxes [output_net $inst]]]]} {
+        lappend nodes "[$inst getName]/$pin"
+        foreach mux $muxes {
+          lappend work [[$mux findITerm X] getNet]
+        }
+      } elseif {$kind ne ""} {
+        lappend leaves [list "[$inst getName]/$pin" $kind]
+      } else {
+        lappend unexpected "[$inst getName]/$pin ($master)"
+      }
+    }
   }
+  return [list $leaves $nodes $unexpected]
+}
+
+set roots {}
+foreach port {clk_core clk_smp clk_ring} {
+  set root [pad_output $port]
+  if {$root eq "NULL"} {
+    result 0 "no pad on $port"
+    exit 1
+  }
+  dict set roots $port $root
+  walk $root 1
+}
+
+set unexpected {}
+set nodes {}
+dict for {port root} $roots {
+  lassign [walk $root 0] leaves($port) port_nodes port_unexpected
+  foreach node $port_nodes {
+    dict set nodes $node $port
+  }
+  lappend unexpected {*}$port_unexpected
+}
+result [expr {![llength $unexpected]}] "clock network loads that are neither node nor leaf: [llength $unexpected] [lrange $unexpected 0 4]"
+
+# Every clock pin of the chip, connected or not, must be a leaf or a node of
+# some pad's network
+set reached [dict keys $nodes]
+foreach port {clk_core clk_smp clk_ring} {
+  lappend reached {*}[lmap leaf $leaves($port) { lindex $leaf 0 }]
+}
+foreach name $reached {
+  set seen($name) 1
+}
+set stray {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[leaf_kind $inst $pin] eq ""} continue
+    if {![info exists seen([$inst getName]/$pin)]} {
+      lappend stray "[$inst getName]/$pin"
+    }
+  }
+}
+result [expr {![llength $stray]}] "clock pins outside every pad's clock network: [llength $stray] [lrange $stray 0 4]"
+dict for {name port} $nodes {
+  puts "     node $name on $port"
 }
 
 # Timing with propagated clocks
@@ -91,61 +263,75 @@ read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
   read_spef $spef
+  puts "     parasitics from $spef"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
 sta::find_timing 1
 
-# Masters of the generated clocks, from their -source ports in the SDC
-set sdc_text [read [set stream [open $project_dir/constraints/fluke_rx_$mode.sdc]]][close $stream]
-set sdc_text [string map {"\\\n" " "} $sdc_text]
-foreach {-> generated port} [regexp -all -inline {create_generated_clock\s+-name\s+(\S+)\s+-source\s+\[get_ports\s+(\S+)\]} $sdc_text] {
-  foreach clock [all_clocks] {
-    if {![$clock is_generated] && [get_full_name [$clock sources]] eq $port} {
-      set master_of($generated) [get_full_name $clock]
-    }
-  }
-}
-
-# Latest arrival of the active edge at each sink, less that edge's ideal time.
-# A generated clock counts from the pad of its master, and its sinks join the master's.
-set unclocked {}
-foreach name $sink_names {
+# Insertion of a leaf: latest arrival of the rising edge at its pin (the edge
+# that it samples on, also behind an inverter), less the ideal time of the
+# clock edge that launched it. A clk_port edge is timed from the clk_core pad
+# through the divider, as the generated clock's source latency.
+proc insertion {name} {
   set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} { return {} }
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL" || ![regexp {\m(clk_\w+) (\^|v)} [$path tag] -> clock_name edge]} {
-    lappend unclocked $name
-    continue
-  }
+  if {$path eq "NULL" || ![regexp {(?:\^|v)max (\S+) (\^|v) } [$path tag] -> clock_name edge]} { return {} }
   set clock [sta::find_clock $clock_name]
   set edge_time [lindex [$clock waveform] [expr {$edge eq "v"}]]
-  set group [expr {[info exists master_of($clock_name)] ? $master_of($clock_name) : $clock_name}]
-  lappend arrivals($group) [list [expr {([$path arrival] - $edge_time) * 1e9}] $name $clock_name]
+  return [list [expr {([$path arrival] - $edge_time) * 1e9}] $clock_name [expr {$edge eq "v" ? "fall" : "rise"}]]
 }
-result [expr {![llength $unclocked]}] "sinks without a clock: [llength $unclocked] of [llength $sink_names] [lrange $unclocked 0 2]"
 
-# Insertion and skew by clock, with the worst sinks
-foreach group [lsort [array names arrivals]] {
-  set sorted [lsort -real -index 0 $arrivals($group)]
-  set earliest [lindex $sorted 0]
-  set latest [lindex $sorted end]
-  set insertion [lindex $latest 0]
-  set skew [expr {$insertion - [lindex $earliest 0]}]
-  result [expr {$insertion <= $max_insertion}] [format "%s insertion %.3f ns (limit %.1f) over %d sinks, latest %s" \
-    $group $insertion $max_insertion [llength $sorted] [lindex $latest 1]]
-  result [expr {$skew <= $max_skew}] [format "%s skew %.3f ns (limit %.1f), earliest %.3f ns at %s" \
-    $group $skew $max_skew [lindex $earliest 0] [lindex $earliest 1]]
-  foreach item [lrange [lreverse $sorted] 0 [expr {$worst_shown - 1}]] {
-    puts [format "     late  %.3f ns  %s (%s)" {*}$item]
-  }
-  foreach item [lrange $sorted 0 [expr {$worst_shown - 1}]] {
-    puts [format "     early %.3f ns  %s (%s)" {*}$item]
-  }
-  set report [open $report_dir/${mode}_$group.txt w]
-  foreach item [lreverse $sorted] {
-    puts $report [format "%.4f %s %s" {*}$item]
-  }
-  close $report
+# Skew groups: leaves that exchange data in this mode
+if {$mode eq "func"} {
+  set groups {clk_core {clk_core clk_port} clk_smp clk_smp clk_ring clk_ring}
+} else {
+  set groups {clk_core clk_core}
 }
+foreach port {clk_smp clk_ring} {
+  if {![dict exists $groups $port] && [llength $leaves($port)]} {
+    result 0 "$port reaches [llength $leaves($port)] leaves, where test_mode should deselect it"
+  }
+}
+
+set table [open $report_dir/${mode}_leaves.tsv w]
+puts $table "# Clock leaves of Fluke-RX in $mode at the slow corner, written by scripts/clock_insertion.tcl from $odb"
+puts $table "mode\tgroup\tleaf\tkind\tclock\tedge\tinsertion_ns"
+dict for {group clocks} $groups {
+  set figures {}
+  set unread {}
+  foreach leaf $leaves($group) {
+    lassign $leaf name kind
+    set figure [insertion $name]
+    if {![llength $figure] || [lindex $figure 1] ni $clocks} {
+      lappend unread "$name ([lindex $figure 1])"
+      continue
+    }
+    lassign $figure value clock edge
+    lappend figures [list $value $name $clock $edge $kind]
+    puts $table [format "%s\t%s\t%s\t%s\t%s\t%s\t%.4f" $mode $group [string map {\\ {}} $name] $kind $clock $edge $value]
+  }
+  result [expr {![llength $unread]}] "$group leaves without an arrival of [join $clocks { or }]: [llength $unread] [lrange $unread 0 2]"
+  if {![llength $figures]} {
+    result 0 "$group has no leaf"
+    continue
+  }
+  set sorted [lsort -real -index 0 $figures]
+  lassign [lindex $sorted 0] early early_leaf early_clock early_edge
+  lassign [lindex $sorted end] late late_leaf late_clock late_edge
+  set counts {}
+  foreach item $figures {
+    dict incr counts [lindex $item 4]
+  }
+  puts [format "     %s: %d leaves (%s)" $group [llength $figures] [join [lmap {kind count} $counts { list $count $kind }] ", "]]
+  puts [format "     early %.3f ns %s (%s %s)" $early [string map {\\ {}} $early_leaf] $early_clock $early_edge]
+  puts [format "     late  %.3f ns %s (%s %s)" $late [string map {\\ {}} $late_leaf] $late_clock $late_edge]
+  set over [expr {[llength $sorted] - [lsearch -real -index 0 -sorted -bisect $sorted $max_insertion] - 1}]
+  result [expr {$late <= $max_insertion}] [format "%s insertion %.3f ns (limit %.1f), %d leaves over" $group $late $max_insertion $over]
+  result [expr {$late - $early <= $max_skew}] [format "%s skew %.3f ns (limit %.1f)" $group [expr {$late - $early}] $max_skew]
+}
+close $table
+puts "     leaves in $report_dir/${mode}_leaves.tsv"
 exit [expr {$failures > 0}]

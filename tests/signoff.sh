@@ -26,7 +26,8 @@ step signoff signoff run signoff/fluke_rx.toml --out build/signoff/fluke_rx ${SI
 step scan_shift python3 scripts/scan_shift.py $final/fluke_rx.v
 step mbist_netlist python3 scripts/mbist_sim.py $final/fluke_rx.v
 step four_state python3 scripts/xprop_sim.py rtl $final/fluke_rx.v
-step clock_insertion env DB=$final/final.odb SPEF=$final/final_func_slow.spef openroad -exit -no_init scripts/clock_insertion.tcl
+step clock_insertion env DB=$final/final.odb SPEF=$final/final_func_slow_signoff.spef openroad -exit -no_init scripts/clock_insertion.tcl
+step routing_layers env DB=$final/final.odb openroad -exit -no_init scripts/routing_layers.tcl
 step sram_hold_cells env DB=$final/final.odb openroad -exit -no_init scripts/sram_hold_cells.tcl
 step ir_maps python3 scripts/ir_maps.py build/signoff/fluke_rx/ir --def $final/fluke_rx.def --out runs
 step antenna_strict scripts/antenna_strict.sh $final/fluke_rx.gds build/own/antenna
