@@ -29,7 +29,7 @@ ORFS_REPORTS := $(PROJECT)/build/flow/reports/ihp-sg13g2/fluke_rx/$(VARIANT)
 hash = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
 
 # Inputs by stage
-COMMON := flow/setup.tcl flow/settings.tcl constraints/fluke_rx_func.sdc constraints/fluke_rx_common.sdc
+COMMON := flow/setup.tcl flow/settings.tcl flow/wire_rc.tcl constraints/fluke_rx_func.sdc constraints/fluke_rx_common.sdc
 SYNTH_HASH := $(call hash,$(wildcard rtl/*.v) flow/config.mk flow/synth_keep.tcl) $(NUM_CHANNELS)
 FLOORPLAN_HASH := $(call hash,flow/floorplan.tcl $(COMMON))-$(SYNTH_HASH)
 PADS_HASH := $(call hash,flow/pads.tcl)-$(FLOORPLAN_HASH)

@@ -2,6 +2,7 @@
 # Run alone with MODE (func or shift), CORNER (slow or fast), FROM and TO (stage names).
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/scan_chains.tcl
+source $project_dir/flow/macro_pins.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -17,7 +18,7 @@ read_corner_views $corner
 read_db $build_dir/$::env(FROM).odb
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
-source $platform_dir/setRC.tcl
+source_wire_rc $corner
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 estimate_parasitics -placement
@@ -88,6 +89,10 @@ puts $report "delay cells at port endpoints: $inserted"
 # Port paths that were left at their setup margin stay out of this repair.
 set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
+pull_delay_to_sram_pins
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
 puts $report [format "hold WNS inside the core after repair: %.3f ns" [sta::worst_slack -min]]
 close $report
 puts [exec cat $build_dir/hold_${mode}_$corner.rpt]

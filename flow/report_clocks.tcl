@@ -14,13 +14,14 @@ read_corner_views $corner
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
-source $platform_dir/setRC.tcl
+source_wire_rc $corner
 set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/${stage}_${mode}_$corner.spef
-  read_spef $build_dir/${stage}_${mode}_$corner.spef
+  source $project_dir/flow/signoff_timing.tcl
+  read_signoff_spef $build_dir/${stage}_${mode}_$corner.spef $corner
 } else {
   estimate_parasitics -placement
 }

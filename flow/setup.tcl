@@ -58,12 +58,30 @@ proc read_corner_views {corner} {
   }
 }
 
+# Wire RC fitted on an extraction of the routed chip
+# The fit holds the slow corner as sign-off reads it, with the extracted
+# capacitance times 1.12; sign-off's fast corner takes it times 0.88. The
+# platform's per-micron values put about five times the extracted resistance
+# on a long signal wire.
+proc source_wire_rc {{corner slow}} {
+  global project_dir
+  set scale [expr {$corner eq "fast" ? 0.88 / 1.12 : 1.0}]
+  set file [open $project_dir/flow/wire_rc.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
+      set line "$head[expr {$capacitance * $scale}]$tail"
+    }
+    eval $line
+  }
+  close $file
+}
+
 proc load_stage {odb {mode func}} {
-  global project_dir platform_dir
+  global project_dir
   read_views
   read_db $odb
   read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
-  source $platform_dir/setRC.tcl
+  source_wire_rc
 }
 
 proc utilization {} {
