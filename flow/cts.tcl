@@ -1,6 +1,7 @@
 # Fluke-RX clock tree: a trunk from the clock pad, the tree below it, repair after it
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/scan_chains.tcl
+source $project_dir/flow/macro_pins.tcl
 
 load_stage $build_dir/scan_stitch.odb
 set block [ord::get_db_block]
@@ -230,7 +231,7 @@ proc mean_latency {pins} {
 # Branch balancing
 # The tree builder puts the clones and the registers of the tap net on two
 # trees of their own, and the clones add their delay to the first. Buffers go
-# in at the root of every early branch until its mean is within 0.1 ns of the
+# in at the root of every early branch until its mean is within 0.05 ns of the
 # latest one at the slow corner.
 set branch_roots {}
 foreach iterm [[$block findNet $tap_net] getITerms] {
@@ -262,6 +263,30 @@ foreach pin [lrange $divider_clocks 1 end] {
   $iterm disconnect
   $iterm connect $divider_leaf
 }
+
+# Divider clock in the shift mode
+# In the shift mode the divider registers are scan flops like any other, and
+# the early tap left them 1.3 ns ahead of the rest of their chain. A mux on
+# test_mode gives them there the clock of the port mux's shift input, once the
+# balancing below has lined that up with the core registers, while the
+# functional mode keeps the early tap. Taken after the port mux, that clock
+# would close a loop through the divider, which the timer breaks by dropping
+# the shift clock. Buffers that balance the divider go on the early input.
+set port_mux [$block findInst u_core.u_clk_rst.u_port_mux.u_mux]
+set divider_mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_2] divider_clock_mux]
+set divider_net [odb::dbNet_create $block divider_clock]
+$divider_net setSigType CLOCK
+[$divider_mux findITerm A0] connect $divider_leaf
+[$divider_mux findITerm S] connect [[$port_mux findITerm S] getNet]
+[$divider_mux findITerm X] connect $divider_net
+foreach pin $divider_clocks {
+  set iterm [sta::sta_to_db_pin $pin]
+  $iterm disconnect
+  $iterm connect $divider_net
+}
+$divider_mux setLocation {*}[[[sta::sta_to_db_pin [lindex $divider_clocks 0]] getInst] getLocation]
+$divider_mux setPlacementStatus PLACED
+detailed_placement
 estimate_parasitics -placement
 foreach {tree mux} {port u_port_mux smp u_smp_mux ring u_ring_mux} {
   set mux_inst [$block findInst u_core.u_clk_rst.$mux.u_mux]
@@ -285,7 +310,8 @@ dict for {root pins} $branch_roots {
   set mean [dict get $means $root]
   set offset [expr {[dict exists $offsets $root] ? [dict get $offsets $root] : 0.0}]
   set root_pins [expr {[dict exists $offsets $root] ? $pins : [get_pins $root]}]
-  while {$mean < $latest - 0.1 && $inserted < 300} {
+  if {$root eq "divider"} { set root_pins [get_pins divider_clock_mux/A0] }
+  while {$mean < $latest - 0.05 && $inserted < 300} {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $root_pins 0]] \
       -load_pins $root_pins -buffer_name clk_core_balance -net_name clk_core_balance_net]
     set new_inst [$block findInst [get_full_name $buffer]]
@@ -296,6 +322,68 @@ dict for {root pins} $branch_roots {
   }
   dict set means $root $mean
 }
+[$divider_mux findITerm A1] connect [[$port_mux findITerm A1] getNet]
+
+# The port mux's shift input lies a mux and two tree levels above the port
+# registers, so the divider's shift clock gets buffers of its own up to the
+# latest branch, timed with test_mode set for this step only.
+set_case_analysis 1 [get_ports test_mode]
+set divider_pin [lindex $divider_clocks 0]
+set shift_buffers 0
+while {[mean_latency [list $divider_pin]] < $latest - 0.05 && $shift_buffers < 20} {
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins divider_clock_mux/A1]] \
+    -load_pins [get_pins divider_clock_mux/A1] -buffer_name clk_core_balance -net_name clk_core_balance_net]
+  set new_inst [$block findInst [get_full_name $buffer]]
+  $new_inst setLocation {*}[$divider_mux getLocation]
+  $new_inst setPlacementStatus PLACED
+  incr shift_buffers
+}
+puts [format "divider in the shift mode: %.3f ns after %d buffers" [mean_latency [list $divider_pin]] $shift_buffers]
+
+# Falling-edge port register in the shift mode
+# out_ready is sampled on the falling edge, and the clk_core input pad passes a
+# falling edge about 0.6 ns later than a rising one, so in the shift mode this
+# register came 0.54 ns after every other leaf (3.910 ns on 6566784). A mux on
+# test_mode feeds its clock inverter there from higher up the balance chain of
+# the port mux's shift input, one buffer at a time until it is no later than
+# the latest branch. The mux's functional input is the root of the port
+# tree, since the mux costs about as much as the two tree levels it skips.
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_out_port.ready_q*} [$inst getName]]} { set ready_flop $inst }
+}
+set ready_inverter [[driver_of [[$ready_flop findITerm CLK] getNet]] getInst]
+set ready_mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_2] ready_clock_mux]
+set ready_net [odb::dbNet_create $block ready_clock]
+$ready_net setSigType CLOCK
+[$ready_mux findITerm A0] connect [[$port_mux findITerm X] getNet]
+[$ready_inverter findITerm A] disconnect
+[$ready_inverter findITerm A] connect $ready_net
+[$ready_mux findITerm X] connect $ready_net
+[$ready_mux findITerm S] connect [[$port_mux findITerm S] getNet]
+set chain_net [[$port_mux findITerm A1] getNet]
+[$ready_mux findITerm A1] connect $chain_net
+$ready_mux setLocation {*}[$ready_inverter getLocation]
+$ready_mux setPlacementStatus PLACED
+estimate_parasitics -placement
+
+set ready_pin [get_pins [$ready_flop getName]/CLK]
+set falling_edge [sta::time_sta_ui [lindex [[get_clocks clk_core] waveform] 1]]
+proc ready_latency {} {
+  global ready_pin falling_edge
+  return [expr {[get_property $ready_pin arrival_max_rise] - $falling_edge}]
+}
+set steps 0
+while {[ready_latency] > $latest} {
+  set driver [driver_of $chain_net]
+  if {$driver eq "NULL" || ![string match clk_core_balance* [[$driver getInst] getName]]} break
+  set chain_net [[[$driver getInst] findITerm A] getNet]
+  [$ready_mux findITerm A1] disconnect
+  [$ready_mux findITerm A1] connect $chain_net
+  estimate_parasitics -placement
+  incr steps
+}
+puts [format "out_ready register in the shift mode: %.3f ns, %d buffers up the chain" [ready_latency] $steps]
+set_case_analysis 0 [get_ports test_mode]
 dict for {root mean} $means {
   puts [format "branch %-45s mean %.3f ns" $root $mean]
 }
@@ -364,6 +452,9 @@ set_false_path -hold -from [all_inputs]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+pull_delay_to_sram_pins
+detailed_placement
+estimate_parasitics -placement
 
 # Electrical repair after the hold buffers
 # Sign-off of 455b496 read SRAM output pins at 83 fF against 64 fF and an SRAM

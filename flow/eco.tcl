@@ -28,15 +28,14 @@ read_corner_views $corner
 read_db $build_dir/$from.odb
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
-source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
-set sta_recovery_removal_checks_enabled 1
+source_wire_rc $corner
+source $project_dir/flow/signoff_timing.tcl
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# The setup margin covers the 0.385 ns by which sign-off timed the worst FFT
-# path of 16d727c (-0.838 ns) below this session's reading of it (-0.453 ns)
-set setup_margin 0.4
+# Margins kept for sign-off, whose slack this session reads to within a few
+# picoseconds once its corner scaling and checks are loaded
+set setup_margin 0.05
 set hold_margin 0.05
 set fills {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -44,7 +43,7 @@ set fills {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # then times the nets that it makes without wires (EST-0027), so this stage
 # mends by sizing more than by buffering; an estimate beneath the SPEF stops
 # it (EST-0104).
-read_spef $build_dir/${to}_in.spef
+read_signoff_spef $build_dir/${to}_in.spef $corner
 
 set report [open $build_dir/$to.rpt w]
 proc figures {report label} {
@@ -136,7 +135,9 @@ foreach net [$block getNets] {
     set reroute($name) 1
   }
 }
-foreach name [array names reroute] {
+set rerouted [open $build_dir/${to}_rerouted.txt w]
+foreach name [lsort [array names reroute]] {
+  puts $rerouted "$name [[$block findNet $name] getSigType]"
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -144,6 +145,7 @@ foreach name [array names reroute] {
   }
   incr changed
 }
+close $rerouted
 puts $report "new cells $new_cells, resized $resized, nets routed again $changed"
 global_route -end_incremental -congestion_report_file $build_dir/${to}_congestion.rpt
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/scan_chains.tcl
 
 read_views
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # Chains as routed
 report_chains $build_dir/final_chains.rpt

@@ -7,24 +7,27 @@ KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 # Inputs by stage
 SCAN_STITCH_HASH := $(call hash,flow/scan_stitch.tcl flow/scan_chains.tcl)-$(PLACE_HASH)
-CTS_HASH := $(call hash,flow/cts.tcl flow/report_clocks.tcl constraints/fluke_rx_shift.sdc)-$(SCAN_STITCH_HASH)
+CTS_HASH := $(call hash,flow/cts.tcl flow/report_clocks.tcl flow/macro_pins.tcl flow/signoff_timing.tcl constraints/fluke_rx_shift.sdc)-$(SCAN_STITCH_HASH)
 HOLD_HASH := $(call hash,flow/hold.tcl)-$(CTS_HASH)
 ROUTE_HASH := $(call hash,flow/route.tcl)-$(HOLD_HASH)
-FINISH_HASH := $(call hash,flow/finish.tcl)-$(ROUTE_HASH)
+ECO_HASH := $(call hash,flow/eco.tcl flow/extract.tcl)-$(ROUTE_HASH)
+FINISH_HASH := $(call hash,flow/finish.tcl)-$(ECO_HASH)
 GDS_HASH := $(call hash,flow/seal_fill.py flow/fill.py)-$(FINISH_HASH)
 
 SCAN_STITCH_STAMP := $(STAMPS)/scan_stitch-$(shell echo '$(SCAN_STITCH_HASH)' | sha256sum | cut -c1-16)
 CTS_STAMP := $(STAMPS)/cts-$(shell echo '$(CTS_HASH)' | sha256sum | cut -c1-16)
 HOLD_STAMP := $(STAMPS)/hold-$(shell echo '$(HOLD_HASH)' | sha256sum | cut -c1-16)
 ROUTE_STAMP := $(STAMPS)/route-$(shell echo '$(ROUTE_HASH)' | sha256sum | cut -c1-16)
+ECO_STAMP := $(STAMPS)/eco-$(shell echo '$(ECO_HASH)' | sha256sum | cut -c1-16)
 FINISH_STAMP := $(STAMPS)/finish-$(shell echo '$(FINISH_HASH)' | sha256sum | cut -c1-16)
 GDS_STAMP := $(STAMPS)/gds-$(shell echo '$(GDS_HASH)' | sha256sum | cut -c1-16)
 
-.PHONY: scan_stitch cts hold route finish gds drc route_picture
+.PHONY: scan_stitch cts hold route eco finish gds drc route_picture
 scan_stitch: $(SCAN_STITCH_STAMP)
 cts: $(CTS_STAMP)
 hold: $(HOLD_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
 gds: $(GDS_STAMP)
 
@@ -53,7 +56,21 @@ $(HOLD_STAMP): | $(CTS_STAMP) $(STAMPS)
 	done
 	touch $@
 $(eval $(call late_stage,route,$(ROUTE_STAMP),$(HOLD_STAMP),))
-$(eval $(call late_stage,finish,$(FINISH_STAMP),$(ROUTE_STAMP),func shift))
+
+# Repairs on extracted parasitics of the routed layout, one mode and corner a
+# session, each extracting the database of the session before
+$(ECO_STAMP): | $(ROUTE_STAMP) $(STAMPS)
+	@from=route; \
+	for step in func:slow:eco_1 func:fast:eco_2 shift:slow:eco_3 shift:fast:eco; do \
+	  IFS=: read mode corner to <<< "$$step"; \
+	  FROM=$$from SPEF=$(BUILD)/$${to}_in.spef BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/extract.tcl \
+	    > $(BUILD)/extract_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/extract_$${mode}_$$corner.log; exit 1; }; \
+	  MODE=$$mode CORNER=$$corner FROM=$$from TO=$$to BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/eco.tcl \
+	    > $(BUILD)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/eco_$${mode}_$$corner.log; exit 1; }; \
+	  from=$$to; \
+	done
+	touch $@
+$(eval $(call late_stage,finish,$(FINISH_STAMP),$(ECO_STAMP),func shift))
 
 # Seal ring and fill on the streamed layout
 $(GDS_STAMP): | $(FINISH_STAMP)

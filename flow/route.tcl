@@ -1,11 +1,17 @@
 # Fluke-RX routing: global route, antenna repair, fill cells, detailed route
 source [file join [file dirname [info script]] setup.tcl]
+source $project_dir/flow/macro_pins.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/hold.odb
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Diodes at the SRAM inputs
+place_sram_diodes
+detailed_placement
+global_connect
 
 # Global route
 # Metal2 carries most of the pin access, so it is derated hardest, which keeps
