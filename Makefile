@@ -103,7 +103,7 @@ ci:
 	tests/ci.sh
 
 # Every result from this checkout to GDS, then the sign-off command and our own checks
-signoff: gds
+signoff: gds views
 	tests/signoff.sh
 
 clean:
@@ -111,3 +111,4 @@ clean:
 
 # Stages after placement
 include flow/late.mk
+include flow/views.mk

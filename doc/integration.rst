@@ -6,12 +6,59 @@ sends their I/Q words on a shared port, and a host that reads decoded frames
 and sets up the chip through a serial register ring. On the board it needs a
 1.2 V core supply, a 3.3 V I/O supply, a 118 MHz clock, a reset, and the clocks
 that come with the sample port and the ring. The pins, registers and protocols
-are given in full in the Fluke-RX interface document, and the pad positions in
-Floorplan and clocking, section Pads. These notes cover what the board and the
-host have to do.
+are specified in the Fluke-RX interface document. These notes cover what the
+package, the board, the host and the tester have to do, and what the hand-off
+views contain.
 
-Supplies and pads
------------------
+The design is not signed off. Its last release run (commit 6566784) ended
+SIGNOFF OPEN, with setup misses of up to 0.838 ns in the FFT multiplier, hold
+misses in both modes and slow edges at 15 SRAM inputs (record Sign-off of
+commit 6566784). The views described here carry them.
+
+Pads
+----
+
+The die is 2,531 um square, with the seal ring at its edge. Each of the 69
+pad cells has a 70 x 70 um bond pad on TopMetal2, outside the pad cell, whose
+centre lies 105 um in from the die edge. Coordinates below are bond pad
+centres in um from the lower-left corner of the die, as in the LEF and the GDS.
+The south and north edges are listed from west to east, the west and east
+edges from south to north, and k counts the pads of an edge from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 28
+
+   * - Edge
+     - Pads in order
+     - Bond pad centres
+   * - South
+     - ``clk_core``, IOVSS, ``smp_iq[0]`` to ``smp_iq[6]``, VDD, VSS,
+       ``smp_iq[7]`` to ``smp_iq[13]``, IOVDD
+     - x = 378 + 98 k, y = 105
+   * - West
+     - IOVDD, ``smp_iq[14]`` to ``smp_iq[18]``, VDD, ``smp_iq[19]`` to
+       ``smp_iq[23]``, ``clk_smp``, VSS, ``smp_ch[0]`` to ``smp_ch[2]``,
+       ``smp_valid``, IOVSS
+     - x = 105, y = 378 + 98 k
+   * - East
+     - IOVSS, VDD, VSS, ``out_ready``, ``out_last``, ``out_valid``,
+       ``out_data[0]`` to ``out_data[3]``, ``clk_out``, ``out_data[4]`` to
+       ``out_data[7]``, VDD, VSS, IOVDD
+     - x = 2,426, y = 383 + 103 k
+   * - North
+     - VDD, VSS, ``scan_en``, ``test_mode``, ``rst_n``, IOVDD, IOVSS,
+       ``ring_in``, ``ring_en``, ``clk_ring``, ``ring_out``, VDD, VSS
+     - x = 420 + 140 k, y = 2,426
+
+For example, ``clk_core`` is bonded at (378, 105), right after the
+south-west corner, and ``clk_out`` at (2,426, 1,413) in the middle of the
+output bytes. Signal inputs use ``sg13g2_IOPadIn`` and every output uses
+``sg13g2_IOPadOut16mA``. The input pads have no pull-up or pull-down, so no
+input may float.
+
+Supplies and static drop
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -21,28 +68,24 @@ Supplies and pads
      - Pads
    * - VDD, VSS (core)
      - 1.2 V
-     - 6 and 6, a pair on every edge and a second pair on the north and east
-       edges
+     - 6 and 6: one of each on the south and west edges, two on the east and
+       north edges
    * - IOVDD, IOVSS (pad ring)
      - 3.3 V
-     - 4 and 4, a pair on every edge
+     - 4 and 4, one of each on every edge
 
-Sign-off checks setup at the slow corner (1.08 V core, 125 C) and hold at both
-the slow and the fast corner. The power grid is designed for all twelve core
-supply pads bonded and supplied, and none of them may be left open.
+The core ring collects the twelve core supply pads, and the grid is designed
+with all of them bonded and supplied. None may be left open. The static drop
+was analysed in sign-off of the release run of commit 6566784 on the power
+virus (full-scale random samples on every channel, acquisition restarted back
+to back, every clock gate held open). At 89.6 mW the worst drop was 10.00 mV on
+VDD and 9.15 mV on VSS (0.83% and 0.76%), against 19.2 mV at that power, since
+the limit of 24 mV holds at 1.25 times the virus power. The pads' own current
+and the I/O supply are not part of that analysis, and the drop was not
+analysed again on the build that the views below come from.
 
-Board load and drive
---------------------
-
-Signal levels are those of the I/O supply. Every output (``clk_out``,
-``out_data``, ``out_valid``, ``out_last``, ``ring_out``) uses a 16 mA pad, and
-its timing is budgeted for a board load of 10 pF. Every input is expected to
-switch with a transition of at most 1.2 ns. The input pads have no pull-up or
-pull-down, and no input may float. ``test_mode`` and ``scan_en`` are tied low
-in functional use.
-
-Clocks
-------
+Clocks, drive and load
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +117,13 @@ Every budget in core cycles assumes ``clk_core`` at 118 MHz, which gives
 sample of a channel. The reader of the output port must run from ``clk_out``,
 launching ``out_ready`` on its rising edge and sampling the chip's outputs on
 the same edge.
+
+Signal levels are those of the I/O supply. Timing was signed off with every
+input, clocks included, driven by the kit's four-times buffer
+(``sg13g2_buf_4``) that itself sees a 1.2 ns edge, and with 10 pF on every
+output. A board must drive no slower edge and load no output more. The port
+budgets at the pins are those of the interface document (Ports), and
+``test_mode`` and ``scan_en`` are tied low in functional use.
 
 Reset sequencing
 ----------------
@@ -202,6 +252,9 @@ Memory BIST is started by writing ``mbist_mask`` (bit m for memory m, 0x7F
 for all seven) with ``mbist_run`` changing from 0 to 1, and it is finished
 when ``mbist_done`` reads 1. ``mbist_fail`` and ``mbist_fail_addr`` then give
 the result of each memory. A run of all seven memories takes at least 0.28 ms.
+In the simulation of the final netlist (``scripts/mbist_sim.py``), which polls
+the ring every 0.11 ms, all seven memories passed and ``mbist_done`` was read
+0.33 ms after the access that started the run.
 BIST can run in mid-traffic. Each memory's owner finishes or gives up its work
 first. The contents are lost, which makes the channels refill and, when the
 frame FIFO is tested, loses its committed and open frames (``frames_ok`` keeps
@@ -215,11 +268,58 @@ Scan shift uses the sample and output pads. With ``test_mode`` = 1 the
 ``clk_smp``, ``clk_ring`` and output port trees run from ``clk_core``, which
 the tester drives at 20 MHz (50 ns), and every domain is reset by ``rst_n``
 alone. With ``scan_en`` = 1 the four chains shift in on ``smp_iq[3:0]`` and out
-on ``out_data[3:0]``. The tester drives the inputs and strobes the outputs 20
-ns into each 50 ns cycle. A board that is to support scan test must let the
-tester drive ``smp_iq[3:0]``, and the front end's drivers on those pins need to
-be released in test. The chains are not stitched in the flow yet, so their
-lengths are not known.
+on ``out_data[3:0]``. Each chain runs through the sample, ring, core and port
+trees in that order, with a lockup latch (``sg13g2_dllrq_1``) where it moves
+from one tree to the next. The lengths below are those of the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Scan flops
+     - Lockup latches
+   * - 0
+     - ``smp_iq[0]``
+     - ``out_data[0]``
+     - 2,562
+     - 4
+   * - 1
+     - ``smp_iq[1]``
+     - ``out_data[1]``
+     - 2,562
+     - 3
+   * - 2
+     - ``smp_iq[2]``
+     - ``out_data[2]``
+     - 2,562
+     - 3
+   * - 3
+     - ``smp_iq[3]``
+     - ``out_data[3]``
+     - 2,555
+     - 3
+
+The chains hold all 10,241 scan flops and differ by 0.27% in length. A full
+load or unload takes 2,562 shifts, 128.1 us at 50 ns.
+In the simulation of the final netlist (``scripts/scan_shift.py``) every chain
+is non-inverting, and every bit shifted in came out after exactly as many
+shifts as its chain has flops.
+
+The tester's timing, as the interface document (Test mode) states it, is
+given against the rising edge of ``clk_core`` at its pad. ``clk_core`` is high
+from 0 to 25 ns of the 50 ns cycle. The tester drives every input 20 ns after
+the rising edge and strobes every output 20 ns after the edge that launched
+it, each within 2 ns. An input therefore changes 18 to 22 ns after an edge and
+is sampled at the next one. ``test_mode`` and ``scan_en`` are held at 1 for the
+whole shift, and ``rst_n`` is held high from before the first shift to after
+the last. A board that is to support scan test must let the tester drive
+``smp_iq[3:0]``, so the front end's drivers on those pins must be released in
+test.
+
+Memory BIST needs no tester. It runs in functional mode through the ring, as
+described above, and the SRAMs are not on the scan chains.
 
 ``gates_open`` and ``fft_continuous`` exist for power measurement. They raise
 the power of the chip and are left at 0 in normal use. With
@@ -229,24 +329,99 @@ requests the next estimate, so frames that run past the buffer are lost.
 Hand-off views
 --------------
 
-The hand-off views are not built yet. The flow stops after placement, and
-``make views`` is to build them from the routed design. None of them is kept
-in the repository.
+``make views`` writes the views into ``build/fluke_rx/views`` from the final
+database and the GDS of ``make gds``, and ``make signoff`` builds them too.
+Each view is read back by the tool that consumes it, and a read-back that
+fails stops the target. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 42 30
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the final layout with pad ring, seal ring and fill
-   * - LEF
-     - the abstract of the die with its bond pads
-   * - Liberty
-     - a timing model of the chip at its pins, at the slow and fast corners
-   * - Netlist
-     - the final Verilog netlist with pad cells and scan chains
-   * - SPEF
-     - the extracted parasitics of the routed chip
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+     - Read back by
+   * - ``fluke_rx.gds``
+     - the layout with pad ring, seal ring and fill, top cell ``fluke_rx``
+     - KLayout: one top cell, of the abstract's size, with pad cells, SRAMs
+       and seal ring
+   * - ``fluke_rx.lef``
+     - abstract of class BLOCK, 2,531 x 2,531 um, the 49 signal pins and the
+       four supplies on their bond pads, every layer blocked elsewhere
+     - OpenROAD, with the kit's LEFs: pins and directions against the
+       netlist's ports
+   * - ``fluke_rx.v``
+     - netlist without physical cells: 93,908 instances, pad cells and SRAMs
+       included
+     - OpenROAD (``link_design``) and OpenSTA
+   * - ``fluke_rx_physical.v``
+     - netlist with every cell of the layout (213,616 instances), fillers,
+       antenna diodes, pad fillers, corners and bond pads included
+     - OpenROAD (``link_design``)
+   * - ``fluke_rx_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of the routed layout for ``fluke_rx.v``, at sign-off's
+       extraction corners
+     - OpenSTA, with each mode's SDC
+   * - ``fluke_rx_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``,
+       ``_fast_1p32V_m40C``
+     - timing model of the chip in the ``func`` mode
+     - OpenSTA: pins against the netlist's ports
+   * - ``fluke_rx_func.sdc``, ``fluke_rx_shift.sdc``
+     - constraints of each mode as signed off, the shared margins and board
+       file in place of the line that reads it, clocks propagated
+     - OpenSTA, on the netlist with the SPEF of every corner, with no warning
+
+The corners are the kit's: slow at 1.08 V and 125 C (pads at 3.0 V), typical
+at 1.2 V and 25 C (3.3 V), fast at 1.32 V and -40 C (3.6 V). Each timing model
+is written in a session of its own, because with several corners loaded the
+fast model takes the slow corner's clock-to-output delays. For example, the
+clock-to-output of ``clk_out`` from ``clk_core`` at 1 pF is 5.17 ns slow,
+3.15 ns typical and 2.16 ns fast. The models are written from the functional
+SDC without the board's driving cell, which the model would otherwise add to
+every arc.
+
+Note the limits of the views:
+
+- The kit's flow has one set of extraction rules, which are nominal. As in
+  sign-off, the slow SPEF takes every extracted capacitance times 1.12 and the
+  fast one times 0.88, and all three keep the extracted resistance.
+- The router joins a few wires through the pin of an antenna diode. The SPEF
+  keeps such a pin as an internal node of its net, so that it fits
+  ``fluke_rx.v``, and the junction capacitance of the 216 diodes is left out.
+- Of the drivers that OpenSTA reports without parasitics, 799 drive nothing
+  (dummy loads of the clock tree, and one clock buffer left without sinks) and
+  49 drive a port net, where the pad pin and its bond pad abut with no wire.
+  The read-back fails on any other.
+- The timing models have no arcs on ``out_data``, ``out_valid``, ``out_last``
+  and ``out_ready``, because their registers run on ``clk_port``, a clock
+  divided inside the chip. ``clk_out`` is modelled by its clock-to-output from
+  ``clk_core``. The output port is timed against ``clk_out`` with the budgets
+  of the interface document, on the netlist with its SPEF and SDC.
+  ``test_mode`` and ``scan_en`` are held by case analysis and have no arcs.
+  The model lists the four supplies as plain input pins, and there is no model
+  of the ``shift`` mode.
+
+The views were last built by ``make views`` on the ``make gds`` of commit
+5b7e9e7, with the constraints of commit 289699f, and every read-back passed in
+both modes at all three corners. On them OpenSTA reads the worst setup slack
+in ``func`` at the slow corner as -0.838 ns and the worst hold slack at the
+fast corner as -0.045 ns, which are sign-off's figures of the release run.
+
+What was not run
+----------------
+
+- Sign-off was not run on the build of the views. Its last verdict, on the
+  release run of commit 6566784, is SIGNOFF OPEN (record Sign-off of commit
+  6566784).
+- The static drop figures above are those of that release run, at the
+  simulated virus power. The I/O supply and the pads' own current were not
+  analysed.
+- The SRAM layouts in the GDS are the kit's views, whose bit cells are
+  placeholders, so DRC and LVS do not see inside the memories. An antenna
+  check that counts diodes per net finds 30 gates inside the SRAMs over the
+  ratio in that release run.
+- Scan test was checked by shifting patterns through every chain on the final
+  netlist without delays. No ATPG patterns exist, and capture was not
+  simulated.
+- MBIST was simulated on the final netlist without delays, with the kit's
+  behavioural SRAM model.

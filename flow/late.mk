@@ -38,7 +38,7 @@ $(2): | $(3) $(STAMPS)
 	BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
 	$(foreach mode,$(4),$(foreach corner,slow fast,STAGE=$(if $(filter finish,$(1)),final,$(1)) MODE=$(mode) CORNER=$(corner) BUILD_DIR=$(BUILD) \
 	  $(LATE_OPENROAD) flow/report_clocks.tcl > $(BUILD)/$(1)_clocks_$(mode)_$(corner).log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)_clocks_$(mode)_$(corner).log; exit 1);))
+	  || { tail -20 $(BUILD)/$(1)_clocks_$(mode)_$(corner).log; exit 1; };))
 	touch $$@
 endef
 $(eval $(call late_stage,scan_stitch,$(SCAN_STITCH_STAMP),$(PLACE_STAMP),))
