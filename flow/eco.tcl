@@ -135,6 +135,19 @@ foreach net [$block getNets] {
     set reroute($name) 1
   }
 }
+
+# The detailed router stopped a second ECO round with DRT-0206 (pins not
+# visited) on the clk_core trunk nets, whose double-width rule no round had
+# touched, so the nets with a non-default rule are routed again in every round
+# that routes.
+if {[array size reroute]} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set reroute([$net getName]) 1
+    }
+  }
+}
+
 set rerouted [open $build_dir/${to}_rerouted.txt w]
 foreach name [lsort [array names reroute]] {
   puts $rerouted "$name [[$block findNet $name] getSigType]"
