@@ -92,13 +92,14 @@ picture: $(PLACE_STAMP)
 check: $(PLACE_STAMP)
 	BUILD_DIR=$(BUILD) openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Unit benches, then everything CI runs
+# Unit benches against the models, outside CI
 test:
 	tests/front/run.sh
 	python3 tests/acq/run.py
 	tests/demod/run.sh
 	python3 tests/back/run.py
 
+# Every landing: bench, coverage and mutants, the flow through placement, the early checks
 ci:
 	tests/ci.sh
 

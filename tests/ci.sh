@@ -1,47 +1,73 @@
 #!/usr/bin/env bash
-# Every landing: unit benches, sign-off of the bench, the flow through placement and the early checks
+# Every landing: sign-off of the bench with coverage and mutants, the flow through placement and the early checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+
+# Cores
+# At most eight (CI_CORES overrides). The simulations take all but one, and the
+# flow and the early check run on two threads beside them, because the flow
+# keeps about one and a half busy and ends several minutes before the mutants.
+available=$(nproc)
+cores=${CI_CORES:-$((available < 8 ? available : 8))}
+if [ "$cores" -lt 3 ]; then
+    echo "ci: at least 3 cores are needed, got $cores" >&2
+    exit 1
+fi
+bench_cores=$((cores - 1))
+layout_cores=2
+echo "ci: $cores cores, $bench_cores threads for the simulations, $layout_cores for the flow"
 
 passed=0
 failed=0
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "== $name"
     if "$@" > "build/ci/$name.log" 2>&1; then
         passed=$((passed + 1))
-        echo "PASS $name"
+        echo "PASS $name ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
-        echo "FAIL $name (build/ci/$name.log)"
+        echo "FAIL $name ($((SECONDS - start)) s, build/ci/$name.log)"
         tail -15 "build/ci/$name.log"
     fi
 }
 
-# Flow through global placement, beside the simulations
-make flow > build/ci/flow.log 2>&1 &
-flow_pid=$!
+# Flow through placement with its floorplan check, then the early sign-off
+# This branch runs beside the simulations and prints when they are done.
+rm -f build/ci/layout.out build/ci/layout.count
+(
+    step flow make --no-print-directory flow NUM_CORES=$layout_cores
+    if [ "$failed" -eq 0 ]; then
+        tail -12 build/ci/flow.log
+        step signoff_early signoff run signoff/fluke_rx.toml --early build/fluke_rx/place.odb \
+            -j $layout_cores --out build/signoff_early
+    else
+        failed=$((failed + 1))
+        echo "FAIL signoff_early (not run, no placed database)"
+    fi
+    echo "$passed $failed" > build/ci/layout.count
+) > build/ci/layout.out 2>&1 &
+layout_pid=$!
 
-step unit_front tests/front/run.sh
-step unit_acq python3 tests/acq/run.py
-step unit_demod tests/demod/run.sh
-step unit_back python3 tests/back/run.py
-step signoff_bench signoff run signoff/fluke_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
-
-echo "== flow"
-if wait "$flow_pid"; then
-    passed=$((passed + 1))
-    echo "PASS flow"
-    tail -12 build/ci/flow.log
-else
-    failed=$((failed + 1))
-    echo "FAIL flow (build/ci/flow.log)"
-    tail -20 build/ci/flow.log
+# Bench, coverage and mutants on the RTL
+step signoff_bench signoff run signoff/fluke_rx.toml --only lock,design,bench,coverage,mutants \
+    -j $bench_cores --out build/signoff_ci
+if [ "$failed" -eq 0 ]; then
+    grep -e '^PASS  ' -e '^N/A  ' -e '^SIGNOFF' build/ci/signoff_bench.log
 fi
 
-step signoff_early signoff run signoff/fluke_rx.toml --early build/fluke_rx/place.odb --out build/signoff_early
+wait "$layout_pid"
+cat build/ci/layout.out
+if read -r layout_passed layout_failed < build/ci/layout.count; then
+    passed=$((passed + layout_passed))
+    failed=$((failed + layout_failed))
+else
+    failed=$((failed + 1))
+    echo "FAIL layout (the flow branch stopped without a result)"
+fi
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $SECONDS s"
 [ "$failed" -eq 0 ]
