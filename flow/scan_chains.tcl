@@ -43,6 +43,9 @@ proc tree_of {net} {
       set tree $which
     } elseif {[string match sg13g2_slgcp* $master]} {
       set tree [tree_of [[$inst findITerm CLK] getNet]]
+    } elseif {[string match sg13g2_mux2* $master]} {
+      # Clock muxes added with the tree take their shift clock on A1
+      set tree [tree_of [[$inst findITerm A1] getNet]]
     } elseif {[is_buffer $inst] || [string match sg13g2_inv* $master]} {
       set tree [tree_of [[$inst findITerm A] getNet]]
     }
