@@ -124,12 +124,11 @@ ring and MBIST, 18).
      - high
      - With ``test_mode`` = 1 each domain's reset is ``rst_n`` itself, and the
        soft-reset bits and the FIFO flush terms are gated off.
-     - scan shift simulation through every chain on the final netlist:
-       chains 1 to 3 pass with the ring's soft-reset bits and every
-       synchronizer stage on them and nothing reset; chain 0 still comes out
-       one shift early, although a lockup latch now stands ahead of the
-       falling-edge ``out_ready`` register at position 2561
-     - open
+     - scan shift simulation through every chain on the final netlist, with
+       the tester's drive and strobe times and ``rst_n`` held high: all four
+       chains pass with the ring's soft-reset bits and every synchronizer
+       stage on them and nothing reset (closure trial 1)
+     - pass
    * - L4
      - BIST of the frame FIFO while a frame is being sent puts BIST patterns on
        the output port, and a change of ``A_BIST_EN`` with ``A_MEN`` high is
@@ -159,12 +158,12 @@ ring and MBIST, 18).
      - The divider and the test clock muxes are clocked from early taps, the
        divider is placed beside the east pads, and their sinks are balanced
        with ``clk_core``.
-     - clock insertion and skew over every sink in both modes on the final
-       layout: in func insertion 3.480 ns and skew 0.40 ns over registers and
-       SRAM pins, 1.39 ns with the early-tapped divider registers; in shift
-       2.02 ns, with the falling-edge ``out_ready`` register as the late end
-       at 4.117 ns; the ``clk_port`` registers sit at 3.25 to 3.34 ns, inside
-       the window of the ``clk_core`` registers
+     - clock insertion and skew by skew group in both modes on the final
+       layout (``scripts/clock_insertion.tcl``): in closure trial 1, func
+       ``clk_core`` with ``clk_port`` 3.469 ns and 0.476 ns, shift 3.469 ns and
+       0.581 ns, with test-mode clock muxes in front of the divider and the
+       falling-edge ``out_ready`` register; the clock-pin slew is 156 ps on one
+       ``clk_smp`` register against 150 ps
      - open
    * - B2
      - SRAM input hold is 0.91 ns at the slow corner, and about 574 inputs
@@ -174,8 +173,10 @@ ring and MBIST, 18).
        its pins, and the remaining delay cells are budgeted in the channel
        between the macro rows.
      - hold in sign-off at every corner, with the hold cells on SRAM inputs
-       counted: five FFT memory inputs miss by up to 0.05 ns, with 773 delay
-       cells on the inputs of the seven SRAMs
+       counted: in closure trial 1 hold is met at every corner (0.053 ns),
+       with 903 delay cells on the inputs of the seven SRAMs, moved to the
+       pins so that no SRAM input is over its slew limit; the SRAM clock pins
+       lead their registers by only 0.01 to 0.11 ns
      - open
    * - B3
      - The ``out_ready`` input delay counts from ``clk_out`` at the pin, and

@@ -108,3 +108,21 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna; kit deck pass
      - 52.97% at the floorplan, die 2531 um
      - release-6566784.rst
+   * - 5b7e9e7
+     - make gds (rebuild of 6566784's layout); sign-off timing, power and IR
+     - -0.838
+     - -11.04
+     - -0.045 (func)
+     - 0
+     - 0 router, 0 antenna
+     - die 2531 um
+     - correlation.rst, ir-hotspots.rst
+   * - 1d236a2 with eco.tcl of 6760564
+     - make gds with the ECO stage; partial sign-off (closure trial 1)
+     - -0.445
+     - -0.65
+     - 0.053 (func and shift)
+     - 0
+     - 0 router, 0 antenna
+     - die 2531 um
+     - closure-trial-1.rst

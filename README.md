@@ -12,78 +12,68 @@ level with its 69-pad ring and seven SRAMs.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of `make signoff` of commit 6566784 from a
-clean clone; the table's figures come from that run (runs/release-6566784.rst) unless the last column names another run.
-The design is not signed off: the sign-off command's verdict on that run is
-SIGNOFF OPEN: 24 checks pass, DRC with density, LVS, power, IR drop, the
-gate-level runs and the clock checks among them; slack, electrical, routing
-and mutants are open, each in `signoff/pending` with its figure.
+The picture is the routed layout of closure trial 1 (`make gds` of commit
+1d236a2 with the ECO stage of 6760564, runs/closure-trial-1.rst). The last
+whole sign-off run is the `make signoff` of commit 6566784 from a clean clone
+(runs/release-6566784.rst), whose verdict was SIGNOFF OPEN with 24 checks
+passing. Closure trial 1 ran the timing and layout checks only. The design is
+not signed off: setup on 4 FFT multiplier endpoints, 9 electrical misses and
+one clock-pin slew are open, each in `signoff/pending` with its figure, and
+the routing-layer item is a fault of the sign-off command. The Run column
+names the run that gave each figure.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, placed | 8.474 ns, slow corner, 5% OCV, 0.25 ns uncertainty; within 5% of the period (-0.42 ns) | WNS -0.022 ns, ideal clocks | place.rpt |
-| Core clock, routed | WNS 0 in sign-off | -0.838 ns on 45 endpoints, in the FFT multiplier | sign-off |
-| Hold | 0 at every corner | -0.045 ns at 8 FFT memory inputs in func; in shift, removal from `rst_n` -0.571 ns and hold from `ring_en` -0.215 ns | sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.371 ns in func; 3.910 ns in shift at the falling-edge `out_ready` register | `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over every sink | 0.368 ns over registers and SRAM pins in func; 1.421 ns with the early-tapped divider registers, 1.961 ns in shift | `scripts/clock_insertion.tcl` |
-| Clock-pin slew | 150 ps at the typical corner | 148 ps | sign-off |
-| Scan shift on the final netlist | every bit through every chain | chains 1 to 3 pass, chain 0 one shift early; all four pass with the latch model of 9108103 on the same netlist | `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | `scripts/mbist_sim.py` |
-| Crossings | every crossing with a listed scheme | pass | sign-off |
-| Equivalence, netlist with RTL | every register | pass | sign-off |
+| Core clock, routed | WNS 0 in sign-off | -0.445 ns on 4 endpoints, in the FFT multiplier | closure trial 1, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.053 ns | closure trial 1, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.469 ns in func and in shift | closure trial 1, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.476 ns (`clk_core` with `clk_port`), 0.405 (`clk_smp`), 0.215 (`clk_ring`); shift 0.581 ns | closure trial 1, `scripts/clock_insertion.tcl` |
+| Clock-pin slew | 150 ps at the typical corner | 156 ps on one `clk_smp` register | closure trial 1, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | SRAM inputs met; 7 MBIST address register inputs at up to 3.133 ns (2.507), one buffer at 472 fF (300), one SRAM output at 66 fF (64) | closure trial 1, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | closure trial 1, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | closure trial 1, `scripts/mbist_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | closure trial 1, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | closure trial 1, route.rpt, sign-off |
+| Crossings, equivalence, structure | pass | pass | closure trial 1, sign-off |
 | Size | about 31,000 cells (limit 1.5 x 62,000) | 63,964 logic cells at N = 4, 7 SRAMs | synth_cells.rpt |
-| Utilization | 53% at the floorplan | 52.97% | floorplan.rpt |
-| Die | square, enlarged only for the pads | 2531 um, set by the core | floorplan.rpt |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,406,000 um2, set by the core at 53% | closure trial 1, sign-off |
 | Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` |
 | Offset latency | at most 6,000 cycles | 3,183 | bench |
 | Coverage | 90% of lines and branches | 95.1% and 91.2% | CI at 16395a6 |
-| Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 and 15 of 20 | CI at 16395a6 |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | route.rpt, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout 8 | 15 SRAM inputs at up to 1.551 ns of slew against 0.595 ns | sign-off |
-| DRC with density | clean | pass (838 pad-to-bond-pad markers inside black boxes not counted) | sign-off |
-| Gate-level simulation | the bench on both netlists from random starts | pass, 10 of 10 | sign-off |
-| Static IR drop | 24 mV (1.6% at virus power) | 10.00 mV on VDD, 9.15 mV on VSS (0.83%, 0.76%) at 89.6 mW | sign-off, `scripts/ir_maps.py` |
-| LVS | clean | pass, 25 of 25 items | sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | runs/mutants.rst |
+| Static IR drop | 24 mV (1.6% at virus power) | 10.00 mV on VDD, 9.15 mV on VSS at 89.6 mW; SRAM power is the Liberty's abstract per-access figure | release run of 6566784, runs/ir-hotspots.rst |
+| DRC with density | clean | pass | release run of 6566784 |
+| LVS | clean | pass, 25 of 25 items | release run of 6566784 |
+| Gate-level simulation | the bench on both netlists from random starts | pass, 10 of 10 (five runs; the two runs added since have not run on the netlists) | release run of 6566784 |
 
 ## Closed and open
 
 Closed: the specification, review table and interface; the reference models;
-the full RTL at four channels, frozen; the top-level bench (five runs) passing
-in sign-off on the RTL, on the RTL as the synthesis front end reads it and on
-both netlists; unit benches held bit for bit to the models; coverage in CI;
-constraints for both modes; the flow from synthesis to a sealed and filled GDS
-in readable stages, each with its database; the FFT paths that missed by
-0.94 ns; clock insertion in the functional mode; hold and removal at every
-input port in the functional mode; the output pads at the board load; the fanout limit; fill and
-density on the first routed pass (runs/fill.rst); the four-state check on the
-RTL; MBIST on the final netlist; crossings, equivalence, power, IR drop, DRC
-with density and LVS in sign-off; CI.
+the full RTL at four channels, frozen; the top-level bench (seven runs)
+passing in sign-off on the RTL; unit benches held bit for bit to the models;
+coverage and mutants in CI; constraints for both modes, with the shift mode
+following the tester's drive and strobe times; the flow from synthesis to a
+sealed and filled GDS in readable stages, each with its database, and an ECO
+stage on the routed database timed as sign-off times it; the hand-off views
+with their read-back (`make views`); the flow's timing of the routed layout,
+which now equals sign-off's at every endpoint (runs/correlation.rst); hold,
+removal and recovery in both modes at every corner; the slew at the SRAM
+inputs; clock insertion and skew by skew group in both modes; scan shift
+through every chain; the routing-layer check on routed wires.
 
-Closed since the release run of 4330239: the clock-pin slew, the test-mode
-net's slew and the SRAM output loads (clones of four sinks, a buffered
-test-mode net); antennas in sign-off; clock insertion in func; the gate-level
-runs of the final netlist (patience 5); the first `--record` row.
-
-Open, each listed in `signoff/pending` with its figure: setup on 45 endpoints
-of the FFT multiplier; hold on 8 FFT memory inputs in func and removal from
-`rst_n` and hold from `ring_en` in shift; the slew at 15 SRAM inputs behind
-hold delay cells. The hold and slew misses come from repairs that time wires
-with the platform's per-micron estimate (runs/release-6566784.rst). An ECO stage on the
-routed database, timed on extracted parasitics (`flow/eco.tcl`,
-`flow/extract.tcl`), is on trial and not yet called by `make gds`
-(runs/eco.rst). Also open: clock insertion and skew in the shift mode and the
-skew with the early-tapped divider registers; scan chain 0 in the release run
-(a simulation race, which commit 9108103 removes; not yet through
-`make signoff`); mutants (21 of 30); the routing layer check on the bond
-pads, which is a fault of the sign-off command (a `tool:` row, with
-`scripts/check_floorplan.tcl` holding the routing layers in its place; tried
-again on signoff 1.6d with the same result). An own antenna check with the
-kit's deck counting diodes per net (`scripts/antenna_strict.sh`) finds gates
-inside the SRAMs over the ratio; diodes at the SRAM inputs are still to be
-placed.
+Open, each in `signoff/pending` with its figure and cause: setup on 4 FFT
+multiplier endpoints (runs/setup-fft.rst); electrical misses that the
+shift-mode ECO round made on the MBIST address; one clock-pin slew; the strict
+antenna count at the SRAM inputs. The new power grid (a 12 um core ring and
+halved strap pitch over the hot region, runs/ir-hotspots.rst) has been tried
+on a copy of the layout only and is not yet in a routed run. DRC, LVS, power,
+IR and the gate-level runs have not run on closure trial 1. The virus run
+leaves the frame FIFO's SRAM idle, as the virus is random samples with no
+burst to decode, and sign-off takes SRAM power from the Liberty's abstract
+per-access energy, so the IR figures are estimates on that point.
 
 ## Use
 
@@ -93,11 +83,12 @@ OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan check, and `signoff run --early` on the placed database |
-| `make test` | the unit benches alone |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, and beside it the flow through placement with its floorplan check and `signoff run --early` on the placed database; at most eight cores (`CI_CORES` sets the number) |
+| `make test` | the unit benches against the models, which CI does not run |
 | `make flow` | synthesis to detailed placement, then the floorplan check |
-| `make gds` | every stage to the sealed and filled GDS (scan stitching, clock tree, hold, routing, final views, seal ring and fill), with the final netlist and DEF |
-| `make signoff` | `make gds`, then the whole sign-off run and our own checks on the final views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make gds` | every stage to the sealed and filled GDS (scan stitching, clock tree, hold, routing, ECO, final views, seal ring and fill), with the final netlist and DEF |
+| `make views` | the hand-off views from the final database (GDS, netlists, SPEF at three corners, LEF, Liberty models, SDC), each read back by its consumer |
+| `make signoff` | `make gds` and `make views`, then the whole sign-off run and our own checks on the final views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make synth NUM_CHANNELS=3` | the trial synthesis at three channels, in its own folder |
 
 `build/` holds every result and is not committed. A stage reruns when the
@@ -113,7 +104,7 @@ content of its inputs changes.
 | `tests/` | unit benches, generated cases in `tests/cases/`, simulation models of kit cells in `tests/models/` |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | ORFS configuration for synthesis and our own Tcl stages |
-| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion, SRAM hold cells, IR maps, antenna ratios with diodes per net |
+| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion and skew by group, SRAM hold cells, routing layers, IR maps and hot spots, antenna ratios with diodes per net, view read-back, wire RC fit |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes and the review table |
 | `runs/` | the table of runs and their records |
