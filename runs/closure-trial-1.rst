@@ -86,13 +86,18 @@ Causes of what is left:
 
 * Setup. The FFT multiplier's last long net (setup-fft.rst). The ECO round
   read -0.214 ns after sizing; the rerouted wires gave back the rest.
-* Electrical. The shift/slow ECO round's slew repair put a single-strength
-  buffer (``load_slew16300``) on the MBIST address bit 3, which runs from the
-  controller to the ``bist_addr_q[3]`` registers of five SRAMs across the die,
-  2.5 mm apart. The ECO times the nets that it makes without wires (EST-0027),
-  so the buffer was sized for no wire. The ECO should not insert buffers until
-  their nets can be estimated; until then the fan-out of the MBIST address and
-  data to the SRAM wrappers needs a buffer tree before routing.
+* Electrical. The misses sit on the MBIST address bit 3, which runs from the
+  controller to the ``bist_addr_q[3]`` registers of seven SRAM wrappers across
+  the die. The func/slow ECO round found 38 fanout violations, mostly nets
+  that the routing stage's antenna diodes had taken over eight pins, and
+  inserted 73 buffers; one of them (``fanout16285``, a two-times buffer) took
+  the whole address net. The shift/slow round then added a single-strength
+  ``load_slew16300`` for five of those registers. The ECO times the nets that
+  it makes without wires (EST-0027), so both were sized for no wire; read
+  again with the extraction of the func rounds, the net has 3.66 ns of slew in
+  either mode. The ECO should not insert buffers until their nets can be
+  estimated, and the antenna diodes should not take a net over the fanout
+  limit after the last repair before routing.
 * Clock slew. One ``clk_smp`` register (``u_smp_request_sync.stage1``) hangs
   on an upper tree net that reaches from 706 to 1,858 um. The tree builder now
   plans clock wires with the fitted resistance, a fifth of the platform's, and
