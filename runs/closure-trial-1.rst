@@ -79,8 +79,9 @@ group in both modes (func ``clk_core`` 3.469 ns and 0.476 ns, ``clk_smp``
 2.453 and 0.405, ``clk_ring`` 1.910 and 0.215; shift 3.469 and 0.581);
 ``scripts/scan_shift.py`` passes all four chains (2,562, 2,562, 2,562 and
 2,555 flops); ``scripts/routing_layers.tcl`` passes; ``scripts/sram_hold_cells.tcl``
-counts 903 delay cells. MBIST on the final netlist and the strict antenna
-check were started on this run; their results are in the run table.
+counts 903 delay cells; ``scripts/mbist_sim.py`` passes 7 of 7 memories on
+the final netlist; ``scripts/antenna_strict.sh`` finds 0 markers on the final
+GDS (30 on 6566784).
 
 Causes of what is left:
 

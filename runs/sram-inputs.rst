@@ -47,9 +47,9 @@ stage times and repairs hold on the extracted layout.
    * - antenna violations after the first detailed route
      - 58
      - 6
-   * - strict antenna markers on the final GDS
+   * - strict antenna markers on the final GDS (``scripts/antenna_strict.sh``)
      - 30
-     - see runs.rst
+     - 0
 
 Recount for the review (B2). The review's 773 hold cells on SRAM inputs were
 counted on the layout of 16d727c. The rebuild of 5b7e9e7 has 890 delay cells

@@ -37,6 +37,7 @@ report, a review finding or a failing test, and its record in runs/ names it.
 | MBIST on the final netlist | every memory passes | 7 of 7 | closure trial 1, `scripts/mbist_sim.py` |
 | Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | closure trial 1, `scripts/routing_layers.tcl` |
 | Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | closure trial 1, route.rpt, sign-off |
+| Antennas at the SRAM inputs | no marker with diodes counted per net | 0 markers | closure trial 1, `scripts/antenna_strict.sh` |
 | Crossings, equivalence, structure | pass | pass | closure trial 1, sign-off |
 | Size | about 31,000 cells (limit 1.5 x 62,000) | 63,964 logic cells at N = 4, 7 SRAMs | synth_cells.rpt |
 | Die | square, 6,406,000 um2 at most | 2,531 um, 6,406,000 um2, set by the core at 53% | closure trial 1, sign-off |
@@ -61,14 +62,15 @@ stage on the routed database timed as sign-off times it; the hand-off views
 with their read-back (`make views`); the flow's timing of the routed layout,
 which now equals sign-off's at every endpoint (runs/correlation.rst); hold,
 removal and recovery in both modes at every corner; the slew at the SRAM
-inputs; clock insertion and skew by skew group in both modes; scan shift
-through every chain; the routing-layer check on routed wires.
+inputs and their antenna ratios; clock insertion and skew by skew group in
+both modes; scan shift through every chain; the routing-layer check on routed
+wires.
 
 Open, each in `signoff/pending` with its figure and cause: setup on 4 FFT
-multiplier endpoints (runs/setup-fft.rst); electrical misses that the
-shift-mode ECO round made on the MBIST address; one clock-pin slew; the strict
-antenna count at the SRAM inputs. The new power grid (a 12 um core ring and
-halved strap pitch over the hot region, runs/ir-hotspots.rst) has been tried
+multiplier endpoints (runs/setup-fft.rst); electrical misses that the ECO
+rounds made on the MBIST address; one clock-pin slew. The new power grid (a
+12 um core ring and halved strap pitch over the hot region,
+runs/ir-hotspots.rst) has been tried
 on a copy of the layout only and is not yet in a routed run. DRC, LVS, power,
 IR and the gate-level runs have not run on closure trial 1. The virus run
 leaves the frame FIFO's SRAM idle, as the virus is random samples with no
