@@ -162,9 +162,10 @@ ring and MBIST, 18).
        layout (``scripts/clock_insertion.tcl``): in closure trial 1, func
        ``clk_core`` with ``clk_port`` 3.469 ns and 0.476 ns, shift 3.469 ns and
        0.581 ns, with test-mode clock muxes in front of the divider and the
-       falling-edge ``out_ready`` register; the clock-pin slew is 156 ps on one
-       ``clk_smp`` register against 150 ps
-     - open
+       falling-edge ``out_ready`` register; closure trial 2 passes both limits
+       in both modes (3.424 ns, skew 0.474 and 0.590 ns) and every clock check
+       in sign-off
+     - pass
    * - B2
      - SRAM input hold is 0.91 ns at the slow corner, and about 574 inputs
        would need up to 1.23 ns of delay each.

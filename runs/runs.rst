@@ -126,3 +126,12 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna
      - die 2531 um
      - closure-trial-1.rst
+   * - 69ce537 (flow of e3a681e)
+     - make gds with the new grid; partial sign-off (closure trial 2)
+     - -0.598
+     - -0.93
+     - 0.051 (func and shift)
+     - 0
+     - 0 router, 0 antenna
+     - die 2531 um
+     - closure-trial-2.rst

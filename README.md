@@ -13,14 +13,19 @@ level with its 69-pad ring and seven SRAMs.
 ![Routed layout](runs/routed.png)
 
 The picture is the routed layout of closure trial 1 (`make gds` of commit
-1d236a2 with the ECO stage of 6760564, runs/closure-trial-1.rst). The last
+1d236a2 with the ECO stage of 6760564, runs/closure-trial-1.rst), and the
+table's figures come from that run unless the Run column names another.
+Closure trial 2 (`make gds` with the flow of e3a681e, which adds the new power
+grid, runs/closure-trial-2.rst) passed every clock check, clock-pin slew
+134 ps included, and read setup -0.598 ns on 5 FFT multiplier endpoints,
+hold 0.051 ns, 3 slew and 2 capacitance misses; `signoff/pending` holds its
+figures, as its flow is the one that ships. The last
 whole sign-off run is the `make signoff` of commit 6566784 from a clean clone
 (runs/release-6566784.rst), whose verdict was SIGNOFF OPEN with 24 checks
-passing. Closure trial 1 ran the timing and layout checks only. The design is
-not signed off: setup on 4 FFT multiplier endpoints, 9 electrical misses and
-one clock-pin slew are open, each in `signoff/pending` with its figure, and
-the routing-layer item is a fault of the sign-off command. The Run column
-names the run that gave each figure.
+passing. Both closure trials ran the timing and layout checks only. The
+design is not signed off: setup in the FFT multiplier and a few electrical
+misses are open, each in `signoff/pending` with its figure, and the
+routing-layer item is a fault of the sign-off command.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
@@ -66,13 +71,14 @@ inputs and their antenna ratios; clock insertion and skew by skew group in
 both modes; scan shift through every chain; the routing-layer check on routed
 wires.
 
-Open, each in `signoff/pending` with its figure and cause: setup on 4 FFT
+Open, each in `signoff/pending` with its figure and cause: setup on 4 to 5 FFT
 multiplier endpoints (runs/setup-fft.rst); electrical misses that the ECO
-rounds made on the MBIST address; one clock-pin slew. The new power grid (a
+rounds made on nets that they buffered without wires. The new power grid (a
 12 um core ring and halved strap pitch over the hot region,
-runs/ir-hotspots.rst) has been tried
-on a copy of the layout only and is not yet in a routed run. DRC, LVS, power,
-IR and the gate-level runs have not run on closure trial 1. The virus run
+runs/ir-hotspots.rst) is in closure trial 2, but its drop was measured only
+on a copy of an earlier layout (6.04 mV on VDD and 5.67 mV on VSS against
+10.00 and 9.15). DRC, LVS, power, IR and the gate-level runs have not run on
+either closure trial. The virus run
 leaves the frame FIFO's SRAM idle, as the virus is random samples with no
 burst to decode, and sign-off takes SRAM power from the Liberty's abstract
 per-access energy, so the IR figures are estimates on that point.
