@@ -13,8 +13,8 @@ the ``make gds`` of 16d727c. The verdict::
   slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults,
   record
 
-``lock`` reads "there is no ../shared/lock" in a clone outside the project's
-working folder; CI compares it. ``record`` wrote its 16 figures to
+``lock`` finds no locked limits to compare in a clone outside the project's
+working folder; CI compares them. ``record`` wrote its 16 figures to
 ``runs/signoff.csv`` (committed with this record); later runs compare
 against them.
 
