@@ -30,6 +30,7 @@ set ::clock_tree_built 1
 read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
 source_wire_rc $corner
 source $project_dir/flow/signoff_timing.tcl
+source $project_dir/flow/long_nets.tcl
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
@@ -37,6 +38,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # picoseconds once its corner scaling and checks are loaded
 set setup_margin 0.05
 set hold_margin 0.05
+# Setup repair in func at the slow corner aims higher: the wires of the cells
+# that a round adds or resizes are not extracted until the next round, and on
+# the trial layout they took back 0.19 to 0.26 ns of the slack that the round
+# had read (runs/eco.rst)
+set setup_target 0.25
+# A stage slower than this on a path within the setup margin is a weak driver
+# on a long wire (long_nets.tcl)
+set stage_limit 0.45
 set fills {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Parasitics extracted from the routed layout by extract.tcl. The resizer
@@ -85,9 +94,15 @@ remove_fillers
 global_route -start_incremental
 if {$corner eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
+  size_new_buffers $before_insts $report
+  set drivers [electrical_drivers]
+  if {$mode eq "func"} {
+    set drivers [dict merge $drivers [slow_stage_drivers $setup_target $stage_limit]]
+  }
+  drive_long_nets $drivers $report
 }
 if {$mode eq "func" && $corner eq "slow"} {
-  repair_timing -setup -setup_margin $setup_margin -max_passes 50
+  repair_timing -setup -setup_margin $setup_target -max_passes 50
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 figures $report edited
