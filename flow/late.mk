@@ -59,11 +59,11 @@ $(eval $(call late_stage,route,$(ROUTE_STAMP),$(HOLD_STAMP),))
 
 # Repairs on extracted parasitics of the routed layout, one mode and corner a
 # session, each extracting the database of the session before. Setup in func
-# at the slow corner takes two rounds: the first round's new and resized cells
-# get new wires, which only the second round's extraction sees.
+# at the slow corner takes three rounds: a round's new and resized cells get
+# new wires, which only the next round's extraction sees.
 $(ECO_STAMP): | $(ROUTE_STAMP) $(STAMPS)
 	@from=route; \
-	for step in func:slow:eco_1 func:slow:eco_2 func:fast:eco_3 shift:slow:eco_4 shift:fast:eco; do \
+	for step in func:slow:eco_1 func:slow:eco_2 func:slow:eco_3 func:fast:eco_4 shift:slow:eco_5 shift:fast:eco; do \
 	  IFS=: read mode corner to <<< "$$step"; \
 	  FROM=$$from SPEF=$(BUILD)/$${to}_in.spef BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/extract.tcl \
 	    > $(BUILD)/extract_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/extract_$${mode}_$$corner.log; exit 1; }; \

@@ -2,8 +2,9 @@ ECO stage on the routed database
 ================================
 
 ``flow/eco.tcl`` runs between routing and the final views in ``make gds``
-(``flow/late.mk``), as four rounds: func at the slow corner, func at the fast
-corner, shift at the slow corner and shift at the fast corner. Each round
+(``flow/late.mk``), as six rounds: func at the slow corner three times,
+func at the fast corner, shift at the slow corner and shift at the fast
+corner (four rounds, with one func/slow round, before 251e68d). Each round
 extracts the database of the round before in a session of its own
 (``flow/extract.tcl``), reads one mode at one corner, reads the extraction with
 sign-off's corner scaling (``flow/signoff_timing.tcl``, see correlation.rst),
@@ -67,6 +68,55 @@ load, which sign-off takes under ``[[timing.macro_pin]]``. Sign-off read the
 func/slow setup at -0.445 ns once the first round's new wires were
 extracted (setup-fft.rst). The four rounds took about 50 minutes on six
 threads, most of it in the detailed router's pin access and antenna rounds.
+
+Long wires on weak drivers
+--------------------------
+
+Closure trial 2 left setup at -0.598 ns and five electrical misses, every
+one on a net that a single-strength cell drives across an SRAM or a
+millimetre of core. Read on its final database with sign-off's
+parasitics (``report_net``; driver and loads in um)::
+
+  _174088_   xor2_1  (1785, 1778) -> 91 fF -> _174089_ buf_1 (1777, 1476)   0.99 ns of the -0.598 ns path
+  _198891_   o21ai_1 (632, 1461)  -> 172 fF -> two loads at (630, 1786)     slew 2.567 ns (2.507)
+  fanout16295 buf_1  (1913, 1786) -> 356 fF, 9 loads from x 782 to 1909     capacitance (300 fF)
+  g_ch[2] SRAM A_DOUT[15] (1933, 1977) -> 66 fF -> wire5836 buf_4 (1748, 1926)   capacitance (64 fF)
+
+The first two run over the second row of SRAMs (y 1472 to 1741 um): the
+placer put driver and loads on either side of a macro. No larger xor2,
+o21ai or SRAM exists, and the resizer cannot buffer once extracted
+parasitics are loaded (above), so ``flow/long_nets.tcl`` (since 251e68d)
+puts a ``sg13g2_buf_4`` at the driver's own pin of each such net and lets
+it drive the wire, and sizes a weaker buffer up to ``buf_4``. Its targets
+are the drivers of every pin over a slew or capacitance limit (the output
+pads' board load excepted) and, in func at the slow corner, every driver
+whose stage takes more than 0.45 ns on a path within the setup target. The
+buffers that ``repair_design`` adds in a session are sized up to ``buf_4``
+at once, because they are sized without a wire: in the first trial round it
+added ``fanout16297``, a ``buf_1`` that drove 390 fF once routed.
+
+Trial rounds on the final database of closure trial 2 (``/var/cache``
+scratch copy), each followed by a fresh extraction and the flow's timing
+with sign-off's scaling (slow corner, func)::
+
+  round  setup aim  before            edited (read)   extracted again   misses after
+  1      0.05 ns    -0.598 / 15 / 14   -0.353 ns       -0.143 ns         slew 12, cap 13 (12 pads + fanout16297)
+  2      0.05 ns    -0.143 / 12 / 13   +0.052 ns       -0.137 ns         slew 12, cap 12 (the pads only)
+  3      0.25 ns    -0.137 / 12 / 12   +0.108 ns       -0.019 ns         slew 12, cap 12 (the pads only)
+
+(before: setup WNS in ns / slew misses / capacitance misses, pads included.)
+The first round buffered the xor, the o21ai and the SRAM output and sized
+``fanout16295``; the second buffered three more long stages of the NCO and
+the multiplier and sized the new ``fanout16297``. Both rounds routed with 0
+router and 0 antenna violations. The miss left after round 2 is the NCO's
+``real_q[1]`` to ``sum_real[19]``: 40 cells of logic and 0.36 ns of clock
+skew against it, with no stage over 0.34 ns. Each round read 0.19 ns more
+slack than the next extraction gave, because the wires of new and resized
+cells are not yet extracted when the round times them. Round 3 aimed at
+0.25 ns: it buffered 24 more long stages, sized 24 buffers and 158 cells in
+all, routed 534 nets again with 0 violations, and read -0.019 ns on one NCO
+endpoint once extracted, with hold at 0.185 ns at the slow corner. The flow
+therefore runs three func/slow rounds, each aiming at 0.25 ns.
 
 What the stage cannot do yet
 ----------------------------

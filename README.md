@@ -96,7 +96,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout.
 | `make flow` | synthesis to detailed placement, then the floorplan check |
 | `make gds` | every stage to the sealed and filled GDS (scan stitching, clock tree, hold, routing, ECO, final views, seal ring and fill), with the final netlist and DEF |
 | `make views` | the hand-off views from the final database (GDS, netlists, SPEF at three corners, LEF, Liberty models, SDC), each read back by its consumer |
-| `make signoff` | `make gds` and `make views`, then the whole sign-off run and our own checks on the final views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make gds` and `make views`, then the whole sign-off run and, beside it, our own checks on the final views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off command's cores (10) |
 | `make synth NUM_CHANNELS=3` | the trial synthesis at three channels, in its own folder |
 
 `build/` holds every result and is not committed. A stage reruns when the
