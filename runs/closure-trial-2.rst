@@ -75,3 +75,27 @@ difference in the multiplier path is within what a different placement of
 its spread cells gives, so it does not show by itself that the straps block
 its wires; the cause of the setup miss is the one in setup-fft.rst. The
 electrical misses are again on nets that the ECO buffered without wires.
+
+Checks run later on the same layout
+-----------------------------------
+
+Sign-off's ``power`` and ``ir`` (``--only power,ir``, 42 and 45 minutes on
+six cores) give the grid that ships its first measured drop::
+
+  pass total: 89.71 mW on the run test=virus, mode func, corner typ_1p20V_25C
+  pass drop/VSS: 0.47392 % (at most 1.6), 5.69 mV at clkbuf_4_3_1_core_clk_core (1099.16, 929.577)
+  pass drop/VDD: 0.5065 % (at most 1.6), 6.08 mV at clk_core_early15274 (1360.56, 1280.91)
+
+That is the 6.04 and 5.67 mV of the trial on a copy of the older layout
+(ir-hotspots.rst), against 10.00 and 9.15 mV on the old grid.
+
+``scripts/antenna_strict.sh`` on this layout's GDS fails with 15 markers
+(closure trial 1: 0): the three gates of one ``sg13g2_buf_4``,
+``wire5828`` at (1686, 1935) um, each flagged on Metal3 and on every layer
+above it with a cumulative ratio of 200.47 against 200 (Metal3 alone
+199.15). Its input net runs 318 um from ``wire5829`` at (2004, 1928) um, a
+plain net between two buffers of the tree of an SRAM's read data, with no
+diode of its own. The kit's deck, which sign-off runs, passes it because it
+counts the driver's diffusion although only a higher metal joins it. The
+help of the sign-off command allows ratios up to 220 from this stricter
+deck; the script allows none, and the miss is listed as it stands.

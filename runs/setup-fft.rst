@@ -55,7 +55,40 @@ by global-route estimates so that the resizer could buffer read -0.70 ns
 before repair and stopped with RSZ-0074 (a global route that reaches five of
 six pins).
 
-Open: the multiplier's cells are still spread by the placer. Next steps are
-to keep the cells of ``u_cmul`` together at placement and to size its drivers
-there against the extracted loads, with a larger setup margin on the
-multiplier's endpoints before routing.
+Closure trial 2 (the new grid) read -0.598 ns on the same kind of path,
+``re_two[3]`` to ``product_im[13]``, with ``_174088_`` (``xor2_1``) at
+(1785, 1778) um driving 91 fF to ``_174089_`` (``buf_1``) at (1777, 1476) um,
+right across the FFT memory that stands between y 1472 and 1741 um: 0.99 ns
+for that one stage. The kit has no larger xor2, and the resizer cannot buffer
+on extracted parasitics, so the ECO stage now puts a ``buf_4`` at the driver
+of every stage over 0.45 ns on a path within its setup target
+(``flow/long_nets.tcl``, runs/eco.rst). Three trial rounds on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round on the layout of closure trial 2
+     - Worst setup, func, slow, extracted again
+     - Worst path
+   * - none (sign-off of closure trial 2)
+     - -0.598 ns, 5 endpoints
+     - ``re_two[3]`` to ``product_im[13]``
+   * - 1, aim 0.05 ns (xor buffered)
+     - -0.143 ns
+     - NCO ``sin_q[1]`` to ``sum_real[19]``
+   * - 2, aim 0.05 ns
+     - -0.137 ns
+     - NCO ``real_q[1]`` to ``sum_real[19]``
+   * - 3, aim 0.25 ns (24 long stages buffered)
+     - -0.019 ns, 1 endpoint
+     - NCO ``imag_q[5]`` to ``sum_imag[20]``
+
+After round 1 the multiplier is no longer among the worst paths. The NCO
+paths left have 40 cells of logic and no stage over 0.34 ns, with the
+capture register clocked 0.36 ns before the launch register. The flow now
+runs three func/slow rounds aiming at 0.25 ns; what they give on the release
+layout is in release-1.0.rst.
+
+Still open as a cause: the placer spreads the multiplier's cells and puts
+drivers and loads on either side of an SRAM. Keeping the cells of
+``u_cmul`` together at placement was not tried.
