@@ -118,6 +118,31 @@ all, routed 534 nets again with 0 violations, and read -0.019 ns on one NCO
 endpoint once extracted, with hold at 0.185 ns at the slow corner. The flow
 therefore runs three func/slow rounds, each aiming at 0.25 ns.
 
+The release build
+-----------------
+
+The six rounds in ``make gds`` from a clean clone of 3c15911 (the release
+build, release-1.0.rst), flow's figures at each round's corner, slack in ns,
+misses with the twelve output pads::
+
+  round        before setup / hold   edited setup / hold   new  resized  nets routed  long-net buffers / sized
+  func/slow 1  -0.736 / 0.196        -0.311 / 0.196        111    267       906         40 / 30 (and 71 new repair buffers)
+  func/slow 2  -0.087 / 0.187        +0.117 / 0.187          8     32       179          3 / 0  (5)
+  func/slow 3  -0.019 / 0.187        +0.238 / 0.187          2      7        98          1 / 0  (1)
+  func/fast     3.050 / 0.025         3.050 / 0.051          1      0         7
+  shift/slow    3.909 / 0.187        nothing to change, routing kept
+  shift/fast    3.313 / 0.051        nothing to change, routing kept
+
+Slew misses fell from 16 to the 12 pads in the first round, capacitance
+misses from 13 to the 12 pads in the second. Every round that routed ended
+with 0 router and 0 antenna violations. The final layout, extracted again
+and timed by the flow with sign-off's scaling in four sessions, reads setup
+-0.042 ns on one endpoint in func at the slow corner (the NCO's
+``sin_q[1]`` to ``sum_real[19]``), hold 0.054 ns at the fast corner in both
+modes, and no slew or capacitance miss but the pads. The third round read
++0.238 ns after sizing 7 cells, and its new wires took that back to
+-0.042 ns. The stage took about 73 minutes on six threads (02:55 to 04:08 by the logs).
+
 What the stage cannot do yet
 ----------------------------
 

@@ -37,8 +37,11 @@ def delayed_models(folder):
     if count != 1:
         sim.fail("the kit's SRAM model has no A_DOUT assignment to delay")
     core.write_text("`timescale 1ns/1ps\n" + text)
+    # The kit's models hold the clock gate and the lockup latch (whose output
+    # gets the same delay here), so the own models of those two, written
+    # for the Liberty-built cells, are left out.
     return [cells, STDCELL_VERILOG / "sg13g2_udp.v", core, *sim.SRAM_MODELS[1:],
-            *[model for model in sim.OWN_MODELS if model.name != "sg13g2_slgcp_1.v"]]
+            *[model for model in sim.OWN_MODELS if model.name not in ("sg13g2_slgcp_1.v", "lockup_latch.v")]]
 
 
 def run_one(label, sources, models, out, run_us):
