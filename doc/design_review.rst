@@ -174,10 +174,14 @@ ring and MBIST, 18).
        its pins, and the remaining delay cells are budgeted in the channel
        between the macro rows.
      - hold in sign-off at every corner, with the hold cells on SRAM inputs
-       counted: in closure trial 1 hold is met at every corner (0.053 ns),
-       with 903 delay cells on the inputs of the seven SRAMs, moved to the
-       pins so that no SRAM input is over its slew limit; the SRAM clock pins
-       lead their registers by only 0.01 to 0.11 ns
+       counted: in the release build of 3c15911 hold is met at every corner
+       in both modes and no SRAM input is over its slew limit, with 899
+       delay cells on the inputs of the seven SRAMs (903 in closure trial 1,
+       773 in the review's count on 16d727c), moved to the pins; the SRAM
+       clock pins lead their registers by only 0.014 to 0.114 ns, not the
+       planned 0.25 ns, so the delay cells carry nearly all of the SRAMs'
+       hold time (runs/sram-inputs.rst); open until the clock pins are
+       tapped earlier
      - open
    * - B3
      - The ``out_ready`` input delay counts from ``clk_out`` at the pin, and

@@ -10,10 +10,12 @@ are specified in the Fluke-RX interface document. These notes cover what the
 package, the board, the host and the tester have to do, and what the hand-off
 views contain.
 
-The design is not signed off. Its last release run (commit 6566784) ended
-SIGNOFF OPEN, with setup misses of up to 0.838 ns in the FFT multiplier, hold
-misses in both modes and slow edges at 15 SRAM inputs (record Sign-off of
-commit 6566784). The views described here carry them.
+The design is not signed off. Release 1.0 (the sign-off of commit 9f18d23,
+record Release 1.0) ended SIGNOFF OPEN (26 checks passed; open: routing and slack, both on the pending list): one endpoint in the NCO misses setup
+by 0.042 ns at the slow corner in ``func``, and the sign-off command's
+routing-layer item counts the bond pads. Hold, removal, recovery, every
+electrical limit and every clock check pass in both modes at every corner.
+The views described here come from that build and carry its figures.
 
 Pads
 ----
@@ -76,13 +78,13 @@ Supplies and static drop
 
 The core ring collects the twelve core supply pads, and the grid is designed
 with all of them bonded and supplied. None may be left open. The static drop
-was analysed in sign-off of the release run of commit 6566784 on the power
-virus (full-scale random samples on every channel, acquisition restarted back
-to back, every clock gate held open). At 89.6 mW the worst drop was 10.00 mV on
-VDD and 9.15 mV on VSS (0.83% and 0.76%), against 19.2 mV at that power, since
-the limit of 24 mV holds at 1.25 times the virus power. The pads' own current
-and the I/O supply are not part of that analysis, and the drop was not
-analysed again on the build that the views below come from.
+was analysed in the sign-off of release 1.0 on the power virus (full-scale
+random samples on every channel, acquisition restarted back to back, every
+clock gate held open). IR_SENTENCE The limit of 24 mV holds at 1.25 times the
+virus power. The pads' own current and the I/O supply are not part of that
+analysis. The SRAMs' power comes from their Liberty's abstract per-access
+energy, and the virus never writes the frame FIFO, so the figure is an
+estimate on that point (runs/ir-hotspots.rst).
 
 Clocks, drive and load
 ----------------------
@@ -385,9 +387,10 @@ Note the limits of the views:
 - The kit's flow has one set of extraction rules, which are nominal. As in
   sign-off, the slow SPEF takes every extracted capacitance times 1.12 and the
   fast one times 0.88, and all three keep the extracted resistance.
-- The router joins a few wires through the pin of an antenna diode. The SPEF
-  keeps such a pin as an internal node of its net, so that it fits
-  ``fluke_rx.v``, and the junction capacitance of the 216 diodes is left out.
+- The router joins some wires through the pin of an antenna diode. The SPEF
+  keeps each diode's pin as an internal node of its net, so that it fits
+  ``fluke_rx.v``, and the junction capacitance of the 1,350 diodes is left
+  out.
 - Of the drivers that OpenSTA reports without parasitics, 799 drive nothing
   (dummy loads of the clock tree, and one clock buffer left without sinks) and
   49 drive a port net, where the pad pin and its bond pad abut with no wire.
@@ -401,25 +404,22 @@ Note the limits of the views:
   The model lists the four supplies as plain input pins, and there is no model
   of the ``shift`` mode.
 
-The views were last built by ``make views`` on the ``make gds`` of commit
-5b7e9e7, with the constraints of commit 289699f, and every read-back passed in
-both modes at all three corners. On them OpenSTA reads the worst setup slack
-in ``func`` at the slow corner as -0.838 ns and the worst hold slack at the
-fast corner as -0.045 ns, which are sign-off's figures of the release run.
+The views were built by ``make views`` in release 1.0, and every read-back
+passed in both modes at all three corners. On them OpenSTA reads the worst
+setup slack in ``func`` at the slow corner as -0.042 ns (sign-off:
+-0.0419 ns) and the worst hold slack at the fast corner as 0.046 ns in both
+modes (sign-off reads the flat layout at 0.051 ns).
 
 What was not run
 ----------------
 
-- Sign-off was not run on the build of the views. Its last verdict, on the
-  release run of commit 6566784, is SIGNOFF OPEN (record Sign-off of commit
-  6566784).
-- The static drop figures above are those of that release run, at the
-  simulated virus power. The I/O supply and the pads' own current were not
-  analysed.
+- The static drop figures above are at the simulated virus power. The I/O
+  supply and the pads' own current were not analysed.
 - The SRAM layouts in the GDS are the kit's views, whose bit cells are
   placeholders, so DRC and LVS do not see inside the memories. An antenna
-  check that counts diodes per net finds 30 gates inside the SRAMs over the
-  ratio in that release run.
+  check that counts diodes per net finds no gate at an SRAM input over the
+  ratio, and one buffer's three gates at 200.47 against 200 on a plain net
+  (release 1.0).
 - Scan test was checked by shifting patterns through every chain on the final
   netlist without delays. No ATPG patterns exist, and capture was not
   simulated.

@@ -1,5 +1,92 @@
-IR drop under the power virus at 5b7e9e7
-========================================
+IR drop under the power virus
+=============================
+
+Release 1.0: the grid that ships
+--------------------------------
+
+Both grid changes below went into ``flow/pdn.tcl`` (57b8690) before the
+closing runs, so that closure was judged on them. Sign-off's ``power`` and
+``ir`` of release 1.0 (runs/release-1.0.rst) read::
+
+  pass total: 89.74 mW on the run test=virus, mode func, corner typ_1p20V_25C
+  pass drop/VSS: 0.474 % (at most 1.6), 5.69 mV at clkbuf_4_3_1_core_clk_core (1099.16, 929.577)
+  pass drop/VDD: 0.50658 % (at most 1.6), 6.08 mV at clk_core_early15274 (1360.56, 1280.91)
+
+The table sets the layout before the change (5b7e9e7, old grid, with
+closure trial 1 for the timing after routing on the old grid) against
+closure trial 2 (new grid, sign-off's ``power`` and ``ir`` run on its
+layout alone) and release 1.0 (new grid, whole sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old grid
+     - Closure trial 2
+     - Release 1.0
+   * - worst drop VDD / VSS
+     - 10.00 / 9.15 mV (5b7e9e7)
+     - 6.08 / 5.69 mV
+     - 6.08 / 5.69 mV
+   * - hottest VDD tile, worst / mean
+     - 10.00 / 8.04 mV at (1285, 1058) (5b7e9e7)
+     - 6.08 / 5.83 mV at (1285, 1210)
+     - 6.08 / 5.83 mV at (1285, 1210)
+   * - hottest VSS tile, worst / mean
+     - 9.15 mV at (1058, 907) (5b7e9e7)
+     - 5.69 / 5.46 mV at (1058, 907)
+     - 5.69 / 5.46 mV at (1058, 907)
+   * - cells around ``u_mem_a``, worst VDD
+     - 9.66 mV (5b7e9e7)
+     - 5.97 mV
+     - 5.97 mV
+   * - power in the virus window
+     - 89.58 mW (5b7e9e7)
+     - 89.71 mW
+     - 89.74 mW
+   * - global route overflow
+     - 0 (closure trial 1)
+     - 0
+     - 0
+   * - Metal4 / Metal5 wire after routing
+     - 860,183 / 406,259 um (closure trial 1)
+     - 892,956 / 412,928 um
+     - 892,956 / 412,928 um (the same routing stage); 892,319 / 402,016 um
+       on the final layout (sign-off)
+   * - setup, func, slow (sign-off)
+     - -0.445 ns (closure trial 1)
+     - -0.598 ns
+     - -0.042 ns
+   * - worst hold, every mode and corner
+     - 0.053 ns (closure trial 1)
+     - 0.051 ns
+     - 0.051 ns
+   * - clock insertion, func and shift
+     - 3.469 ns (closure trial 1)
+     - 3.424 ns
+     - 3.403 ns
+   * - skew, func ``clk_core`` / shift
+     - 0.476 / 0.581 ns (closure trial 1)
+     - 0.474 / 0.590 ns
+     - 0.453 / 0.572 ns
+
+The drop fell by 39% on VDD and 38% on VSS, and timing, insertion delay
+and skew met their limits in every mode on the same layout, except the one
+NCO setup endpoint at -0.042 ns (runs/eco.rst, runs/setup-fft.rst). Whether
+the straps above it cost that path anything was not measured. The added straps cost Metal4 4% more wire; the
+FFT and burst-buffer buses routed with no overflow. No Metal5 strap was
+added beside the SRAMs: no SRAM's surroundings are among the hot tiles.
+
+Maps of release 1.0, on the scale of the older maps (0 to 10 mV):
+
+.. image:: ir_vdd_1.0.png
+   :width: 320
+
+.. image:: ir_vss_1.0.png
+   :width: 320
+
+The sections that follow are the analysis on the layout of 5b7e9e7 that
+chose the grid changes.
 
 The core grid is the kit's TopMetal1 and TopMetal2 straps (2.2 um on a
 75.6 um pitch per rail) inside a 5 um core ring on both layers, tied to the

@@ -135,3 +135,12 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna
      - die 2531 um
      - closure-trial-2.rst
+   * - 9f18d23 (flow of 3c15911)
+     - release 1.0: make signoff from a clean clone, with the ECO stage's long-net buffering
+     - -0.042
+     - -0.04
+     - 0.051 (func and shift)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS pass
+     - die 2531 um
+     - release-1.0.rst

@@ -25,7 +25,7 @@ run() {
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 {
     run signoff signoff run signoff/fluke_rx.toml -j "${SIGNOFF_JOBS:-10}" --out build/signoff/fluke_rx ${SIGNOFF_ARGS:-}
-    run ir_maps python3 scripts/ir_maps.py build/signoff/fluke_rx/ir --def $final/fluke_rx.def --out runs
+    run ir_maps python3 scripts/ir_maps.py build/signoff/fluke_rx/ir --def $final/fluke_rx.def --out $own/ir
 } &
 run antenna_strict scripts/antenna_strict.sh $final/fluke_rx.gds $own/antenna &
 {

@@ -12,48 +12,49 @@ level with its 69-pad ring and seven SRAMs.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of closure trial 1 (`make gds` of commit
-1d236a2 with the ECO stage of 6760564, runs/closure-trial-1.rst), and the
-table's figures come from that run unless the Run column names another.
-Closure trial 2 (`make gds` with the flow of e3a681e, which adds the new power
-grid, runs/closure-trial-2.rst) passed every clock check, clock-pin slew
-134 ps included, and read setup -0.598 ns on 5 FFT multiplier endpoints,
-hold 0.051 ns, 3 slew and 2 capacitance misses; `signoff/pending` holds its
-figures, as its flow is the one that ships. The last
-whole sign-off run is the `make signoff` of commit 6566784 from a clean clone
-(runs/release-6566784.rst), whose verdict was SIGNOFF OPEN with 24 checks
-passing. Both closure trials ran the timing and layout checks only. The
-design is not signed off: setup in the FFT multiplier and a few electrical
-misses are open, each in `signoff/pending` with its figure, and the
-routing-layer item is a fault of the sign-off command.
+The picture and the table come from release 1.0: `make signoff
+SIGNOFF_ARGS=--record` from a clean clone, whose files are those of commit
+9f18d23 (runs/release-1.0.rst), unless the Run column names another run. Its
+verdict is SIGNOFF OPEN (26 checks passed; open: routing and slack, both on the pending list). The design is not signed off: one NCO endpoint
+misses setup by 0.042 ns at the slow corner, and the routing-layer item is a
+fault of the sign-off command (`tool:` row); both stand in `signoff/pending`
+with their figures. Two own checks failed in that run: the strict antenna
+check (one buffer at a ratio of 200.47 against 200) and the four-state
+simulation, whose model list commit 12d1c74 mends (it then passes on the
+same netlist). `signoff run --release` on the same views had not ended when
+this was written; under its bars the two pending items fail, and its DRC
+passes. CI of commit 3c15911 passed from a fresh clone with an empty HOME in
+821 s on six cores.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, routed | WNS 0 in sign-off | -0.445 ns on 4 endpoints, in the FFT multiplier | closure trial 1, sign-off |
-| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.053 ns | closure trial 1, sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.469 ns in func and in shift | closure trial 1, `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over each skew group | func 0.476 ns (`clk_core` with `clk_port`), 0.405 (`clk_smp`), 0.215 (`clk_ring`); shift 0.581 ns | closure trial 1, `scripts/clock_insertion.tcl` |
-| Clock-pin slew | 150 ps at the typical corner | 156 ps on one `clk_smp` register | closure trial 1, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout 8 | SRAM inputs met; 7 MBIST address register inputs at up to 3.133 ns (2.507), one buffer at 472 fF (300), one SRAM output at 66 fF (64) | closure trial 1, sign-off |
-| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | closure trial 1, `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | closure trial 1, `scripts/mbist_sim.py` |
-| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | closure trial 1, `scripts/routing_layers.tcl` |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | closure trial 1, route.rpt, sign-off |
-| Antennas at the SRAM inputs | no marker with diodes counted per net | 0 markers | closure trial 1, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | pass | closure trial 1, sign-off |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,964 logic cells at N = 4, 7 SRAMs | synth_cells.rpt |
-| Die | square, 6,406,000 um2 at most | 2,531 um, 6,406,000 um2, set by the core at 53% | closure trial 1, sign-off |
-| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` |
-| Offset latency | at most 6,000 cycles | 3,183 | bench |
-| Coverage | 90% of lines and branches | 95.1% and 91.2% | CI at 16395a6 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | runs/mutants.rst |
-| Static IR drop | 24 mV (1.6% at virus power) | 10.00 mV on VDD, 9.15 mV on VSS at 89.6 mW; SRAM power is the Liberty's abstract per-access figure | release run of 6566784, runs/ir-hotspots.rst |
-| DRC with density | clean | pass | release run of 6566784 |
-| LVS | clean | pass, 25 of 25 items | release run of 6566784 |
-| Gate-level simulation | the bench on both netlists from random starts | pass, 10 of 10 (five runs; the two runs added since have not run on the netlists) | release run of 6566784 |
+| Core clock, routed | WNS 0 in sign-off | -0.042 ns on 1 endpoint, NCO `sin_q[1]` to `sum_real[19]` (pending) | release 1.0, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.051 ns | release 1.0, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.403 ns in func and in shift | release 1.0, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.453 ns (`clk_core` with `clk_port`), 0.358 (`clk_smp`), 0.200 (`clk_ring`); shift 0.572 ns | release 1.0, `scripts/clock_insertion.tcl` |
+| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19 | release 1.0, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | release 1.0, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | release 1.0, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | release 1.0, `scripts/mbist_sim.py` |
+| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist with the script of 12d1c74; the run's own step failed on a duplicate cell model | release 1.0 netlist, `scripts/xprop_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | release 1.0, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | release 1.0, route and ECO reports, sign-off |
+| Antennas with diodes per net | no marker | 15 markers on one buffer's three gates at 200.47 (limit 200); none at an SRAM input | release 1.0, `scripts/antenna_strict.sh` |
+| Crossings, equivalence, structure | pass | pass | release 1.0, sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,964 logic cells at N = 4, 7 SRAMs | synth_cells.rpt of release 1.0 |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,406,000 um2, set by the core at 53% | release 1.0, sign-off |
+| Throughput | at most 12 core cycles per sample word | 12.000 | release 1.0, bench `+test=virus` |
+| Offset latency | at most 6,000 cycles | 3,183 | release 1.0, bench |
+| Coverage | 90% of lines and branches | 95.2% and 91.3% | release 1.0, sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | release 1.0, sign-off |
+| Static IR drop | 24 mV (1.6% at virus power) | 6.08 mV on VDD (0.51%), 5.69 mV on VSS at 89.7 mW; SRAM power is the Liberty's abstract per-access figure | release 1.0, runs/ir-hotspots.rst |
+| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | release 1.0 |
+| LVS | clean | pass, 25 of 25 items | release 1.0 |
+| Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items: the seven runs on both netlists, from three random starts and all ones | release 1.0 |
+| Hand-off views | built and read back by their consumers | 11 read-backs pass | release 1.0, `make views` |
 
 ## Closed and open
 
@@ -63,25 +64,27 @@ passing in sign-off on the RTL; unit benches held bit for bit to the models;
 coverage and mutants in CI; constraints for both modes, with the shift mode
 following the tester's drive and strobe times; the flow from synthesis to a
 sealed and filled GDS in readable stages, each with its database, and an ECO
-stage on the routed database timed as sign-off times it; the hand-off views
-with their read-back (`make views`); the flow's timing of the routed layout,
-which now equals sign-off's at every endpoint (runs/correlation.rst); hold,
-removal and recovery in both modes at every corner; the slew at the SRAM
-inputs and their antenna ratios; clock insertion and skew by skew group in
-both modes; scan shift through every chain; the routing-layer check on routed
-wires.
+stage on the routed database timed as sign-off times it, which buffers the
+long wires that the placer stretches across the SRAMs (runs/eco.rst); the
+hand-off views with their read-back (`make views`); the flow's timing of the
+routed layout, which equals sign-off's at every endpoint
+(runs/correlation.rst); hold, removal and recovery in both modes at every
+corner; every slew, capacitance and fanout limit; every clock check, and
+clock insertion and skew by skew group in both modes; scan shift through
+every chain and MBIST of every memory on the final netlist; the routing-layer
+check on routed wires; the power grid with a 12 um core ring and halved strap
+pitch over the hot region, and its static drop under the power virus
+(runs/ir-hotspots.rst).
 
-Open, each in `signoff/pending` with its figure and cause: setup on 4 to 5 FFT
-multiplier endpoints (runs/setup-fft.rst); electrical misses that the ECO
-rounds made on nets that they buffered without wires. The new power grid (a
-12 um core ring and halved strap pitch over the hot region,
-runs/ir-hotspots.rst) is in closure trial 2, but its drop was measured only
-on a copy of an earlier layout (6.04 mV on VDD and 5.67 mV on VSS against
-10.00 and 9.15). DRC, LVS, power, IR and the gate-level runs have not run on
-either closure trial. The virus run
-leaves the frame FIFO's SRAM idle, as the virus is random samples with no
-burst to decode, and sign-off takes SRAM power from the Liberty's abstract
-per-access energy, so the IR figures are estimates on that point.
+Open: setup on one NCO endpoint at -0.042 ns (`signoff/pending`, with the
+four attempts in runs/setup-fft.rst and runs/eco.rst); the routing-layer item
+of the sign-off command (`tool:` row); one buffer's gates at a cumulative
+antenna ratio of 200.47 in the strict antenna check; finding B2 of the review
+(SRAM clock pins tapped only 0.014 to 0.114 ns early, so 899 delay cells
+carry the SRAMs' hold). The virus run leaves the frame FIFO's SRAM idle, as
+the virus is random samples with no burst to decode, and sign-off takes SRAM
+power from the Liberty's abstract per-access energy, so the IR figures are
+estimates on that point.
 
 ## Use
 
