@@ -23,8 +23,8 @@ check (one buffer at a ratio of 200.47 against 200) and the four-state
 simulation, whose model list commit 12d1c74 mends (it then passes on the
 same netlist). `signoff run --release` on the same views had not ended when
 this was written; under its bars the two pending items fail, and its DRC
-passes. CI of commit 3c15911 passed from a fresh clone with an empty HOME in
-821 s on six cores.
+passes. CI of commit ef8a4b3 passed from a fresh clone with an empty HOME in
+734 s on six cores.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
