@@ -31,6 +31,7 @@ read_sdc $project_dir/constraints/fluke_rx_$mode.sdc
 source_wire_rc $corner
 source $project_dir/flow/signoff_timing.tcl
 source $project_dir/flow/long_nets.tcl
+source $project_dir/flow/antenna_margin.tcl
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
@@ -46,6 +47,9 @@ set setup_target 0.25
 # A stage slower than this on a path within the setup margin is a weak driver
 # on a long wire (long_nets.tcl)
 set stage_limit 0.45
+# Gates within this percentage of an antenna limit get a diode
+# (antenna_margin.tcl)
+set antenna_margin 10
 set fills {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Parasitics extracted from the routed layout by extract.tcl. The resizer
@@ -66,6 +70,20 @@ proc figures {report label} {
 }
 puts $report "ECO in mode $mode at the $corner corner, parasitics extracted from $from"
 figures $report before
+
+# A further setup round (ROUND=further) changes nothing once the extracted
+# layout meets the margin with no slew or capacitance miss: on the release
+# build of 3c15911 the third round started at -0.019 ns, read +0.238 ns after
+# its edits and came to -0.042 ns once its new wires were extracted, so a round
+# run on a layout that meets can only lose slack.
+if {[info exists ::env(ROUND)] && $::env(ROUND) eq "further"
+    && [sta::worst_slack -max] >= $setup_margin && [dict size [electrical_drivers]] == 0} {
+  write_db $build_dir/$to.odb
+  puts $report "met at the margin: round skipped, layout kept"
+  close $report
+  puts [exec cat $build_dir/$to.rpt]
+  exit
+}
 
 # What each instance and net is before the edits
 set block [ord::get_db_block]
@@ -105,6 +123,8 @@ if {$mode eq "func" && $corner eq "slow"} {
   repair_timing -setup -setup_margin $setup_target -max_passes 50
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Antenna diodes, judged on the wires as routed before this session's edits
+add_diodes [near_limit_gates $antenna_margin] antenna_$to $report
 figures $report edited
 
 # Only new and resized cells move

@@ -10,7 +10,7 @@ SCAN_STITCH_HASH := $(call hash,flow/scan_stitch.tcl flow/scan_chains.tcl)-$(PLA
 CTS_HASH := $(call hash,flow/cts.tcl flow/report_clocks.tcl flow/macro_pins.tcl flow/signoff_timing.tcl constraints/fluke_rx_shift.sdc)-$(SCAN_STITCH_HASH)
 HOLD_HASH := $(call hash,flow/hold.tcl)-$(CTS_HASH)
 ROUTE_HASH := $(call hash,flow/route.tcl)-$(HOLD_HASH)
-ECO_HASH := $(call hash,flow/eco.tcl flow/long_nets.tcl flow/extract.tcl)-$(ROUTE_HASH)
+ECO_HASH := $(call hash,flow/eco.tcl flow/long_nets.tcl flow/antenna_margin.tcl flow/extract.tcl flow/late.mk)-$(ROUTE_HASH)
 FINISH_HASH := $(call hash,flow/finish.tcl)-$(ECO_HASH)
 GDS_HASH := $(call hash,flow/seal_fill.py flow/fill.py)-$(FINISH_HASH)
 
@@ -59,16 +59,18 @@ $(eval $(call late_stage,route,$(ROUTE_STAMP),$(HOLD_STAMP),))
 
 # Repairs on extracted parasitics of the routed layout, one mode and corner a
 # session, each extracting the database of the session before. Setup in func
-# at the slow corner takes three rounds: a round's new and resized cells get
-# new wires, which only the next round's extraction sees.
+# at the slow corner takes up to five rounds: a round's new and resized cells
+# get new wires, which only the next round's extraction sees. A round after the
+# third changes nothing once the extracted layout meets (eco.tcl, ROUND).
 $(ECO_STAMP): | $(ROUTE_STAMP) $(STAMPS)
 	@from=route; \
-	for step in func:slow:eco_1 func:slow:eco_2 func:slow:eco_3 func:fast:eco_4 shift:slow:eco_5 shift:fast:eco; do \
-	  IFS=: read mode corner to <<< "$$step"; \
+	for step in func:slow:eco_1 func:slow:eco_2 func:slow:eco_3 func:slow:eco_4:further func:slow:eco_5:further \
+	    func:fast:eco_6 shift:slow:eco_7 shift:fast:eco; do \
+	  IFS=: read mode corner to round <<< "$$step"; \
 	  FROM=$$from SPEF=$(BUILD)/$${to}_in.spef BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/extract.tcl \
-	    > $(BUILD)/extract_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/extract_$${mode}_$$corner.log; exit 1; }; \
-	  MODE=$$mode CORNER=$$corner FROM=$$from TO=$$to BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/eco.tcl \
-	    > $(BUILD)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/eco_$${mode}_$$corner.log; exit 1; }; \
+	    > $(BUILD)/extract_$$to.log 2>&1 || { tail -20 $(BUILD)/extract_$$to.log; exit 1; }; \
+	  ROUND=$$round MODE=$$mode CORNER=$$corner FROM=$$from TO=$$to BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/eco.tcl \
+	    > $(BUILD)/eco_$$to.log 2>&1 || { tail -20 $(BUILD)/eco_$$to.log; exit 1; }; \
 	  from=$$to; \
 	done
 	touch $@

@@ -43,11 +43,15 @@ proc is_clock_net {net} {
 }
 
 # Drivers on paths within the setup margin whose stage (cell and wire) takes
-# more than stage_limit ns, registers and macros excepted
-proc slow_stage_drivers {margin stage_limit} {
+# more than stage_limit ns, registers and macros excepted. The twenty worst
+# distinct paths to each endpoint are read, not only its worst one: on
+# the release build of 3c15911 the third round buffered the worst path to the
+# NCO's sum_real[19], and the miss left was the next one to it, through a
+# fanout buf_1 at 0.487 ns that no round had read.
+proc slow_stage_drivers {margin stage_limit {per_endpoint 20}} {
   set drivers {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count $per_endpoint \
+      -unique_paths_to_endpoint -slack_max $margin] {
     set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
