@@ -120,7 +120,15 @@ if {$corner eq "slow"} {
   drive_long_nets $drivers $report
 }
 if {$mode eq "func" && $corner eq "slow"} {
-  repair_timing -setup -setup_margin $setup_target -max_passes 50
+  # Rebuffering builds its trees from the session's global routes, and a net
+  # whose route misses some of its pins stops it (RSZ-0074, in a second trial
+  # round on the release build's final layout); the repair then goes on by
+  # sizing alone.
+  if {[catch {repair_timing -setup -setup_margin $setup_target -max_passes 50} message]} {
+    puts $report "setup repair stopped: $message; sizing only from there"
+    flush $report
+    repair_timing -setup -setup_margin $setup_target -max_passes 50 -skip_buffering
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # Antenna diodes, judged on the wires as routed before this session's edits
