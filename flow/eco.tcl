@@ -119,18 +119,22 @@ if {$corner eq "slow"} {
   }
   drive_long_nets $drivers $report
 }
-if {$mode eq "func" && $corner eq "slow"} {
-  # Rebuffering builds its trees from the session's global routes, and a net
-  # whose route misses some of its pins stops it (RSZ-0074, in a second trial
-  # round on the release build's final layout); the repair then goes on by
-  # sizing alone.
-  if {[catch {repair_timing -setup -setup_margin $setup_target -max_passes 50} message]} {
-    puts $report "setup repair stopped: $message; sizing only from there"
+# The resizer builds trees from the session's global routes, and a net whose
+# route misses some of its pins stops it (RSZ-0074: in a second trial round on
+# the release build's final layout, on a buffer's net that the round before had
+# routed, and again with -skip_buffering). A repair stopped so leaves the
+# design as the resizer had it then, and the round goes on and says so in its
+# report.
+proc repair {report label args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    puts $report "$label repair stopped: $message; the round goes on from there"
     flush $report
-    repair_timing -setup -setup_margin $setup_target -max_passes 50 -skip_buffering
   }
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {$mode eq "func" && $corner eq "slow"} {
+  repair $report setup -setup -setup_margin $setup_target -max_passes 50
+}
+repair $report hold -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # Antenna diodes, judged on the wires as routed before this session's edits
 add_diodes [near_limit_gates $antenna_margin] antenna_$to $report
 figures $report edited
