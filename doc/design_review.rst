@@ -164,8 +164,13 @@ ring and MBIST, 18).
        0.581 ns, with test-mode clock muxes in front of the divider and the
        falling-edge ``out_ready`` register; closure trial 2 passes both limits
        in both modes (3.424 ns, skew 0.474 and 0.590 ns) and every clock check
-       in sign-off
-     - pass
+       in sign-off, as does release 1.0 (3.403 ns, 0.453 and 0.572 ns);
+       release 1.1 passes insertion (3.431 ns) and func skew (0.481 ns) and
+       misses shift skew by 1 ps (0.601 ns), its latest leaf an FFT
+       multiplier register whose clock-gate clone's leaf net the ECO stage
+       routed again (runs/eco.rst); the ``clk_port`` sinks are not at either
+       end
+     - open
    * - B2
      - SRAM input hold is 0.91 ns at the slow corner, and about 574 inputs
        would need up to 1.23 ns of delay each.
@@ -174,9 +179,10 @@ ring and MBIST, 18).
        its pins, and the remaining delay cells are budgeted in the channel
        between the macro rows.
      - hold in sign-off at every corner, with the hold cells on SRAM inputs
-       counted: in the release build of 3c15911 hold is met at every corner
-       in both modes and no SRAM input is over its slew limit, with 899
-       delay cells on the inputs of the seven SRAMs (903 in closure trial 1,
+       counted: in release 1.1 (3722a1d) hold is met at every corner in
+       both modes and no SRAM input is over its slew limit, with 900 delay
+       cells on the inputs of the seven SRAMs (899 in release 1.0, 903 in
+       closure trial 1,
        773 in the review's count on 16d727c), moved to the pins; the SRAM
        clock pins lead their registers by only 0.014 to 0.114 ns, not the
        planned 0.25 ns, so the delay cells carry nearly all of the SRAMs'

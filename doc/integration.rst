@@ -10,11 +10,14 @@ are specified in the Fluke-RX interface document. These notes cover what the
 package, the board, the host and the tester have to do, and what the hand-off
 views contain.
 
-The design is not signed off. Release 1.0 (the sign-off of commit 9f18d23,
-record Release 1.0) ended SIGNOFF OPEN (26 checks passed; open: routing and slack, both on the pending list): one endpoint in the NCO misses setup
-by 0.042 ns at the slow corner in ``func``, and the sign-off command's
-routing-layer item counts the bond pads. Hold, removal, recovery, every
-electrical limit and every clock check pass in both modes at every corner.
+The design is not signed off. Release 1.1 (the sign-off of commit 3722a1d,
+record Release 1.1) ended SIGNOFF OPEN (27 checks passed; open: routing): the
+one open item is the sign-off command's routing-layer item, which counts the
+bond pads' TopMetal2 and stands on the pending list as a fault of the
+command, with the project's own check of the routed wires passing in its
+place. Setup, hold, removal, recovery, every electrical limit and every clock
+check pass in both modes at every corner. Of the project's own checks, the
+clock skew in ``shift`` is 0.601 ns against 0.6 ns (record Release 1.1).
 The views described here come from that build and carry its figures.
 
 Pads
@@ -78,9 +81,10 @@ Supplies and static drop
 
 The core ring collects the twelve core supply pads, and the grid is designed
 with all of them bonded and supplied. None may be left open. The static drop
-was analysed in the sign-off of release 1.0 on the power virus (full-scale
+was analysed in the sign-off of release 1.1 on the power virus (full-scale
 random samples on every channel, acquisition restarted back to back, every
-clock gate held open). IR_SENTENCE The limit of 24 mV holds at 1.25 times the
+clock gate held open). At 89.76 mW the worst static drop is 6.07 mV (0.51%)
+on VDD and 5.68 mV (0.47%) on VSS. The limit of 24 mV holds at 1.25 times the
 virus power. The pads' own current and the I/O supply are not part of that
 analysis. The SRAMs' power comes from their Liberty's abstract per-access
 energy, and the virus never writes the frame FIFO, so the figure is an
@@ -404,11 +408,11 @@ Note the limits of the views:
   The model lists the four supplies as plain input pins, and there is no model
   of the ``shift`` mode.
 
-The views were built by ``make views`` in release 1.0, and every read-back
+The views were built by ``make views`` in release 1.1, and every read-back
 passed in both modes at all three corners. On them OpenSTA reads the worst
-setup slack in ``func`` at the slow corner as -0.042 ns (sign-off:
--0.0419 ns) and the worst hold slack at the fast corner as 0.046 ns in both
-modes (sign-off reads the flat layout at 0.051 ns).
+setup slack in ``func`` at the slow corner as 0.061 ns (sign-off:
+0.0606 ns) and the worst hold slack at the fast corner as 0.045 ns in both
+modes (sign-off reads the flat layout at 0.050 ns).
 
 What was not run
 ----------------
@@ -417,9 +421,8 @@ What was not run
   supply and the pads' own current were not analysed.
 - The SRAM layouts in the GDS are the kit's views, whose bit cells are
   placeholders, so DRC and LVS do not see inside the memories. An antenna
-  check that counts diodes per net finds no gate at an SRAM input over the
-  ratio, and one buffer's three gates at 200.47 against 200 on a plain net
-  (release 1.0).
+  check that counts diodes per net finds no marker on the final GDS
+  (release 1.1).
 - Scan test was checked by shifting patterns through every chain on the final
   netlist without delays. No ATPG patterns exist, and capture was not
   simulated.

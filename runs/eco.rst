@@ -143,10 +143,130 @@ modes, and no slew or capacitance miss but the pads. The third round read
 +0.238 ns after sizing 7 cells, and its new wires took that back to
 -0.042 ns. The stage took about 73 minutes on six threads (02:55 to 04:08 by the logs).
 
+The NCO endpoint after release 1.0
+----------------------------------
+
+Release 1.0 left one endpoint at -0.042 ns: the NCO's ``sin_q[1]`` to
+``sum_real[19]``, 40 cells of logic (``sum_real`` is ``real_cos -
+imag_sin``, two 12 by 8 products and a 21-bit difference in one cycle). Its
+clock does not work against it: the launch clock arrives at 3.147 ns (late
+derate) and the capture clock 2.884 ns after its edge (early derate), and
+the reconvergence credit of 0.289 ns on the shared tree leaves 0.027 ns in
+the path's favour; the pending row of release 1.0 gave the capture clock's
+0.26 ns without that credit.
+
+Timed again on the release build's databases (flow's timing with sign-off's
+scaling, slow corner, func), the third round did not help that endpoint::
+
+  layout                                            sum_real[19]   worst path through
+  eco_2, extracted (what round 3 read)               -0.019 ns     _156199_, fanout4032
+  eco_3 with the same parasitics (round 3's edits)   +0.019 ns     (the round read +0.238 ns)
+  eco_3, extracted                                   -0.042 ns     _156190_, fanout3084 (buf_1, 0.487 ns)
+
+The round's own figure, +0.238 ns, is the resizer's after its edits; the
+same edits timed in a new session on the parasitics that the round had read
+gave +0.019 ns. Why the two differ was not traced further. Once extracted, the worst path to the endpoint was another one,
+through ``fanout3084``, a ``buf_1`` whose stage took 0.487 ns: over the
+0.45 ns stage limit, but the long-stage search read only each endpoint's
+worst path, so no round had seen it.
+
+Trial rounds on a scratch copy of the release build's final ECO database
+(``/var/cache``), each extracted again and timed as above::
+
+  round  code                          before     edited (read)   extracted   changes
+  t1     twenty paths an endpoint      -0.042     +0.229          +0.003      buf_4 at _157250_ (nand3b_1); fanout3084, fanout4686 sized to buf_4; 75 nets routed
+  t2     further round, antenna step   +0.003     +0.042          +0.004      setup repair stopped at once (RSZ-0074); 36 antenna diodes; 46 nets routed
+
+Both rounds routed with 0 router and 0 antenna violations. In t2 the resizer
+stopped on ``net12547``, the net of a buffer that t1 had added and routed,
+whose global route it found to reach one of its two pins (RSZ-0074), and it
+stopped the same way with ``-skip_buffering``; the stage up to then let that
+error end the session.
+
+The antenna margin
+------------------
+
+Sign-off's antenna check, with the kit's deck, passes release 1.0, and the
+strict check (diodes counted per net, ``scripts/antenna_strict.sh``) found
+15 markers on the three gates of ``wire5828``. The router's checker reads
+that net, ``net5829``, at a cumulative ratio of 199.88 on Metal3 against
+200, where the deck reads 200.47, so no repair ran. ``repair_antennas`` with
+a ratio margin judges only the nets that the session's global router routed:
+on the final database it found no violation at margins of 10, 30 and 60%.
+Read from ``check_antennas -verbose`` on the same database, 36 gates are
+within 10% of a limit (20 within 5%, 3 within 2%), on Metal2 to Metal4.
+
+Changes to the stage (cd4f177, 5a29abc, 52b6006)
+------------------------------------------------
+
+- ``flow/long_nets.tcl`` reads the twenty worst distinct paths to each
+  endpoint within the setup target, not only the worst one.
+- ``flow/late.mk`` runs up to two further func/slow rounds after the third.
+  A further round changes nothing, and keeps the layout, once the extracted
+  layout meets the 0.05 ns margin with no slew or capacitance miss, since a
+  round on a layout that meets can only lose slack (round 3 above).
+- ``flow/eco.tcl``: a timing repair that the resizer stops with an error is
+  reported in the round's report and the round goes on (RSZ-0074 above).
+- ``flow/antenna_margin.tcl``: each round reads every gate's ratios from the
+  routed wires before its edits and puts a ``sg13g2_antennanp`` beside each
+  gate within 10% of a gate-area or cumulative-area limit; detailed placement
+  legalises it and the net is routed again. In t2 the 36 diodes left no gate
+  within 10%, and ``net5829``'s limit on Metal3 became 68,580 with the diode.
+
+The release 1.1 build
+---------------------
+
+The eight rounds in ``make signoff`` of 52b6006 (release-1.1.rst), on the
+routed database of the release 1.0 build, flow's figures at each round's
+corner, slack in ns, misses with the twelve output pads::
+
+  round          before setup / hold   edited setup / hold   new  resized  nets routed  long-net buffers / sized  diodes
+  func/slow 1    -0.736 / 0.196        -0.293 / 0.196        179    289      1022          53 / 52 (71 new repair buffers)  55
+  func/slow 2    -0.124 / 0.185        +0.133 / 0.185          9     26       174           3 / 3  (5)                       1
+  func/slow 3    -0.152 / 0.185        +0.236 / 0.185          4     12        95           1 / 1  (1)                       2
+  func/slow 4    -0.090 / 0.185        +0.246 / 0.185          4      0        66           1 / 0  (3)                       0
+  func/slow 5    +0.043 / 0.185        +0.047 / 0.185          0      0         7           setup repair stopped (RSZ-0074)  0
+  func/fast       3.042 / 0.022         3.042 / 0.050          2      0         9                                            0
+  shift/slow      3.931 / 0.184        nothing to change, routing kept
+  shift/fast      3.321 / 0.050        nothing to change, routing kept
+
+(before: the round's extraction of the layout it starts from.) Every round
+that routed ended with 0 router and 0 antenna violations. The 58 diodes of
+the antenna step went in over the first three rounds. The fifth round ran
+because +0.043 ns is under the 0.05 ns margin; its resizer stopped at once
+(RSZ-0074), so it changed nothing but the clock trunk's nets, which every
+round that routes takes again. The NCO's sum registers traded the worst
+slack from round to round (``sum_real[19]`` -0.124 to -0.028 ns and
+``sum_imag[20]`` -0.073 to -0.152 ns in round 2). The stage took 86 minutes
+on six threads (07:54 to 09:21 by the files' times).
+
+The first round also routed 17 clock leaf nets again, those of registers
+that it resized or moved, ``gated_clock_1872`` among them. That net, from a
+clock-gate clone (``sg13g2_slgcp_1``) to four FFT multiplier registers,
+came out with more capacitance: its slew went from 0.188 to 0.212 ns and the
+gate's delay from 0.272 to 0.290 ns, and ``u_cmul.im_neg[2]``, the latest
+``clk_core`` leaf, from 3.403 to 3.431 ns at the slow corner (release 1.0
+against this build, the same clock path to the leaf buffer within 0.01 ns).
+In shift, where the earliest leaf is a register-ring flop at 2.830 ns, that
+made the skew 0.601 ns against 0.6 (``scripts/clock_insertion.tcl``,
+release-1.1.rst). The stage does not yet keep the wires of clock nets.
+
+A trial round on a scratch copy of this build's second round (``/var/cache``,
+not part of the flow) put a ``sg13g2_dlygate4sd1_1`` in front of the clock
+pin of each NCO register that missed and whose paths out kept more than
+5.7 ns of setup slack and whose paths in kept more than 1.6 ns of hold
+slack (five registers): extracted again after routing, the layout read
++0.090 ns where the build's third round, without it, read -0.090 ns. Before
+routing, a ``buf_1`` there gave 0.074 ns, a ``dlygate4sd1_1`` 0.170 ns and
+a ``dlygate4sd2_1`` 0.245 ns on ``sum_imag[20]``.
+
 What the stage cannot do yet
 ----------------------------
 
 Without an estimate beneath the SPEF the resizer times the nets that it makes
-without wires (EST-0027), and with one it stops (EST-0104). Buffering
-therefore fails (RSZ-0075, makeBufferedNet), and the stage mends by sizing
-only. That leaves the FFT multiplier's last long wire (setup-fft.rst).
+without wires (EST-0027), and with one it stops (EST-0104). Its own
+buffering therefore fails (RSZ-0075, makeBufferedNet), and the stage mends by
+sizing and by the buffers that ``flow/long_nets.tcl`` places itself. A
+round's own edited figure reads well above what the same edits give once
+timed again (above), and only the next round's extraction tells what the
+round gained.

@@ -1,6 +1,25 @@
 IR drop under the power virus
 =============================
 
+Release 1.1
+-----------
+
+The same grid, the ECO stage of 52b6006 (release-1.1.rst). Sign-off's
+figures: 89.76 mW in the virus window (clock 37.13 mW, sequential
+40.43 mW, SRAMs 2.60 mW), worst drop 6.07 mV (0.506%) on VDD. The maps of
+``scripts/ir_maps.py`` on that run's ``ir`` folder: 6.07 mV on VDD at
+``_236879_`` (1350.1, 1281.3) um and 5.68 mV on VSS at
+``clkbuf_4_3_1_core_clk_core`` (1099.2, 929.6) um, 6 supply pads each;
+release 1.0 read 6.08 and 5.69 mV at 89.74 mW. Timing, insertion and skew on
+this grid: setup 0.0606 ns and hold 0.0501 ns in sign-off, insertion
+3.431 ns, skew 0.481 ns in func and 0.601 ns in shift, 1 ps over its limit
+(release-1.1.rst, eco.rst).
+
+.. image:: ir_vdd_1.1.png
+   :width: 45%
+.. image:: ir_vss_1.1.png
+   :width: 45%
+
 Release 1.0: the grid that ships
 --------------------------------
 

@@ -143,11 +143,14 @@ are not run (over 10,000 cells). Its lines so far::
   PASS  macros       11 of 11 items passed, 6446 s
   FAIL  routing      5 of 6 items passed, 7266 s
 
-At 06:47, when this record was written, that run had not ended (power, IR,
-equivalence, gate-level simulation and the rest were still running), so its
-verdict is not known here. Its slack and routing items fail under the
-release bars, as every pending item must; its DRC, without the extra rules,
-passes.
+That run was cut off at 07:02 before it ended. It ran again on the same
+views from 07:12 to 10:24 (``-j 6``) and ended::
+
+  SIGNOFF FAIL fluke_rx (not signed off): 27 passed; failed: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its slack and routing items fail under the release bars, as every pending
+item must; every other check passes, DRC without the extra rules
+(release-1.1.rst has its lines).
 
 Figures of the build
 --------------------

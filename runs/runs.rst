@@ -144,3 +144,12 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna; DRC and LVS pass
      - die 2531 um
      - release-1.0.rst
+   * - 3722a1d (flow of 52b6006)
+     - release 1.1: make signoff on release 1.0's routed database, with the ECO stage's wider long-stage search, further rounds and antenna diodes
+     - +0.061
+     - 0
+     - 0.050 (func and shift)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS pass; strict antenna check 0 markers
+     - die 2531 um
+     - release-1.1.rst, eco.rst

@@ -12,49 +12,50 @@ level with its 69-pad ring and seven SRAMs.
 
 ![Routed layout](runs/routed.png)
 
-The picture and the table come from release 1.0: `make signoff
-SIGNOFF_ARGS=--record` from a clean clone, whose files are those of commit
-9f18d23 (runs/release-1.0.rst), unless the Run column names another run. Its
-verdict is SIGNOFF OPEN (26 checks passed; open: routing and slack, both on the pending list). The design is not signed off: one NCO endpoint
-misses setup by 0.042 ns at the slow corner, and the routing-layer item is a
-fault of the sign-off command (`tool:` row); both stand in `signoff/pending`
-with their figures. Two own checks failed in that run: the strict antenna
-check (one buffer at a ratio of 200.47 against 200) and the four-state
-simulation, whose model list commit 12d1c74 mends (it then passes on the
-same netlist). `signoff run --release` on the same views had not ended when
-this was written; under its bars the two pending items fail, and its DRC
-passes. CI of commit ef8a4b3 passed from a fresh clone with an empty HOME in
-734 s on six cores.
+The picture and the table come from release 1.1: `make signoff
+SIGNOFF_ARGS=--record` whose files are those of commit 3722a1d, on the routed
+database of release 1.0's clean clone, as no input of a stage up to routing
+has changed since (runs/release-1.1.rst), unless the Run column names another run. Its verdict
+is SIGNOFF OPEN (27 checks passed; open: routing). The design is not signed
+off: the one open item is the sign-off command's routing-layer item, which
+counts the bond pads' TopMetal2 and stands in `signoff/pending` as a fault of
+the command (`tool:` row), with our own check of the routed wires passing in
+its place. Setup (0.061 ns), hold, removal, recovery, every electrical limit,
+DRC, LVS, IR drop and gate-level simulation pass in sign-off. Of our own
+checks, eight of nine pass; the clock skew in the `shift` mode is 0.601 ns
+against 0.6 ns, 1 ps over. `signoff run --release` on release 1.0's views
+ended SIGNOFF FAIL on its two pending items (slack and routing); it was not run
+on release 1.1. CI of commit 3722a1d: see the end of this file.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, routed | WNS 0 in sign-off | -0.042 ns on 1 endpoint, NCO `sin_q[1]` to `sum_real[19]` (pending) | release 1.0, sign-off |
-| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.051 ns | release 1.0, sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.403 ns in func and in shift | release 1.0, `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over each skew group | func 0.453 ns (`clk_core` with `clk_port`), 0.358 (`clk_smp`), 0.200 (`clk_ring`); shift 0.572 ns | release 1.0, `scripts/clock_insertion.tcl` |
-| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19 | release 1.0, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | release 1.0, sign-off |
-| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | release 1.0, `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | release 1.0, `scripts/mbist_sim.py` |
-| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist with the script of 12d1c74; the run's own step failed on a duplicate cell model | release 1.0 netlist, `scripts/xprop_sim.py` |
-| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | release 1.0, `scripts/routing_layers.tcl` |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | release 1.0, route and ECO reports, sign-off |
-| Antennas with diodes per net | no marker | 15 markers on one buffer's three gates at 200.47 (limit 200); none at an SRAM input | release 1.0, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | pass | release 1.0, sign-off |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,964 logic cells at N = 4, 7 SRAMs | synth_cells.rpt of release 1.0 |
-| Die | square, 6,406,000 um2 at most | 2,531 um, 6,406,000 um2, set by the core at 53% | release 1.0, sign-off |
-| Throughput | at most 12 core cycles per sample word | 12.000 | release 1.0, bench `+test=virus` |
-| Offset latency | at most 6,000 cycles | 3,183 | release 1.0, bench |
-| Coverage | 90% of lines and branches | 95.2% and 91.3% | release 1.0, sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | release 1.0, sign-off |
-| Static IR drop | 24 mV (1.6% at virus power) | 6.08 mV on VDD (0.51%), 5.69 mV on VSS at 89.7 mW; SRAM power is the Liberty's abstract per-access figure | release 1.0, runs/ir-hotspots.rst |
-| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | release 1.0 |
-| LVS | clean | pass, 25 of 25 items | release 1.0 |
-| Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items: the seven runs on both netlists, from three random starts and all ones | release 1.0 |
-| Hand-off views | built and read back by their consumers | 11 read-backs pass | release 1.0, `make views` |
+| Core clock, routed | WNS 0 in sign-off | +0.061 ns at the slow corner in func | release 1.1, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.050 ns | release 1.1, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.431 ns in func and in shift | release 1.1, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.481 ns (`clk_core` with `clk_port`), 0.358 (`clk_smp`), 0.200 (`clk_ring`); shift 0.601 ns, FAIL by 1 ps | release 1.1, `scripts/clock_insertion.tcl` |
+| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19, 134 ps | release 1.1, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | release 1.1, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | release 1.1, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | release 1.1, `scripts/mbist_sim.py` |
+| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | release 1.1, `scripts/xprop_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | release 1.1, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | release 1.1, route and ECO reports, sign-off |
+| Antennas with diodes per net | no marker | 0 markers (58 diodes placed by the ECO stage) | release 1.1, `scripts/antenna_strict.sh` |
+| Crossings, equivalence, structure | pass | pass | release 1.1, sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,875 logic cells at N = 4 (sign-off), 7 SRAMs | release 1.1, sign-off |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, set by the core at 53% | release 1.1, sign-off |
+| Throughput | at most 12 core cycles per sample word | 12.000 | release 1.1, bench `+test=virus` |
+| Offset latency | at most 6,000 cycles | 3,183 | release 1.1, bench |
+| Coverage | 90% of lines and branches | 95.2% and 91.3% | release 1.1, sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | release 1.1, sign-off |
+| Static IR drop | 24 mV (1.6% at virus power) | 6.07 mV on VDD (0.51%), 5.68 mV on VSS at 89.8 mW; SRAM power is the Liberty's abstract per-access figure | release 1.1, runs/ir-hotspots.rst |
+| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | release 1.1 |
+| LVS | clean | pass, 25 of 25 items | release 1.1 |
+| Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items | release 1.1 |
+| Hand-off views | built and read back by their consumers | 11 read-backs pass | release 1.1, `make views` |
 
 ## Closed and open
 
@@ -65,26 +66,30 @@ coverage and mutants in CI; constraints for both modes, with the shift mode
 following the tester's drive and strobe times; the flow from synthesis to a
 sealed and filled GDS in readable stages, each with its database, and an ECO
 stage on the routed database timed as sign-off times it, which buffers the
-long wires that the placer stretches across the SRAMs (runs/eco.rst); the
-hand-off views with their read-back (`make views`); the flow's timing of the
+long wires that the placer stretches across the SRAMs and puts antenna
+diodes at gates within 10% of a limit (runs/eco.rst); setup at every
+endpoint; the hand-off views with their read-back (`make views`); the flow's timing of the
 routed layout, which equals sign-off's at every endpoint
 (runs/correlation.rst); hold, removal and recovery in both modes at every
 corner; every slew, capacitance and fanout limit; every clock check, and
-clock insertion and skew by skew group in both modes; scan shift through
+clock insertion in both modes and skew in func; scan shift through
 every chain and MBIST of every memory on the final netlist; the routing-layer
 check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
-Open: setup on one NCO endpoint at -0.042 ns (`signoff/pending`, with the
-four attempts in runs/setup-fft.rst and runs/eco.rst); the routing-layer item
-of the sign-off command (`tool:` row); one buffer's gates at a cumulative
-antenna ratio of 200.47 in the strict antenna check; finding B2 of the review
-(SRAM clock pins tapped only 0.014 to 0.114 ns early, so 899 delay cells
-carry the SRAMs' hold). The virus run leaves the frame FIFO's SRAM idle, as
-the virus is random samples with no burst to decode, and sign-off takes SRAM
-power from the Liberty's abstract per-access energy, so the IR figures are
-estimates on that point.
+Open: the routing-layer item of the sign-off command (`tool:` row); the
+clock skew in `shift`, 0.601 ns against 0.6 ns, since the ECO stage routes
+again the clock leaf nets of the registers that it resizes or moves
+(runs/eco.rst); finding B2 of the review (SRAM clock pins tapped only 0.014
+to 0.114 ns early, so 900 delay cells carry the SRAMs' hold); keeping the FFT
+multiplier's and the NCO's cells together at placement, not tried. The ECO
+stage reaches setup through rounds whose own figures read well above what
+extraction then gives (runs/eco.rst); release 1.1 met on its fourth round.
+The virus run leaves the frame FIFO's SRAM idle, as the virus is random
+samples with no burst to decode, and sign-off takes SRAM power from the
+Liberty's abstract per-access energy, so the IR figures are estimates on
+that point.
 
 ## Use
 
