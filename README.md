@@ -25,7 +25,9 @@ DRC, LVS, IR drop and gate-level simulation pass in sign-off. Of our own
 checks, eight of nine pass; the clock skew in the `shift` mode is 0.601 ns
 against 0.6 ns, 1 ps over. `signoff run --release` on release 1.0's views
 ended SIGNOFF FAIL on its two pending items (slack and routing); it was not run
-on release 1.1. CI of commit 3722a1d: see the end of this file.
+on release 1.1. CI of commit 3722a1d, whose files differ from this one's only
+in records and documents, passed from a fresh clone with an empty HOME in
+611 s on six cores.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
