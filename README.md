@@ -26,7 +26,7 @@ checks, eight of nine pass; the clock skew in the `shift` mode is 0.601 ns
 against 0.6 ns, 1 ps over. `signoff run --release` on release 1.0's views
 ended SIGNOFF FAIL on its two pending items (slack and routing); it was not run
 on release 1.1. CI of commit 3722a1d, whose files differ from this one's only
-in records and documents, passed from a fresh clone with an empty HOME in
+in records, documents and the wording of the pending routing row, passed from a fresh clone with an empty HOME in
 611 s on six cores.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
