@@ -1,7 +1,8 @@
 # Fluke-RX ECO on the routed database: repairs timed on extracted parasitics
 # Run alone with MODE (func or shift), CORNER (slow or fast), FROM and TO
 # (stage names), after extract.tcl has written FROM's parasitics to
-# build/TO_in.spef.
+# build/TO_in.spef. ROUND=further skips a setup round on a layout that meets;
+# ROUND=clock trims the clock skew only (clock_trim.tcl).
 #
 # Repairs before routing time long wires with the platform's per-micron
 # estimate, whose resistance is about three times the extracted one: on the
@@ -23,6 +24,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set from $::env(FROM)
 set to $::env(TO)
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : ""}]
 
 read_corner_views $corner
 read_db $build_dir/$from.odb
@@ -32,6 +34,7 @@ source_wire_rc $corner
 source $project_dir/flow/signoff_timing.tcl
 source $project_dir/flow/long_nets.tcl
 source $project_dir/flow/antenna_margin.tcl
+source $project_dir/flow/clock_trim.tcl
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
@@ -76,7 +79,7 @@ figures $report before
 # build of 3c15911 the third round started at -0.019 ns, read +0.238 ns after
 # its edits and came to -0.042 ns once its new wires were extracted, so a round
 # run on a layout that meets can only lose slack.
-if {[info exists ::env(ROUND)] && $::env(ROUND) eq "further"
+if {$round eq "further"
     && [sta::worst_slack -max] >= $setup_margin && [dict size [electrical_drivers]] == 0} {
   write_db $build_dir/$to.odb
   puts $report "met at the margin: round skipped, layout kept"
@@ -110,7 +113,10 @@ foreach net [$block getNets] {
 # Edits
 remove_fillers
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$round eq "clock"} {
+  # Clock skew only (clock_trim.tcl)
+  trim_clock_skew $mode $report
+} elseif {$corner eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
   size_new_buffers $before_insts $report
   set drivers [electrical_drivers]
@@ -131,12 +137,14 @@ proc repair {report label args} {
     flush $report
   }
 }
-if {$mode eq "func" && $corner eq "slow"} {
-  repair $report setup -setup -setup_margin $setup_target -max_passes 50
+if {$round ne "clock"} {
+  if {$mode eq "func" && $corner eq "slow"} {
+    repair $report setup -setup -setup_margin $setup_target -max_passes 50
+  }
+  repair $report hold -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  # Antenna diodes, judged on the wires as routed before this session's edits
+  add_diodes [near_limit_gates $antenna_margin] antenna_$to $report
 }
-repair $report hold -hold -hold_margin $hold_margin -setup_margin $setup_margin
-# Antenna diodes, judged on the wires as routed before this session's edits
-add_diodes [near_limit_gates $antenna_margin] antenna_$to $report
 figures $report edited
 
 # Only new and resized cells move

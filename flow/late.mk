@@ -10,7 +10,7 @@ SCAN_STITCH_HASH := $(call hash,flow/scan_stitch.tcl flow/scan_chains.tcl)-$(PLA
 CTS_HASH := $(call hash,flow/cts.tcl flow/report_clocks.tcl flow/macro_pins.tcl flow/signoff_timing.tcl constraints/fluke_rx_shift.sdc)-$(SCAN_STITCH_HASH)
 HOLD_HASH := $(call hash,flow/hold.tcl)-$(CTS_HASH)
 ROUTE_HASH := $(call hash,flow/route.tcl)-$(HOLD_HASH)
-ECO_HASH := $(call hash,flow/eco.tcl flow/long_nets.tcl flow/antenna_margin.tcl flow/extract.tcl flow/late.mk)-$(ROUTE_HASH)
+ECO_HASH := $(call hash,flow/eco.tcl flow/long_nets.tcl flow/antenna_margin.tcl flow/clock_trim.tcl flow/extract.tcl flow/late.mk)-$(ROUTE_HASH)
 FINISH_HASH := $(call hash,flow/finish.tcl)-$(ECO_HASH)
 GDS_HASH := $(call hash,flow/seal_fill.py flow/fill.py)-$(FINISH_HASH)
 
@@ -61,11 +61,15 @@ $(eval $(call late_stage,route,$(ROUTE_STAMP),$(HOLD_STAMP),))
 # session, each extracting the database of the session before. Setup in func
 # at the slow corner takes up to five rounds: a round's new and resized cells
 # get new wires, which only the next round's extraction sees. A round after the
-# third changes nothing once the extracted layout meets (eco.tcl, ROUND).
+# third changes nothing once the extracted layout meets (eco.tcl, ROUND). The
+# clock rounds then trim the skew in each mode at the slow corner
+# (clock_trim.tcl), a further func round mends any setup that they cost, and
+# the hold rounds follow, since a trimmed branch moves hold at its registers.
 $(ECO_STAMP): | $(ROUTE_STAMP) $(STAMPS)
 	@from=route; \
 	for step in func:slow:eco_1 func:slow:eco_2 func:slow:eco_3 func:slow:eco_4:further func:slow:eco_5:further \
-	    func:fast:eco_6 shift:slow:eco_7 shift:fast:eco; do \
+	    shift:slow:eco_6:clock func:slow:eco_7:clock func:slow:eco_8:further \
+	    func:fast:eco_9 shift:slow:eco_10 shift:fast:eco; do \
 	  IFS=: read mode corner to round <<< "$$step"; \
 	  FROM=$$from SPEF=$(BUILD)/$${to}_in.spef BUILD_DIR=$(BUILD) $(LATE_OPENROAD) flow/extract.tcl \
 	    > $(BUILD)/extract_$$to.log 2>&1 || { tail -20 $(BUILD)/extract_$$to.log; exit 1; }; \
