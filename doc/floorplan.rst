@@ -321,6 +321,12 @@ the slow corner. ``scripts/clock_insertion.tcl`` walks the network of each
 clock pad in both modes, lists every leaf with its insertion, and fails on a
 group over either limit or on a clock pin that it cannot place in a group.
 
+The ECO stage measures the same groups on each mode's extracted layout at the
+slow corner and trims a group whose skew exceeds 0.57 ns: the buffers that
+drive its earliest leaves step down in drive and those that drive its latest
+leaves step up (``flow/clock_trim.tcl``, runs/clock-trim.rst). The 0.03 ns
+below the limit covers the later rounds' rerouting of the trunk nets.
+
 Port timing
 -----------
 
