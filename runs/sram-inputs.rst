@@ -65,3 +65,48 @@ that each input needs, and costs no setup that matters; the number of delay
 cells comes from the SRAM's own hold time. A lead of about 0.35 ns, taken by tapping
 each SRAM clock pin higher in the tree, would take most of that hold off the
 inputs, and is the next step on B2.
+
+Trial of the early SRAM tap (B2)
+--------------------------------
+
+On a scratch copy of the flow at commit 8106a67 (outside the repository),
+``flow/cts.tcl`` was changed for one run: where an SRAM's clock pins led the
+registers at its pins by less than 0.3 ns, the clock input of the cell that
+drives them (the SRAM's clock-gate clone, or the unit's gate where that kept
+the SRAM's group) was moved one tree level up, up to four times. The tree
+step and the four hold sessions then ran from release 1.1's scan-stitched
+database, and ``scripts/sram_hold_cells.tcl`` and ``flow/report_clocks.tcl``
+read the result at the hold stage (parasitics estimated, slow corner for the
+clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1's hold stage
+     - Trial, early SRAM tap
+   * - SRAM clock lead over the registers at its pins
+     - 0.014 to 0.114 ns
+     - 0.301 to 0.412 ns (one to three levels up)
+   * - delay cells on SRAM inputs
+     - 898
+     - 486
+   * - other buffers on SRAM inputs
+     - 1,158
+     - 1,177
+   * - ``clk_core`` skew, func / shift
+     - 0.355 / 0.466 ns
+     - 0.542 / 0.542 ns, earliest leaf ``u_mem_a`` ``A_CLK`` at 2.794 ns
+   * - worst func setup, estimated
+     - +0.022 ns
+     - -0.076 ns at ``u_nco.sum_imag[20]``, a path with no SRAM on it
+
+The early tap takes 412 delay cells (46%) off the SRAM inputs. What it costs
+is skew: the SRAM clock pins become the earliest leaves, and the window of
+0.6 ns then has 0.058 ns left at the hold stage, where routing added up to
+0.12 ns at the latest leaf in release 1.1 (3.308 ns estimated, 3.431 ns
+extracted). The setup figures differ on the NCO accumulator, which the ECO
+stage repairs in every build; no SRAM path is among the worst. The trial was
+not routed, and the flow is unchanged: taking the tap into the flow needs a
+run from the tree step to sign-off, with the skew of the routed layout as the
+test.
