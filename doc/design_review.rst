@@ -168,9 +168,11 @@ ring and MBIST, 18).
        release 1.1 passes insertion (3.431 ns) and func skew (0.481 ns) and
        misses shift skew by 1 ps (0.601 ns), its latest leaf an FFT
        multiplier register whose clock-gate clone's leaf net the ECO stage
-       routed again (runs/eco.rst); the ``clk_port`` sinks are not at either
-       end
-     - open
+       routed again (runs/eco.rst); release 1.2 (b422c0e), whose ECO stage
+       trims the skew in each mode (runs/clock-trim.rst), passes both limits
+       in both modes (3.431 ns, skew 0.481 and 0.548 ns); the ``clk_port``
+       sinks are not at either end
+     - pass
    * - B2
      - SRAM input hold is 0.91 ns at the slow corner, and about 574 inputs
        would need up to 1.23 ns of delay each.
@@ -186,8 +188,13 @@ ring and MBIST, 18).
        773 in the review's count on 16d727c), moved to the pins; the SRAM
        clock pins lead their registers by only 0.014 to 0.114 ns, not the
        planned 0.25 ns, so the delay cells carry nearly all of the SRAMs'
-       hold time (runs/sram-inputs.rst); open until the clock pins are
-       tapped earlier
+       hold time (runs/sram-inputs.rst); a trial that tapped them one to
+       three tree levels higher (lead 0.301 to 0.412 ns) took the delay
+       cells from 898 to 486 at the hold stage; routed and through the ECO
+       stage it kept 487 with setup and hold met, but its moved gates'
+       wires slowed a shared tree net, to 3.611 ns of insertion and
+       0.806 ns of skew (runs/sram-inputs.rst); release 1.2 has 900; open
+       until the SRAM clocks get a branch of their own in the flow
      - open
    * - B3
      - The ``out_ready`` input delay counts from ``clk_out`` at the pin, and

@@ -100,8 +100,9 @@ The routed arrivals of the three trimmed leaves came within 8 ps of the
 round's prediction. The func clock round found every group inside the target
 and changed nothing; the further setup round was skipped at 0.061 ns.
 
-Release 1.2 (runs/release-1.2.rst) runs the whole ECO stage with these rounds
-from release 1.1's routed database.
+Release 1.2 (runs/release-1.2.rst) ran the whole flow with these rounds from
+a clean clone. Its routed database is the same as release 1.1's, and its
+clock rounds repeated the trial's figures above exactly.
 
 What the trim does not do: it does not keep the wires of the clock nets that
 a setup round reroutes, and it cannot speed a leaf behind a clock gate. A

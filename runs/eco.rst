@@ -249,7 +249,8 @@ gate's delay from 0.272 to 0.290 ns, and ``u_cmul.im_neg[2]``, the latest
 against this build, the same clock path to the leaf buffer within 0.01 ns).
 In shift, where the earliest leaf is a register-ring flop at 2.830 ns, that
 made the skew 0.601 ns against 0.6 (``scripts/clock_insertion.tcl``,
-release-1.1.rst). The stage does not yet keep the wires of clock nets.
+release-1.1.rst). The stage does not keep the wires of clock nets; its clock
+rounds (clock-trim.rst, release 1.2) trim the skew that such rerouting leaves.
 
 A trial round on a scratch copy of this build's second round (``/var/cache``,
 not part of the flow) put a ``sg13g2_dlygate4sd1_1`` in front of the clock
@@ -259,6 +260,27 @@ slack (five registers): extracted again after routing, the layout read
 +0.090 ns where the build's third round, without it, read -0.090 ns. Before
 routing, a ``buf_1`` there gave 0.074 ns, a ``dlygate4sd1_1`` 0.170 ns and
 a ``dlygate4sd2_1`` 0.245 ns on ``sum_imag[20]``.
+
+The release 1.2 build
+---------------------
+
+``make signoff`` of b422c0e from a clean clone (release-1.2.rst) ran the
+stage with the clock rounds of f22e704 (clock-trim.rst). The routed database
+was release 1.0's to the picosecond (-0.736 ns, hold 0.196 ns), and rounds 1
+to 5 repeated release 1.1's figures above exactly, as the stage's inputs for
+them were unchanged and the threads pinned. Then::
+
+  round          before setup / hold   edited setup / hold   new  resized  nets routed
+  shift/slow 6   3.931 / 0.185         3.931 / 0.185           0      3        11    clock: skew 0.6009 -> 0.5476 ns, three ring-tree buffers buf_8 -> buf_4
+  func/slow 7    +0.061 / 0.185        nothing to change (clock: every group within 0.57 ns)
+  func/slow 8    +0.061 / 0.185        met at the margin, round skipped
+  func/fast 9     3.042 / 0.022         3.042 / 0.050          2      0         9
+  shift/slow 10   3.931 / 0.184        nothing to change, routing kept
+  shift/fast      3.321 / 0.050        nothing to change, routing kept
+
+Every round that routed ended with 0 router and 0 antenna violations. The
+stage took 108 minutes on six threads (16:30 to 18:18 by the files' times),
+beside another run on four.
 
 What the stage cannot do yet
 ----------------------------

@@ -110,3 +110,82 @@ stage repairs in every build; no SRAM path is among the worst. The trial was
 not routed, and the flow is unchanged: taking the tap into the flow needs a
 run from the tree step to sign-off, with the skew of the routed layout as the
 test.
+
+Routed trial of the early SRAM tap (B2)
+---------------------------------------
+
+The scratch copy of the first trial was lost with its machine, so the step
+was written again in a clone of b422c0e outside the repository, in the SRAM
+clock lead step of ``flow/cts.tcl``. Where an SRAM's clock pins led the
+registers at its pins by less than 0.3 ns, the input of the cell that drives
+them was moved to the input net of the buffer above it, one level a step and
+up to four steps. That cell is the clock gate or clone that drives only the
+SRAM's pins, or else the pins themselves. The cap that buffers a lead down to 0.3 ns was raised
+to 0.45 ns. The clone started from the scan-stitched database of release
+1.2's build (the same files to that stage) and ran the tree, hold, routing,
+the whole ECO stage and the final stage of ``flow/late.mk`` on four threads
+(15:25 to 19:46). The moves gave the same leads as the first trial, 0.301 to
+0.412 ns (one to three levels up), and the same 486 delay cells at the hold
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, final database
+     - Release 1.2
+     - Trial, early SRAM tap
+   * - delay cells on SRAM inputs (``scripts/sram_hold_cells.tcl``)
+     - 900
+     - 487
+   * - other buffers on SRAM inputs
+     - 1,650
+     - 1,671
+   * - ``clk_core`` insertion, func and shift
+     - 3.431 ns
+     - 3.611 ns, 16 leaves over 3.5 ns
+   * - ``clk_core`` skew, func / shift
+     - 0.481 / 0.548 ns
+     - 0.806 / 0.806 ns
+   * - ``clk_smp`` and ``clk_ring`` skew, func
+     - 0.358 and 0.225 ns
+     - 0.406 and 0.279 ns
+   * - routed setup, func at the slow corner (flow's extraction)
+     - -0.736 ns
+     - -0.670 ns
+   * - setup after the ECO rounds (flow's figures)
+     - +0.061 ns
+     - 0.000 ns before round 8, +0.226 ns as edited
+   * - hold after the ECO rounds, fast corner
+     - 0.050 ns
+     - 0.051 ns
+
+``scripts/clock_insertion.tcl`` on the trial's final database::
+
+       early 2.806 ns u_core.u_fft.u_mem_a.g_512.u_macro/A_CLK (clk_core rise)
+       late  3.611 ns u_core.u_fft.u_cmul.im_one[3]$_DFF_P_/CLK (clk_core rise)
+  FAIL func clk_core insertion 3.611 ns (limit 3.5), 16 leaves over
+  FAIL func clk_core skew 0.806 ns (limit 0.6)
+
+The early side is where the trial put it, FFT memory A's clock pin at
+2.806 ns. The late side is new. The FFT multiplier registers came out up to
+0.18 ns later than in release 1.2 (``im_neg[2]`` 3.431 to 3.566 ns,
+``im_one[3]`` 3.611 ns), and 70 leaves are later than release 1.2's latest.
+In every SRAM the cell moved was a clock gate (``sg13g2_slgcp_1``) that
+drives only that SRAM's pins: the channel's or the unit's own gate, or for
+FFT memory A a clone. Each now hangs on a net one to three levels up, and six
+of the seven lie 321 to 473 um from the buffer that drives that net (6 to
+21 um in release 1.2, but for channel 2's gate at 490 um). The multiplier's
+leaves come down through ``clknet_6_63_0_core_clk_core``, the level-6 net
+that took channel 2's gate with its 461 um of wire, so every branch below
+that net slowed. The ECO's clock rounds cannot trim that. The late leaves
+hang on clock-gate clones, which have no stronger size, and stepping the
+early buffers down only moves leaves that were not at the floor (94 buffers
+resized in shift, skew unchanged at 0.806 ns).
+
+The trial takes 413 delay cells (46%) off the SRAM inputs, keeps setup and
+hold, and then misses both clock limits by 0.11 and 0.21 ns. Moving an
+SRAM's gate up a shared tree is therefore not the fix. An SRAM clock that
+leads must come from a branch of its own, taken off the trunk as the
+divider's early tap is, so that no register shares the net that carries its
+wire. That
+branch has not been tried, and the flow is unchanged.
