@@ -10,15 +10,15 @@ are specified in the Fluke-RX interface document. These notes cover what the
 package, the board, the host and the tester have to do, and what the hand-off
 views contain.
 
-The design is not signed off. Release 1.1 (the sign-off of commit 3722a1d,
-record Release 1.1) ended SIGNOFF OPEN (27 checks passed; open: routing): the
-one open item is the sign-off command's routing-layer item, which counts the
-bond pads' TopMetal2 and stands on the pending list as a fault of the
-command, with the project's own check of the routed wires passing in its
-place. Setup, hold, removal, recovery, every electrical limit and every clock
-check pass in both modes at every corner. Of the project's own checks, the
-clock skew in ``shift`` is 0.601 ns against 0.6 ns (record Release 1.1).
-The views described here come from that build and carry its figures.
+The design is not signed off. Release 1.2 (the sign-off of commit b422c0e
+from a clean clone, record Release 1.2) ended SIGNOFF OPEN (27 checks passed;
+open: routing): the one open item is the sign-off command's routing-layer
+item, which counts the bond pads' TopMetal2 and stands on the pending list as
+a fault of the command, with the project's own check of the routed wires
+passing in its place. Setup, hold, removal, recovery, every electrical limit
+and every clock check pass in both modes at every corner, and so do the
+project's own checks, clock insertion and skew among them. The views
+described here come from that build and carry its figures.
 
 Pads
 ----
@@ -81,7 +81,7 @@ Supplies and static drop
 
 The core ring collects the twelve core supply pads, and the grid is designed
 with all of them bonded and supplied. None may be left open. The static drop
-was analysed in the sign-off of release 1.1 on the power virus (full-scale
+was analysed in the sign-off of release 1.2 on the power virus (full-scale
 random samples on every channel, acquisition restarted back to back, every
 clock gate held open). At 89.76 mW the worst static drop is 6.07 mV (0.51%)
 on VDD and 5.68 mV (0.47%) on VSS. The limit of 24 mV holds at 1.25 times the
@@ -408,7 +408,7 @@ Note the limits of the views:
   The model lists the four supplies as plain input pins, and there is no model
   of the ``shift`` mode.
 
-The views were built by ``make views`` in release 1.1, and every read-back
+The views were built by ``make views`` in release 1.2, and every read-back
 passed in both modes at all three corners. On them OpenSTA reads the worst
 setup slack in ``func`` at the slow corner as 0.061 ns (sign-off:
 0.0606 ns) and the worst hold slack at the fast corner as 0.045 ns in both
@@ -422,7 +422,7 @@ What was not run
 - The SRAM layouts in the GDS are the kit's views, whose bit cells are
   placeholders, so DRC and LVS do not see inside the memories. An antenna
   check that counts diodes per net finds no marker on the final GDS
-  (release 1.1).
+  (release 1.2).
 - Scan test was checked by shifting patterns through every chain on the final
   netlist without delays. No ATPG patterns exist, and capture was not
   simulated.

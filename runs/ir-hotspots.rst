@@ -1,6 +1,23 @@
 IR drop under the power virus
 =============================
 
+Release 1.2
+-----------
+
+The same grid, the whole flow from a clean clone of b422c0e with the ECO
+stage's clock rounds (release-1.2.rst). Sign-off's figures: 89.76 mW in the
+virus window, worst drop 6.07 mV (0.506%) on VDD at ``clk_core_early15274``
+and 5.68 mV (0.474%) on VSS. The maps of ``scripts/ir_maps.py``: 6.07 mV on
+VDD at ``_236879_`` (1350.1, 1281.3) um and 5.68 mV on VSS at
+``clkbuf_4_3_1_core_clk_core`` (1099.2, 929.6) um, 6 supply pads each, as in
+release 1.1. Setup 0.0606 ns and hold 0.0501 ns in sign-off, insertion
+3.431 ns, skew 0.481 ns in func and 0.548 ns in shift.
+
+.. image:: ir_vdd_1.2.png
+   :width: 45%
+.. image:: ir_vss_1.2.png
+   :width: 45%
+
 Release 1.1
 -----------
 

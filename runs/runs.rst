@@ -153,3 +153,39 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna; DRC and LVS pass; strict antenna check 0 markers
      - die 2531 um
      - release-1.1.rst, eco.rst
+   * - 8106a67 (flow of f22e704)
+     - ECO rounds 6 to 11 with the clock rounds, on a copy of release 1.1's round-5 database, then the final stage
+     - +0.061 (flow)
+     - 0
+     - 0.050 (flow)
+     - 0
+     - 0 router, 0 antenna
+     - die 2531 um
+     - clock-trim.rst
+   * - b422c0e, cts.tcl changed for the trial
+     - early SRAM clock tap: tree and hold from release 1.1's scan-stitched database, not routed
+     - -0.076 (estimated)
+     -
+     -
+     -
+     -
+     - die 2531 um
+     - sram-inputs.rst
+   * - b422c0e, cts.tcl changed for the trial
+     - early SRAM clock tap: tree to the final database, beside release 1.2; clock limits missed (3.611 ns, skew 0.806 ns)
+     - +0.226 (flow, as edited)
+     - 0
+     - 0.051 (flow)
+     - 0
+     - 0 router, 0 antenna
+     - die 2531 um
+     - sram-inputs.rst
+   * - b422c0e (flow of f22e704)
+     - release 1.2: make signoff from a clean clone, with the ECO stage's clock rounds
+     - +0.061
+     - 0
+     - 0.050 (func and shift)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS pass; strict antenna check 0 markers; clock insertion and skew pass
+     - die 2531 um
+     - release-1.2.rst, eco.rst

@@ -12,52 +12,51 @@ level with its 69-pad ring and seven SRAMs.
 
 ![Routed layout](runs/routed.png)
 
-The picture and the table come from release 1.1: `make signoff
-SIGNOFF_ARGS=--record` whose files are those of commit 3722a1d, on the routed
-database of release 1.0's clean clone, as no input of a stage up to routing
-has changed since (runs/release-1.1.rst), unless the Run column names another run. Its verdict
+The picture and the table come from release 1.2: `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit b422c0e, every stage from
+synthesis to the filled GDS and the sign-off run in one build
+(runs/release-1.2.rst), unless the Run column names another run. Its verdict
 is SIGNOFF OPEN (27 checks passed; open: routing). The design is not signed
 off: the one open item is the sign-off command's routing-layer item, which
 counts the bond pads' TopMetal2 and stands in `signoff/pending` as a fault of
 the command (`tool:` row), with our own check of the routed wires passing in
 its place. Setup (0.061 ns), hold, removal, recovery, every electrical limit,
-DRC, LVS, IR drop and gate-level simulation pass in sign-off. Of our own
-checks, eight of nine pass; the clock skew in the `shift` mode is 0.601 ns
-against 0.6 ns, 1 ps over. `signoff run --release` on release 1.0's views
-ended SIGNOFF FAIL on its two pending items (slack and routing); it was not run
-on release 1.1. CI of commit 3722a1d, whose files differ from this one's only
-in records, documents and the wording of the pending routing row, passed from a fresh clone with an empty HOME in
-611 s on six cores.
+DRC, LVS, IR drop and gate-level simulation pass in sign-off, and all nine of
+our own checks pass. `signoff run --release` was not run on release 1.1 or
+1.2; on release 1.0's views it ended SIGNOFF FAIL on that build's two pending
+items (slack and routing). CI of commit b422c0e passed from a fresh clone
+with an empty HOME in 709 s on six cores; the commits after it change only
+records, documents and the wording of the pending routing row.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, routed | WNS 0 in sign-off | +0.061 ns at the slow corner in func | release 1.1, sign-off |
-| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.050 ns | release 1.1, sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.431 ns in func and in shift | release 1.1, `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over each skew group | func 0.481 ns (`clk_core` with `clk_port`), 0.358 (`clk_smp`), 0.200 (`clk_ring`); shift 0.601 ns, FAIL by 1 ps | release 1.1, `scripts/clock_insertion.tcl` |
-| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19, 134 ps | release 1.1, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | release 1.1, sign-off |
-| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | release 1.1, `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | release 1.1, `scripts/mbist_sim.py` |
-| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | release 1.1, `scripts/xprop_sim.py` |
-| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | release 1.1, `scripts/routing_layers.tcl` |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | release 1.1, route and ECO reports, sign-off |
-| Antennas with diodes per net | no marker | 0 markers (58 diodes placed by the ECO stage) | release 1.1, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | pass | release 1.1, sign-off |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,875 logic cells at N = 4 (sign-off), 7 SRAMs | release 1.1, sign-off |
-| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, set by the core at 53% | release 1.1, sign-off |
-| Throughput | at most 12 core cycles per sample word | 12.000 | release 1.1, bench `+test=virus` |
-| Offset latency | at most 6,000 cycles | 3,183 | release 1.1, bench |
-| Coverage | 90% of lines and branches | 95.2% and 91.3% | release 1.1, sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | release 1.1, sign-off |
-| Static IR drop | 24 mV (1.6% at virus power) | 6.07 mV on VDD (0.51%), 5.68 mV on VSS at 89.8 mW; SRAM power is the Liberty's abstract per-access figure | release 1.1, runs/ir-hotspots.rst |
-| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | release 1.1 |
-| LVS | clean | pass, 25 of 25 items | release 1.1 |
-| Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items | release 1.1 |
-| Hand-off views | built and read back by their consumers | 11 read-backs pass | release 1.1, `make views` |
+| Core clock, routed | WNS 0 in sign-off | +0.061 ns at the slow corner in func | release 1.2, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.050 ns | release 1.2, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.431 ns in func and in shift | release 1.2, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.481 ns (`clk_core` with `clk_port`), 0.358 (`clk_smp`), 0.225 (`clk_ring`); shift 0.548 ns | release 1.2, `scripts/clock_insertion.tcl` |
+| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19, 134 ps | release 1.2, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | release 1.2, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | release 1.2, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | release 1.2, `scripts/mbist_sim.py` |
+| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | release 1.2, `scripts/xprop_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | release 1.2, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | release 1.2, route and ECO reports, sign-off |
+| Antennas with diodes per net | no marker | 0 markers (58 diodes placed by the ECO stage) | release 1.2, `scripts/antenna_strict.sh` |
+| Crossings, equivalence, structure | pass | pass | release 1.2, sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,875 logic cells at N = 4 (sign-off), 7 SRAMs | release 1.2, sign-off |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, set by the core at 53% | release 1.2, sign-off |
+| Throughput | at most 12 core cycles per sample word | 12.000 | release 1.2, bench `+test=virus` |
+| Offset latency | at most 6,000 cycles | 3,183 | release 1.2, bench |
+| Coverage | 90% of lines and branches | 95.2% and 91.3% | release 1.2, sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | release 1.2, sign-off |
+| Static IR drop | 24 mV (1.6% at virus power) | 6.07 mV on VDD (0.51%), 5.68 mV on VSS at 89.8 mW; SRAM power is the Liberty's abstract per-access figure | release 1.2, sign-off and `scripts/ir_maps.py` |
+| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | release 1.2 |
+| LVS | clean | pass, 25 of 25 items | release 1.2 |
+| Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items | release 1.2 |
+| Hand-off views | built and read back by their consumers | 9 read-backs pass | release 1.2, `make views` |
 
 ## Closed and open
 
@@ -74,21 +73,23 @@ endpoint; the hand-off views with their read-back (`make views`); the flow's tim
 routed layout, which equals sign-off's at every endpoint
 (runs/correlation.rst); hold, removal and recovery in both modes at every
 corner; every slew, capacitance and fanout limit; every clock check, and
-clock insertion in both modes and skew in func; scan shift through
+clock insertion and skew in both modes, which the ECO stage's clock rounds
+trim (runs/clock-trim.rst); scan shift through
 every chain and MBIST of every memory on the final netlist; the routing-layer
 check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
-Open: the routing-layer item of the sign-off command (`tool:` row); the
-clock skew in `shift`, 0.601 ns against 0.6 ns, since the ECO stage routes
-again the clock leaf nets of the registers that it resizes or moves
-(runs/eco.rst); finding B2 of the review (SRAM clock pins tapped only 0.014
-to 0.114 ns early, so 900 delay cells carry the SRAMs' hold); keeping the FFT
-multiplier's and the NCO's cells together at placement, not tried. The ECO
-stage reaches setup through rounds whose own figures read well above what
-extraction then gives (runs/eco.rst); release 1.1 met on its fourth round.
-The virus run leaves the frame FIFO's SRAM idle, as the virus is random
+Open: the routing-layer item of the sign-off command (`tool:` row); finding
+B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early, so 900
+delay cells carry the SRAMs' hold). A routed trial that moved each SRAM's
+clock gate up the tree took that to 487 cells but broke the clock limits
+(3.611 ns of insertion, 0.806 ns of skew), and the SRAM branch of its own
+that would avoid that has not been tried (runs/sram-inputs.rst). Keeping the
+FFT multiplier's and the NCO's cells together at placement was not tried. The
+ECO stage reaches setup through rounds whose own figures read well above what
+extraction then gives (runs/eco.rst); release 1.2, like release 1.1, met on
+its fourth round. The virus run leaves the frame FIFO's SRAM idle, as the virus is random
 samples with no burst to decode, and sign-off takes SRAM power from the
 Liberty's abstract per-access energy, so the IR figures are estimates on
 that point.
