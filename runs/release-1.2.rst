@@ -164,7 +164,6 @@ Figures of the build
 Excerpt of the sign-off log of the recorded run::
 
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 2 s
   PASS  placement    3 of 3 items passed, 44 s
