@@ -299,6 +299,8 @@ foreach port {clk_smp clk_ring} {
 set table [open $report_dir/${mode}_leaves.tsv w]
 puts $table "# Clock leaves of Fluke-RX in $mode at the slow corner, written by scripts/clock_insertion.tcl from $odb"
 puts $table "mode\tgroup\tleaf\tkind\tclock\tedge\tinsertion_ns"
+set arrivals {}
+set latest {}
 dict for {group clocks} $groups {
   set figures {}
   set unread {}
@@ -311,6 +313,7 @@ dict for {group clocks} $groups {
     }
     lassign $figure value clock edge
     lappend figures [list $value $name $clock $edge $kind]
+    dict set arrivals $group $name $value
     puts $table [format "%s\t%s\t%s\t%s\t%s\t%s\t%.4f" $mode $group [string map {\\ {}} $name] $kind $clock $edge $value]
   }
   result [expr {![llength $unread]}] "$group leaves without an arrival of [join $clocks { or }]: [llength $unread] [lrange $unread 0 2]"
@@ -331,7 +334,107 @@ dict for {group clocks} $groups {
   set over [expr {[llength $sorted] - [lsearch -real -index 0 -sorted -bisect $sorted $max_insertion] - 1}]
   result [expr {$late <= $max_insertion}] [format "%s insertion %.3f ns (limit %.1f), %d leaves over" $group $late $max_insertion $over]
   result [expr {$late - $early <= $max_skew}] [format "%s skew %.3f ns (limit %.1f)" $group [expr {$late - $early}] $max_skew]
+  dict set latest $group $late
 }
 close $table
 puts "     leaves in $report_dir/${mode}_leaves.tsv"
+
+# SRAM clock lead
+# Each SRAM clock pin is compared with the mean insertion of the registers at
+# its macro's pins: those that drive its inputs through buffers and delay cells
+# only, and those that its outputs feed through buffers. Skew trimming aims at
+# 0.57 ns, so the lead may be at most that less the distance from the group's
+# latest leaf to the mean. The skew check above already judges the group, so a
+# lead over its bound is listed for information and fails nothing.
+set trim_target 0.57
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+proc buffered_driver {net} {
+  set driver [driver_of $net]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL"} { return NULL }
+    set driver [driver_of [$input getNet]]
+  }
+  return $driver
+}
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_buffer [$iterm getInst]]} {
+      set output [[$iterm getInst] findITerm X]
+      if {[$output getNet] ne "NULL"} { lappend loads {*}[buffered_loads [$output getNet]] }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set sram_group clk_core
+set group_arrivals [expr {[dict exists $arrivals $sram_group] ? [dict get $arrivals $sram_group] : {}}]
+set missing {}
+set listed 0
+set macros 0
+if {[dict exists $latest $sram_group]} {
+  set group_latest [dict get $latest $sram_group]
+  puts [format "     SRAM clock lead in %s, information only: bound = %.2f ns - (latest leaf %.3f ns - register mean)" \
+    $sram_group $trim_target $group_latest]
+  puts [format "     %-5s %-55s %9s %9s %9s %9s %9s" mode "SRAM clock pin" insertion registers "mean" lead bound]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
+    if {[$iterm isOutputSignal]} {
+      set neighbours [buffered_loads $net]
+    } elseif {[$iterm isInputSignal]} {
+      set neighbours [list [buffered_driver $net]]
+    } else {
+      continue
+    }
+    foreach neighbour $neighbours {
+      if {$neighbour eq "NULL"} continue
+      set register [$neighbour getInst]
+      if {[leaf_kind $register CLK] eq "flop"} {
+        dict set registers "[$register getName]/CLK" 1
+      }
+    }
+  }
+  set sum 0.0
+  set timed 0
+  foreach register [dict keys $registers] {
+    if {[dict exists $group_arrivals $register]} {
+      set sum [expr {$sum + [dict get $group_arrivals $register]}]
+      incr timed
+    } else {
+      lappend missing "$register (register, no $sram_group leaf)"
+    }
+  }
+  if {!$timed} {
+    lappend missing "[$inst getName] (no register at its pins)"
+    continue
+  }
+  set mean [expr {$sum / $timed}]
+  foreach pin {A_CLK A_BIST_CLK} {
+    set name "[$inst getName]/$pin"
+    if {![dict exists $group_arrivals $name] || ![info exists group_latest]} {
+      lappend missing "$name (no $sram_group leaf)"
+      continue
+    }
+    set arrival [dict get $group_arrivals $name]
+    set lead [expr {$mean - $arrival}]
+    set bound [expr {$trim_target - ($group_latest - $mean)}]
+    puts [format "INFO %-5s %-55s %9.3f %9d %9.3f %9.3f %9.3f  %s" $mode [string map {\\ {}} $name] \
+      $arrival $timed $mean $lead $bound [expr {$lead <= $bound ? "within the bound" : "over the bound"}]]
+    incr listed
+  }
+}
+result [expr {$macros && ![llength $missing]}] \
+  "SRAM clock pins with their registers: $listed pins of $macros macros listed, [llength $missing] unread [lrange $missing 0 2]"
 exit [expr {$failures > 0}]
