@@ -36,7 +36,7 @@ PADS_HASH := $(call hash,flow/pads.tcl)-$(FLOORPLAN_HASH)
 MACROS_HASH := $(call hash,flow/macros.tcl)-$(PADS_HASH)
 SCAN_HASH := $(call hash,flow/scan.tcl)-$(MACROS_HASH)
 PDN_HASH := $(call hash,flow/pdn.tcl)-$(SCAN_HASH)
-PLACE_HASH := $(call hash,flow/place.tcl flow/report_place.tcl)-$(PDN_HASH)
+PLACE_HASH := $(call hash,flow/place.tcl flow/regions.tcl flow/report_place.tcl)-$(PDN_HASH)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(shell echo '$(SYNTH_HASH)' | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(shell echo '$(FLOORPLAN_HASH)' | sha256sum | cut -c1-16)

@@ -180,11 +180,13 @@ foreach inst [$block getInsts] {
 # Tree
 # Sink clusters of 8 and a buffer every 200 um hold the Liberty fanout limit of 8,
 # which applies to clock nets too. The tree builder files clock gates with the
-# macros, so the clones get the register clustering too.
+# macros, so the clones get the register clustering too. With a diameter of
+# 60 um the 2,208 clones filled 787 clusters, under three a leaf buffer; at
+# 100 um they fill 430, and a buf_4 drives each cluster.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
   -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
 
 detailed_placement
@@ -388,14 +390,34 @@ dict for {root mean} $means {
   puts [format "branch %-45s mean %.3f ns" $root $mean]
 }
 
-# SRAM clock lead
-# Each SRAM clock pin is held 0.2 to 0.3 ns ahead of the registers at the
-# SRAM's pins, for the SRAM's input hold. The macro tree ends early, so
-# buffers go in front of both clock pins until the lead is down to that.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+# SRAM clock taps
+# An SRAM's inputs need 0.91 ns of hold at the slow corner and 0.36 ns at the
+# fast one, so its clock should lead the registers at its pins. Each SRAM's
+# gate is moved onto a tree net that already feeds those registers, two or one
+# stages above their clones, so the two clock paths share the tree down to
+# that net and OCV acts only below it. A tap is kept if it leaves the latest
+# clk_core leaf within 0.02 ns of where it was. The lead is bounded for each
+# SRAM by the skew group: the SRAM pin may lie at most 0.57 ns before the
+# latest leaf, less a margin for routing.
+proc clock_of {pin} {
+  set clocks [get_property $pin clocks]
+  return [expr {[llength $clocks] ? [get_full_name [lindex $clocks 0]] : ""}]
+}
+
+proc latest_core_leaf {} {
+  set latest 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    if {[clock_of $pin] ne "clk_core"} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc sram_registers {macro} {
   set registers {}
-  foreach iterm [$inst getITerms] {
+  foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     if {[$iterm isOutputSignal]} {
@@ -409,24 +431,112 @@ foreach inst [$block getInsts] {
     }
     foreach neighbour $neighbours {
       set flop [$neighbour getInst]
-      if {[is_scan_flop $flop]} { lappend registers [get_pins [$flop getName]/CLK] }
+      if {[is_scan_flop $flop] && [clock_of [get_pins [$flop getName]/CLK]] eq "clk_core"} {
+        lappend registers [$flop getName]
+      }
     }
   }
+  return [lmap name [lsort -unique $registers] {get_pins $name/CLK}]
+}
+
+proc nearest_pin {net x y} {
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $nearest
+}
+
+# Tree nets above a register's clone, from the net that feeds the clone up
+proc tree_nets_above {pin levels} {
+  set nets {}
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "NULL" || ![string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} { return $nets }
+  set net [[[$driver getInst] findITerm CLK] getNet]
+  while {[llength $nets] < $levels && $net ne "NULL"} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+set sram_margin 0.08
+set sram_lead_cap 0.45
+set sram_tap_reach [expr {80 * $dbu}]
+set latest_leaf [latest_core_leaf]
+puts [format "latest clk_core leaf before the SRAM taps: %.3f ns" $latest_leaf]
+set report [open $build_dir/sram_taps.rpt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set registers [sram_registers $inst]
   [$inst findITerm A_BIST_CLK] disconnect
   [$inst findITerm A_BIST_CLK] connect [[$inst findITerm A_CLK] getNet]
   set clock_pins [list [get_pins [$inst getName]/A_CLK] [get_pins [$inst getName]/A_BIST_CLK]]
+  set mean [mean_latency $registers]
+  set bound [expr {min($sram_lead_cap, 0.57 - $sram_margin - ($latest_leaf - $mean))}]
+
+  # Candidate taps one and two stages above the registers' clones, by the
+  # number of those registers below them
+  set counts {}
+  foreach pin $registers {
+    foreach net [lrange [tree_nets_above $pin 3] 1 end] stages {1 2} {
+      dict incr counts [list $stages [$net getName]]
+    }
+  }
+  set gate [driver_of [[$inst findITerm A_CLK] getNet]]
+  set gate_inst [expr {$gate eq "NULL" ? "NULL" : [$gate getInst]}]
+  set tapped ""
+  if {$gate_inst ne "NULL" && [string match sg13g2_slgcp* [[$gate_inst getMaster] getName]]
+      && [llength [[$gate getNet] getITerms]] == 3} {
+    lassign [[$gate_inst findITerm GCLK] getAvgXY] found gate_x gate_y
+    set old_net [[$gate_inst findITerm CLK] getNet]
+    set candidates {}
+    dict for {key count} $counts {
+      lappend candidates [list {*}$key $count]
+    }
+    set candidates [lsort -index 0 -integer -decreasing [lsort -index 2 -integer -decreasing $candidates]]
+    foreach candidate $candidates {
+      lassign $candidate stages name count
+      set net [$block findNet $name]
+      if {$net eq $old_net || [llength [$net getITerms]] > 8} continue
+      if {$stages == 1 && [nearest_pin $net $gate_x $gate_y] > $sram_tap_reach} continue
+      [$gate_inst findITerm CLK] disconnect
+      [$gate_inst findITerm CLK] connect $net
+      estimate_parasitics -placement
+      set lead [expr {[mean_latency $registers] - [get_property [lindex $clock_pins 0] arrival_max_rise]}]
+      set latest [latest_core_leaf]
+      if {$lead > 0.0 && $latest <= $latest_leaf + 0.02} {
+        set tapped [format "%s, %d stages above the clones of %d registers, latest leaf %.3f ns" $name $stages $count $latest]
+        break
+      }
+      [$gate_inst findITerm CLK] disconnect
+      [$gate_inst findITerm CLK] connect $old_net
+      estimate_parasitics -placement
+    }
+  }
+
+  # Lead down to the bound
   for {set step 0} {$step < 12} {incr step} {
     set lead [expr {[mean_latency $registers] - [get_property [lindex $clock_pins 0] arrival_max_rise]}]
-    if {$lead <= 0.3} break
+    if {$lead <= $bound} break
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $clock_pins 0]] \
       -load_pins $clock_pins -buffer_name clk_sram_delay -net_name clk_sram_delay_net]
     set new_inst [$block findInst [get_full_name $buffer]]
     lassign [[sta::sta_to_db_pin [lindex $clock_pins 0]] getAvgXY] found x y
     $new_inst setLocation $x $y
     $new_inst setPlacementStatus PLACED
+    estimate_parasitics -placement
   }
-  puts [format "SRAM %-50s lead %.3f ns over %d registers" [$inst getName] $lead [llength [lsort -unique $registers]]]
+  set line [format "SRAM %-48s lead %.3f ns (bound %.3f) over %d registers, tap %s" [$inst getName] $lead $bound \
+    [llength $registers] [expr {$tapped eq "" ? "unchanged" : $tapped}]]
+  puts $line
+  puts $report $line
 }
+puts $report [format "latest clk_core leaf after the SRAM taps: %.3f ns" [latest_core_leaf]]
+close $report
 detailed_placement
 
 # Exceptions for this session only
@@ -447,11 +557,13 @@ set_false_path -hold -from [all_inputs]
 # Timing repair after the tree
 # Setup is repaired on every endpoint to a margin of 0.3 ns, because sign-off
 # read -0.94 ns on the routed layout of c8495e6 where this stage had estimated
-# -0.49 ns for the same design. Hold is repaired with a margin of 0.1 ns and
-# may cost setup.
+# -0.49 ns for the same design. Hold is repaired with the 0.05 ns margin of
+# the hold and ECO stages and may cost setup. A margin of 0.1 ns put a full
+# delay cell (0.67 ns at the slow corner) on SRAM inputs that missed by a few
+# picoseconds, 491 cells where 0.05 ns leaves 454.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 pull_delay_to_sram_pins
 detailed_placement
 estimate_parasitics -placement

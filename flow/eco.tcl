@@ -148,21 +148,7 @@ if {$round ne "clock"} {
 figures $report edited
 
 # Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name]} continue
-  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells [dict map {name entry} $before_insts {lindex $entry 0}]
 
 # Nets to route again: those of new, resized or moved cells, and those whose
 # pins changed

@@ -60,14 +60,15 @@ $(eval $(call late_stage,route,$(ROUTE_STAMP),$(HOLD_STAMP),))
 # Repairs on extracted parasitics of the routed layout, one mode and corner a
 # session, each extracting the database of the session before. Setup in func
 # at the slow corner takes up to five rounds: a round's new and resized cells
-# get new wires, which only the next round's extraction sees. A round after the
-# third changes nothing once the extracted layout meets (eco.tcl, ROUND). The
+# get new wires, which only the next round's extraction sees. The long wires
+# are buffered before detailed routing (route.tcl), so a round after the
+# second changes nothing once the extracted layout meets (eco.tcl, ROUND). The
 # clock rounds then trim the skew in each mode at the slow corner
 # (clock_trim.tcl), a further func round mends any setup that they cost, and
 # the hold rounds follow, since a trimmed branch moves hold at its registers.
 $(ECO_STAMP): | $(ROUTE_STAMP) $(STAMPS)
 	@from=route; \
-	for step in func:slow:eco_1 func:slow:eco_2 func:slow:eco_3 func:slow:eco_4:further func:slow:eco_5:further \
+	for step in func:slow:eco_1 func:slow:eco_2 func:slow:eco_3:further func:slow:eco_4:further func:slow:eco_5:further \
 	    shift:slow:eco_6:clock func:slow:eco_7:clock func:slow:eco_8:further \
 	    func:fast:eco_9 shift:slow:eco_10 shift:fast:eco; do \
 	  IFS=: read mode corner to round <<< "$$step"; \

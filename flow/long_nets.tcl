@@ -112,3 +112,25 @@ proc size_new_buffers {before_insts report} {
   puts $report "new buffers of repair_design sized up to sg13g2_buf_4: $sized"
   flush $report
 }
+
+# Legalization after an edit
+# Cells that were placed before the edit and kept their size are locked, so
+# that only new and resized cells move. The argument maps each instance name
+# to its master before the edit.
+proc legalize_new_cells {masters} {
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}

@@ -7,10 +7,23 @@ load_stage $build_dir/pdn.odb
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Regions for units whose place the data flow fixes
+if {[llength $place_regions]} {
+  source $project_dir/flow/scan_chains.tcl
+  source $project_dir/flow/regions.tcl
+}
+
 # Global placement
 # Timing-driven placement is left off, because it fails on this kit once the
 # scan flops are in.
 global_placement -density $place_density
+
+# The regions guide global placement only. Repair and clock cells join no
+# group, and the legalizer cannot place them inside a full region.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+  odb::dbRegion_destroy $region
+}
 
 # Wide pad inputs
 # repair_design leaves a net alone while a pad drives it, so every input pad

@@ -1,4 +1,4 @@
-# Fluke-RX routing: global route, antenna repair, fill cells, detailed route
+# Fluke-RX routing: global route, setup repair, antenna repair, fill cells, detailed route
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/macro_pins.tcl
 
@@ -21,6 +21,38 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# Setup repair on the global routes
+# Release 1.2 read -0.736 ns on its routed layout, and its first ECO round
+# gained 0.61 ns by buffering long wires on weak drivers. That work is done
+# here on the global routes with the fitted layer RC, so that the detailed
+# router wires the new cells once. Paths between clk_core and its divided
+# clocks are left out, because with both corners loaded their latency comes
+# from the wrong corner.
+source $project_dir/flow/long_nets.tcl
+foreach divided {clk_port clk_out} {
+  set_false_path -from [get_clocks clk_core] -to [get_clocks $divided]
+  set_false_path -from [get_clocks $divided] -to [get_clocks clk_core]
+}
+estimate_parasitics -global_routing
+set report [open $build_dir/route_repair.rpt w]
+puts $report [format "global route:  setup WNS %.3f ns  TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+drive_long_nets [dict merge [electrical_drivers] [slow_stage_drivers 0.25 0.45]] $report
+repair_timing -setup -setup_margin 0.25 -max_passes 50
+legalize_new_cells $masters
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+puts $report [format "after repair: setup WNS %.3f ns  TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+close $report
+puts [exec cat $build_dir/route_repair.rpt]
 
 # Antennas after global route
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

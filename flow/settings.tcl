@@ -18,3 +18,8 @@ set top_supply_layer TopMetal2
 
 # Placement
 set place_density 0.60
+
+# Units placed in regions during global placement (fft, bb). Both were tried
+# and made setup worse at global route (runs/recovery.rst), so none is set.
+set place_regions {}
+set buffer_strip 44.0
