@@ -88,22 +88,50 @@ proc trim_span {items} {
   return [list [lindex $sorted 0 0] [lindex $sorted end 0]]
 }
 
-# Driver of a leaf pin's net: a leaf buffer, a clock gate, or a buffer higher
-# in the tree where the tree builder hung a register on a branch net
+# Driver of a leaf pin's net: a leaf buffer, or a buffer higher in the tree
+# where the tree builder hung a register on a branch net. A clock gate has a
+# single size, so behind a gate the buffer that drives the gate's clock input
+# is taken, and with it every gate on that buffer's net.
 proc trim_driver {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net eq "NULL"} { return NULL }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL"} { return $inst }
+      foreach driver [$clock getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+          return [$driver getInst]
+        }
+      }
+    }
+    return $inst
   }
   return NULL
 }
 
-# Earliest and latest insertion of the group's leaves on a buffer's own net
+# Earliest and latest insertion of the group's leaves on a buffer's own net,
+# and on the nets of the clock gates that it drives
 proc trim_load_span {inst group_pins} {
-  set values {}
+  set loads {}
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match sg13g2_slgcp* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gated [[$load findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        foreach leaf [$gated getITerms] {
+          if {[$leaf isInputSignal]} { lappend loads $leaf }
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set values {}
+  foreach iterm $loads {
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq "NULL" || ![dict exists $group_pins $pin]} continue
     set figure [trim_insertion $pin]
