@@ -193,8 +193,13 @@ ring and MBIST, 18).
        cells from 898 to 486 at the hold stage; routed and through the ECO
        stage it kept 487 with setup and hold met, but its moved gates'
        wires slowed a shared tree net, to 3.611 ns of insertion and
-       0.806 ns of skew (runs/sram-inputs.rst); release 1.2 has 900; open
-       until the SRAM clocks get a branch of their own in the flow
+       0.806 ns of skew (runs/sram-inputs.rst); release 1.2 has 900; the
+       taps of d27938f, two stages above the registers' clones and bounded
+       by the skew group, give 454 at the hold stage, and a routed trial
+       kept 494 through the ECO stage with the leads within their bounds
+       but a skew of 0.605 ns, which e4a1ee8's clock rounds trim to
+       0.568 ns on its wires (runs/recovery.rst); open until the release
+       run of 1.3
      - open
    * - B3
      - The ``out_ready`` input delay counts from ``clk_out`` at the pin, and
@@ -265,3 +270,88 @@ ring and MBIST, 18).
        ring register ``line_spacing``, separate from ``tone_step``.
      - acq FFT unit bench at 28.8 kHz tone spacing with D = 64
      - pass
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3 (SRAM clock taps, clock network and placement by
+data flow) was read once more against the requirements. That review numbers
+its findings R1 to R5; they are written here as P1 to P5 to keep them apart
+from the R rows above. Each finding was fixed in the plan as stated. The
+runs are those of the trials in runs/recovery.rst, made on scratch copies of
+the flow that this repository now holds; finding B2 closes only on the
+release run of 1.3, which has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Test or run
+     - State
+   * - P1
+     - An FFT region south of its memories puts 271 um of macro and halo
+       between the datapath and its pins, which face north, and sends every
+       read, address and write bit round a row about 1.4 mm long.
+     - high
+     - The FFT region lies in the channel north of its two memories, against
+       their pin edge (``flow/regions.tcl``, unit ``fft``).
+     - placed pictures with the regions drawn (runs/placed_regions_fft_bb.png,
+       runs/placed_regions_bb.png) and the longest-net listing by unit pair
+       before and after (``scripts/long_nets_by_unit.tcl``, runs/recovery.rst):
+       the FFT region placed at -1.242 ns against -0.043 ns and its global
+       route did not converge, the burst-buffer strips alone read -1.83 ns
+       at global route against -0.90 ns; no region is used, and buffering
+       the long wires at global route took the routed layout to +0.265 ns
+     - done, region rejected
+   * - P2
+     - A clock branch of its own from the trunk for the SRAMs leaves about
+       1.5 ns of tree unshared on each side, and 5% OCV then costs 0.145 ns,
+       more than the lead the skew budget allows.
+     - high
+     - Each SRAM's gate is fed from the tree net that already feeds the
+       registers at its pins, one or two stages above their clones
+       (``flow/cts.tcl``, step "SRAM clock taps").
+     - hold and setup into and out of every SRAM at both corners after the
+       tree, with the last common clock pin and the pessimism removed for
+       each macro's worst pin (``scripts/sram_paths.tcl``): all met in the
+       trial, worst hold into an SRAM 0.231 ns at the slow corner and
+       0.058 ns at the fast one, 0.186 to 0.291 ns of pessimism removed at
+       the slow corner (runs/recovery.rst)
+     - pass in the trial; release run open
+   * - P3
+     - The lead was credited to 1,076 inputs as if one set of registers drove
+       them, but 538 of them are BIST inputs driven from the MBIST
+       controller's registers.
+     - medium
+     - The lead is judged for both sets, and the delay cells are counted by
+       port.
+     - ``scripts/sram_hold_cells.tcl`` by port: release 1.2 426 functional and
+       474 BIST delay cells; the routed trial 216 and 278; d27938f's tree
+       stage 182 and 272
+     - done; target of 450 open
+   * - P4
+     - Bounding the lead by "L plus the register window within 0.57 ns"
+       charges the whole window and would reject release 1.2's own lead.
+     - medium
+     - Each SRAM's lead is at most 0.57 ns less the distance from the group's
+       latest leaf to the mean of the registers at its pins, in each mode at
+       the slow corner.
+     - ``scripts/clock_insertion.tcl`` lists every SRAM clock pin with its
+       insertion, its lead and its bound in both modes: in the routed trial
+       the leads are 0.256 to 0.345 ns, each within its bound (0.295 to
+       0.424 ns); the trial's skew of 0.605 ns came from early leaves behind
+       clock-gate clones, which e4a1ee8 trims
+     - pass for the leads; skew open until the release run
+   * - P5
+     - One ECO round of mostly sizing cannot close -0.3 ns.
+     - medium
+     - The routed layout before the ECO stage is held within 0.2 ns of the
+       period and closed in at most two setup rounds.
+     - the ECO stage's round table: the routed trial read +0.265 ns before the
+       ECO stage and edited setup in two rounds (runs/recovery.rst); the
+       release record of 1.3 is not made
+     - pass in the trial; release run open

@@ -189,3 +189,39 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna; DRC and LVS pass; strict antenna check 0 markers; clock insertion and skew pass
      - die 2531 um
      - release-1.2.rst, eco.rst
+   * - b422c0e
+     - rebuild of release 1.2 to the final database for the baseline by class (``make gds``, clean clone); ECO rounds differ from the release record from round 1 on
+     - -0.736 routed, before the ECO stage
+     - -7.898
+     - 0.196 (flow, routed)
+     - 0
+     - 0 router, 0 antenna
+     - 1,467,382 um2 of standard cells
+     - recovery.rst
+   * - d27938f, trials A to D on scratch copies
+     - SRAM clock taps and tree clusters: tree and hold from release 1.2's scan-stitched database, not routed
+     -
+     -
+     -
+     -
+     -
+     - 454 delay cells on SRAM inputs (D)
+     - recovery.rst
+   * - d27938f, regions set for the trial
+     - placement regions for the FFT and burst buffers (attempt 1) and for the burst buffers alone (attempt 3), judged at global route
+     - -1.242 placed (1); -1.83 at global route (3)
+     - -41.4 placed (1); -186.5 (3)
+     -
+     - not converged (1), 0 (3)
+     -
+     - die 2531 um
+     - recovery.rst
+   * - d27938f, before its last edits (trial C with buffering at global route)
+     - routed trial from trial C's hold database, then the ECO stage
+     - +0.265 routed, before the ECO stage
+     - 0
+     - 0.180 (flow, routed)
+     - 0
+     - 0 router, 0 antenna
+     - 1,444,438 um2 of standard cells; 494 delay cells on SRAM inputs; skew 0.605 ns; 79.989 mW (sign-off power alone)
+     - recovery.rst

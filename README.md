@@ -24,9 +24,10 @@ its place. Setup (0.061 ns), hold, removal, recovery, every electrical limit,
 DRC, LVS, IR drop and gate-level simulation pass in sign-off, and all nine of
 our own checks pass. `signoff run --release` was not run on release 1.1 or
 1.2; on release 1.0's views it ended SIGNOFF FAIL on that build's two pending
-items (slack and routing). CI of commit b422c0e passed from a fresh clone
-with an empty HOME in 709 s on six cores; the commits after it change only
-records, documents and the wording of the pending routing row.
+items (slack and routing). CI of commit e4a1ee8, which holds the flow of
+the release 1.3 work below, passed from a fresh clone with an empty HOME in
+782 s on six cores, beside other runs; the commit after it adds records and
+documents only.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
@@ -58,6 +59,33 @@ report, a review finding or a failing test, and its record in runs/ names it.
 | Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items | release 1.2 |
 | Hand-off views | built and read back by their consumers | 9 read-backs pass | release 1.2, `make views` |
 
+## Release 1.3 work
+
+The flow at commits d27938f and e4a1ee8 carries the changes for release
+1.3, which takes back area and power that closure spent on release 1.2
+(runs/recovery.rst):
+SRAM clock gates tapped two stages above the clones of their registers, so
+that each SRAM clock leads its registers within a bound set by its skew
+group; clock-gate clusters filled to about five clones, each on a `buf_4`;
+a hold margin of 0.05 ns at the tree stage; the long-wire buffering and
+setup repair of the first ECO round moved onto the global routes, ahead of
+the detailed router; and ECO clock rounds that resize the buffer ahead of a
+clock gate. Placement regions for the FFT and the burst buffers were tried
+twice and made setup worse, so none is used. The release run of 1.3 has
+not been made, so release 1.2 above stays the released design. The trial
+figures below come from scratch copies of the flow on the same netlist
+(runs/recovery.rst), not from a release run.
+
+| Release 1.3 target | Release 1.2 | Target | Trial figure | State |
+| --- | --- | --- | --- | --- |
+| Delay cells on SRAM inputs | 900 | at most 450 | 454 at the hold stage of d27938f; 494 through the ECO stage of the routed trial | open |
+| Area of the cells closure added | 146,858 um2 | a quarter less | 123,740 um2 (-15.7%), routed trial | open |
+| Standard-cell area | 1,467,380 um2 | lower | 1,444,438 um2, routed trial | trial met |
+| Power, virus window | 89.76 mW | at most 87.5 mW | 79.99 mW, routed trial, sign-off's `power` check alone | trial met |
+| Routed setup before the ECO stage | -0.736 ns, five setup rounds | at least -0.20 ns, at most two rounds | +0.265 ns, two rounds | trial met |
+| Clock insertion and skew | 3.431 ns, skew 0.481 / 0.548 ns | 3.5 ns, 0.6 ns | 3.474 ns, skew 0.605 ns in the trial; 0.568 ns with e4a1ee8 on its wires | open |
+| Every other limit | pass | pass | not run on the trials | open |
+
 ## Closed and open
 
 Closed: the specification, review table and interface; the reference models;
@@ -81,15 +109,13 @@ pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
 Open: the routing-layer item of the sign-off command (`tool:` row); finding
-B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early, so 900
-delay cells carry the SRAMs' hold). A routed trial that moved each SRAM's
-clock gate up the tree took that to 487 cells but broke the clock limits
-(3.611 ns of insertion, 0.806 ns of skew), and the SRAM branch of its own
-that would avoid that has not been tried (runs/sram-inputs.rst). Keeping the
-FFT multiplier's and the NCO's cells together at placement was not tried. The
-ECO stage reaches setup through rounds whose own figures read well above what
-extraction then gives (runs/eco.rst); release 1.2, like release 1.1, met on
-its fourth round. The virus run leaves the frame FIFO's SRAM idle, as the virus is random
+B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early in
+release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
+the release 1.3 flow address and which closes only on its release run; the
+release run of 1.3 itself and the targets that only it can judge (power,
+area, every limit), listed above. The ECO stage of release 1.2 reaches setup
+through rounds whose own figures read well above what extraction then gives
+(runs/eco.rst); release 1.2, like release 1.1, met on its fourth round. The virus run leaves the frame FIFO's SRAM idle, as the virus is random
 samples with no burst to decode, and sign-off takes SRAM power from the
 Liberty's abstract per-access energy, so the IR figures are estimates on
 that point.
@@ -123,7 +149,7 @@ content of its inputs changes.
 | `tests/` | unit benches, generated cases in `tests/cases/`, simulation models of kit cells in `tests/models/` |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | ORFS configuration for synthesis and our own Tcl stages |
-| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion and skew by group, SRAM hold cells, routing layers, IR maps and hot spots, antenna ratios with diodes per net, view read-back, wire RC fit |
+| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion and skew by group with each SRAM clock pin's lead, SRAM hold cells by port, routing layers, IR maps and hot spots, antenna ratios with diodes per net, view read-back, wire RC fit; and measurements: cells by class, stage and power, long nets by unit pair, SRAM paths at both corners |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes and the review table |
 | `runs/` | the table of runs and their records |
