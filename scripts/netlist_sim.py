@@ -97,8 +97,11 @@ def netlist_argument(path):
     return path
 
 
-def verilate(name, top, sources, defines=(), sram_models=None, timeout=3600):
-    """Build a bench with Verilator; the build folder is named by a hash of its inputs."""
+def verilate(name, top, sources, defines=(), sram_models=None, timeout=3600, options=(), main=None):
+    """Build a bench with Verilator; the build folder is named by a hash of its inputs.
+
+    options are further Verilator arguments; main is a C++ file that replaces
+    Verilator's own main loop."""
     models = [liberty_models(), *OWN_MODELS, *(sram_models or SRAM_MODELS)]
     files = [*models, *map(Path, sources)]
     for file in files:
@@ -108,14 +111,17 @@ def verilate(name, top, sources, defines=(), sram_models=None, timeout=3600):
     for file in files:
         digest.update(str(file).encode())
         digest.update(str(file.stat().st_mtime_ns).encode())
-    for define in defines:
+    for define in (*defines, *options, str(main or "")):
         digest.update(define.encode())
+    if main:
+        digest.update(Path(main).read_bytes())
     folder = OWN / "sim" / f"{name}-{digest.hexdigest()[:12]}"
     binary = folder / f"V{top}"
     if binary.is_file():
         return binary
     folder.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    entry = ["--cc", "--exe", "--build", str(main)] if main else ["--binary"]
+    command = ["verilator", *entry, "--timing", *options, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "-Mdir", str(folder), "-j", str(BUILD_JOBS),
                "--build-jobs", str(BUILD_JOBS), "-DFUNCTIONAL",
                *[f"-D{define}" for define in defines], *map(str, files)]
