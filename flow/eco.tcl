@@ -36,7 +36,17 @@ source $project_dir/flow/long_nets.tcl
 source $project_dir/flow/antenna_margin.tcl
 source $project_dir/flow/clock_trim.tcl
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Clock nets that a round routes again keep to Metal3 and above. In the
+# release run of 0278d81 the shift clock round resized 22 leaf buffers, and
+# the incremental router took their parent net clknet_6_21_0 from 39 um of
+# Metal2 to 433 um (975 to 1,751 ohm of segment resistance): the latest leaf
+# moved from 3.414 ns, as the round had judged it on the old wires, to
+# 3.550 ns once extracted, over the 3.5 ns limit. With this range, on a copy
+# of that build's ECO stage from the same round on, the net kept 14 um of
+# Metal2 and the func clock figures after the clock rounds were 3.496 ns and
+# 0.568 ns of skew; the new wire to a resized buffer still costs about
+# 0.1 ns that the round does not foresee (runs/recovery.rst).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 
 # Margins kept for sign-off, whose slack this session reads to within a few
 # picoseconds once its corner scaling and checks are loaded
