@@ -509,3 +509,67 @@ which has not been made.
      - insertion 3.474 ns; skew 0.605 ns in the trial, 0.5679 ns with e4a1ee8 on its wires; SRAM paths met at both corners after the tree
      - open until the release run
 
+First release run
+-----------------
+
+runs/release-1.3-run1.rst has the run of 0278d81 from a clean clone. Sign-off
+gave SIGNOFF OPEN with only the ``tool:`` routing row, and 8 of 9 own checks
+passed. Clock insertion and skew failed (3.544 ns; skew 0.616 ns in func and
+0.718 ns in shift). The cause, and the partial fix in 7414a53, are in that
+record. These targets were met on that run:
+
+- routed setup before the ECO stage: +0.222 ns, with two setup rounds;
+- sign-off's power: 80.05 mW;
+- sign-off's cell area: 1,442,530 um2.
+
+The delay cells on SRAM inputs came to 458 (186 functional, 272 BIST),
+against the target of 450.
+
+Full-load functional power
+--------------------------
+
+``scripts/functional_power.py`` runs the bench's ``+test=all`` on the final
+netlist in Verilator. That run sends bursts on all four channels, with
+samples at the full rate. Verilator writes the pin activity of every cell
+instance over the whole run (0 to 10,718,726 ns) as SAIF. OpenROAD then
+reads it with the typical corner's Liberty and sign-off's typical
+parasitics.
+
+The check failed once, as it should on a bad input. Before
+``--trace-underscore`` and instance tracing, 0.36% of the pins took their
+activity from the run, against the 95% the script requires, and the script
+failed.
+
+.. list-table:: Power of the +test=all run, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Rebuild of release 1.2 (b422c0e)
+     - First release run of 1.3 (0278d81)
+   * - sequential
+     - 23.19
+     - 23.19
+   * - combinational
+     - 1.28
+     - 1.28
+   * - clock network
+     - 33.44
+     - 23.70
+   * - SRAM macros
+     - 0.005
+     - 0.005
+   * - pads
+     - 3.68
+     - 3.68
+   * - total
+     - 61.58
+     - 51.85
+   * - pins annotated from the run
+     - 97.30%
+     - 97.82%
+
+In this run the SRAMs are enabled for 0.3% of the cycles, and the FFT runs
+four times. The datapath is idle between bursts, so the figure lies well
+below the virus window's. The SRAM figure rests on the Liberty's abstract
+per-access energy. Pins of the clock network take the clocks' activity from
+the constraints.

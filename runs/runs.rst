@@ -225,3 +225,21 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna
      - 1,444,438 um2 of standard cells; 494 delay cells on SRAM inputs; skew 0.605 ns; 79.989 mW (sign-off power alone)
      - recovery.rst
+   * - 0278d81 (first release run of 1.3, clean clone)
+     - sign-off and own checks
+     - +0.222 routed, before the ECO stage; +0.264 in sign-off
+     - 0
+     - 0.050 (sign-off)
+     - 0
+     - 0 router, 0 antenna
+     - 1,442,530 um2; 458 delay cells on SRAM inputs; 80.05 mW; clock insertion 3.544 ns and skew 0.616 / 0.718 ns (fail)
+     - release-1.3-run1.rst
+   * - 7414a53 (copy of that run's ECO stage from eco_5)
+     - ECO stage
+     -
+     -
+     -
+     -
+     - 0 router, 0 antenna
+     - func insertion 3.496 ns, skew 0.568 ns; shift skew 0.675 ns (fail)
+     - release-1.3-run1.rst

@@ -24,10 +24,8 @@ its place. Setup (0.061 ns), hold, removal, recovery, every electrical limit,
 DRC, LVS, IR drop and gate-level simulation pass in sign-off, and all nine of
 our own checks pass. `signoff run --release` was not run on release 1.1 or
 1.2; on release 1.0's views it ended SIGNOFF FAIL on that build's two pending
-items (slack and routing). CI of commit e4a1ee8, which holds the flow of
-the release 1.3 work below, passed from a fresh clone with an empty HOME in
-782 s on six cores, beside other runs; the commit after it adds records and
-documents only.
+items (slack and routing). CI of commit 7414a53, the latest flow change, passed from a fresh clone with an
+empty HOME in 671 s on six cores.
 
 The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its record in runs/ names it.
@@ -63,28 +61,42 @@ report, a review finding or a failing test, and its record in runs/ names it.
 
 The flow at commits d27938f and e4a1ee8 carries the changes for release
 1.3, which takes back area and power that closure spent on release 1.2
-(runs/recovery.rst):
-SRAM clock gates tapped two stages above the clones of their registers, so
-that each SRAM clock leads its registers within a bound set by its skew
-group; clock-gate clusters filled to about five clones, each on a `buf_4`;
-a hold margin of 0.05 ns at the tree stage; the long-wire buffering and
-setup repair of the first ECO round moved onto the global routes, ahead of
-the detailed router; and ECO clock rounds that resize the buffer ahead of a
-clock gate. Placement regions for the FFT and the burst buffers were tried
-twice and made setup worse, so none is used. The release run of 1.3 has
-not been made, so release 1.2 above stays the released design. The trial
-figures below come from scratch copies of the flow on the same netlist
-(runs/recovery.rst), not from a release run.
+(runs/recovery.rst). The changes are:
 
-| Release 1.3 target | Release 1.2 | Target | Trial figure | State |
+- Each SRAM clock gate is tapped two stages above the clones of its
+  registers, so that the SRAM clock leads its registers within a bound set
+  by its skew group.
+- Clock-gate clusters hold about five clones, each on a `buf_4`.
+- The tree stage repairs hold at a margin of 0.05 ns.
+- Long-wire buffering and setup repair run on the global routes, ahead of
+  the detailed router.
+- The ECO clock rounds resize the buffer ahead of a clock gate.
+
+The first release run of 1.3 (runs/release-1.3-run1.rst) is a clean clone of
+0278d81. Sign-off gave SIGNOFF OPEN with only the `tool:` routing row, and
+8 of 9 own checks passed. The clock check failed: insertion 3.544 ns, skew
+0.616 ns in func and 0.718 ns in shift. The cause is the ECO stage's shift
+clock round. Its resized leaf buffers had their parent net routed again on
+Metal2, which added about 0.12 ns that the round had not foreseen.
+
+Commit 7414a53 keeps the clock nets that a round routes again to Metal3 and
+above. On a copy of that run's ECO stage, func then passes (3.496 ns, skew
+0.568 ns). Shift still fails at 0.675 ns, since the shift skew was already
+0.667 ns before the clock rounds.
+
+So release 1.2 above stays the released design. The figures below come from
+that first run unless they say otherwise.
+
+| Release 1.3 target | Release 1.2 | Target | First release run (0278d81) | State |
 | --- | --- | --- | --- | --- |
-| Delay cells on SRAM inputs | 900 | at most 450 | 454 at the hold stage of d27938f; 494 through the ECO stage of the routed trial | open |
-| Area of the cells closure added | 146,858 um2 | a quarter less | 123,740 um2 (-15.7%), routed trial | open |
-| Standard-cell area | 1,467,380 um2 | lower | 1,444,438 um2, routed trial | trial met |
-| Power, virus window | 89.76 mW | at most 87.5 mW | 79.99 mW, routed trial, sign-off's `power` check alone | trial met |
-| Routed setup before the ECO stage | -0.736 ns, five setup rounds | at least -0.20 ns, at most two rounds | +0.265 ns, two rounds | trial met |
-| Clock insertion and skew | 3.431 ns, skew 0.481 / 0.548 ns | 3.5 ns, 0.6 ns | 3.474 ns, skew 0.605 ns in the trial; 0.568 ns with e4a1ee8 on its wires | open |
-| Every other limit | pass | pass | not run on the trials | open |
+| Delay cells on SRAM inputs | 900 | at most 450 | 458 (186 functional, 272 BIST) | missed after three attempts |
+| Area of the cells closure added | 146,858 um2 | a quarter less | not counted on this run; 123,740 um2 (-15.7%) on the routed trial | missed after three attempts |
+| Standard-cell area, sign-off | 1,467,380 um2 | lower | 1,442,530 um2 | met |
+| Power, virus window, sign-off | 89.76 mW | at most 87.5 mW | 80.05 mW | met |
+| Routed setup before the ECO stage | -0.736 ns, five setup rounds | at least -0.20 ns, at most two rounds | +0.222 ns, two rounds | met |
+| Full-load functional run (`+test=all`), typical corner, `scripts/functional_power.py` | 61.58 mW (rebuild of b422c0e) | reported | 51.85 mW | reported |
+| Clock insertion and skew | 3.431 ns, skew 0.481 / 0.548 ns | 3.5 ns, 0.6 ns | 3.544 ns, skew 0.616 / 0.718 ns | **fail** |
+| Every other limit | pass | pass | pass: setup +0.264 ns, hold 0.050 ns, DRC, LVS, IR 5.55 / 5.00 mV, gate-level runs, scan, MBIST, four-state, antennas | met |
 
 ## Closed and open
 
@@ -111,9 +123,12 @@ pitch over the hot region, and its static drop under the power virus
 Open: the routing-layer item of the sign-off command (`tool:` row); finding
 B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early in
 release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
-the release 1.3 flow address and which closes only on its release run; the
-release run of 1.3 itself and the targets that only it can judge (power,
-area, every limit), listed above. The ECO stage of release 1.2 reaches setup
+the release 1.3 flow address. Its first release run left 458 delay
+cells, and B2 closes only on a passing release run. Release 1.3 itself is
+open: its first run failed the clock insertion and skew limits. A second run
+needs the shift skew fixed first. Two targets are missed after three
+attempts: the delay cells and closure's area. The ECO clock rounds judge a
+resize on the old wires; the new wires can then cost about 0.1 ns more. The ECO stage of release 1.2 reaches setup
 through rounds whose own figures read well above what extraction then gives
 (runs/eco.rst); release 1.2, like release 1.1, met on its fourth round. The virus run leaves the frame FIFO's SRAM idle, as the virus is random
 samples with no burst to decode, and sign-off takes SRAM power from the
