@@ -74,7 +74,11 @@
       "+test=recovery",
       "+test=shift",
       "+test=estimate",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=search",
+      "+test=chip_len",
+      "+test=disable",
+      "+test=flush"
     ]
   },
   "spec": "doc/spec.rst",

@@ -855,6 +855,12 @@ module fluke_rx_tb;
     finish_run();
   endtask
 
+  // Runs of the repairs to search, estimate, channel enable and soft reset
+  `include "run_search.svh"
+  `include "run_chip_len.svh"
+  `include "run_disable.svh"
+  `include "run_flush.svh"
+
   // Clocks, watchdog and run selection
   initial begin
     real watchdog_ns;
@@ -926,6 +932,10 @@ module fluke_rx_tb;
       "shift":    run_shift();
       "estimate": run_estimate();
       "tracking": run_tracking();
+      "search":   run_search();
+      "chip_len": run_chip_len();
+      "disable":  run_disable();
+      "flush":    run_flush();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
   end

@@ -1,0 +1,3 @@
+  task automatic run_disable();
+    fatal("run disable is not written yet");
+  endtask

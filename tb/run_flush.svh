@@ -1,0 +1,3 @@
+  task automatic run_flush();
+    fatal("run flush is not written yet");
+  endtask
