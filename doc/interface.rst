@@ -278,7 +278,9 @@ complement, and ``smp_ch`` names the channel. Every channel carries
 2.4576 MS/s. With N = 4 the port is full and ``smp_valid`` is high at each
 edge. We expect the front end to send the channels in turn (0, 1, 2, 3, 0,
 ...). Other orders work as long as no channel's words pile up beyond its
-8-word CDC FIFO.
+8-word CDC FIFO. ``clk_smp`` may pause between words. A word reaches its CDC
+FIFO at the second rising edge after the edge that accepts it, so the last two
+words accepted before a pause reach the core only once the clock runs again.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +288,8 @@ edge. We expect the front end to send the channels in turn (0, 1, 2, 3, 0,
    * - Case
      - Outcome
    * - ``smp_ch`` at or above N
-     - word dropped, counted in ``smp_dropped`` (saturating)
+     - word dropped, counted in ``smp_dropped`` (saturating), also while the
+       core is in reset; not counted while the sample domain is in reset
    * - CDC FIFO of the channel full
      - word lost, counted in ``fifo_overflow`` (all channels, saturating)
    * - sample or core domain in reset
@@ -418,7 +421,8 @@ in which their CRC checks complete.
 
 The RSSI is a 16-bit unsigned exponential average of ``(I*I + Q*Q) >> 15``
 with a time constant of L = 32 decimated samples, I and Q being the 16-bit
-decimator outputs. The offset is 16-bit two's complement in units of 1/64 FFT
+decimator outputs. Each decimated sample adds ``(power - rssi) >> 5``, an
+arithmetic shift, which rounds toward minus infinity. The offset is 16-bit two's complement in units of 1/64 FFT
 bin (4.6875 Hz). One bin is 300 Hz at the decimated rate of 153.6 kS/s, and
 the search covers line-pair centres from -128 to +127 bins (-38.4 kHz to
 +38.1 kHz). A positive offset means the burst is above the nominal carrier.
@@ -494,6 +498,9 @@ the core as one consistent copy within about three ring cycles and three core
 cycles of the update edge (333 ns at most in the ring unit bench of commit
 1a9ea8b). The status snapshot travels back the same way and is at most about
 0.6 us old when the update edge captures it (600 ns in the same bench).
+``clk_ring`` may stop between accesses once it has given three rising edges
+after the update edge, which carry the new configuration to the core. The
+soft-reset bits act without further edges.
 
 Example access: set ``rssi_threshold`` to 0x0200 and leave every other field at
 its reset value. The writable bits 73 to 0 are 0x332_DD48_4010_0200_F000, and

@@ -36,7 +36,8 @@ Signal formats
    * - RSSI
      - 16-bit unsigned exponential average of the sample power, updated with
        each decimated sample as ``rssi += (power - rssi) >> 5``, where
-       ``power = min(65535, (I*I + Q*Q) >> 15)``
+       ``power = min(65535, (I*I + Q*Q) >> 15)`` and ``>>`` is an
+       arithmetic shift, which rounds toward minus infinity
 
 The decimated rate is 2.4576 MS/s / 16 = 153.6 kS/s on every channel. With the
 nominal 8 samples per chip the chip rate is 19.2 kchip/s and the bit rate
