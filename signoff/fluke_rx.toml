@@ -83,7 +83,7 @@ from_ns = "virus_from_ns"
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.g_ch[*].u_fifo.rd_gray", "u_core.g_ch[*].u_fifo.wr_gray", "u_core.g_ch[*].u_fifo.rd_bin", "u_core.u_clk_rst.core_run", "u_core.u_clk_rst.smp_run", "u_core.u_reg_ring.cfg_req", "u_core.u_reg_ring.cfg_ack", "u_core.u_reg_ring.st_req", "u_core.u_reg_ring.st_ack", "u_core.u_reg_ring.setting", "u_core.u_smp_capture.dropped_gray", "u_core.u_smp_capture.overflow_gray", "u_core.u_smp_capture.dropped[7]", "u_core.u_smp_capture.overflows[7]"]
+from = ["u_core.g_ch[*].u_fifo.rd_gray", "u_core.g_ch[*].u_fifo.wr_gray", "u_core.g_ch[*].u_fifo.rd_bin[3]", "u_core.u_clk_rst.core_run", "u_core.u_clk_rst.smp_run", "u_core.u_reg_ring.cfg_req", "u_core.u_reg_ring.cfg_ack", "u_core.u_reg_ring.st_req", "u_core.u_reg_ring.st_ack", "u_core.u_reg_ring.setting[0]", "u_core.u_reg_ring.setting[1]", "u_core.u_smp_capture.dropped_gray", "u_core.u_smp_capture.overflow_gray", "u_core.u_smp_capture.dropped[7]", "u_core.u_smp_capture.overflows[7]"]
 reason = "Gray-coded FIFO pointers and counters, run states of the other side of each FIFO, the toggles of the ring's configuration and status handshakes, and the ring's soft-reset bits; synthesis merges the top bit of a binary count with the same bit of its Gray code"
 
 [[crossing]]
