@@ -906,7 +906,8 @@ A full access takes 297 ring cycles. Two updates are therefore at least
    * - ``tone_step``, ``chip_len``, ``sync_word``, ``loop_kp``,
        ``loop_ki``
      - from the next chip or sample the unit processes, and a frame in
-       progress may be lost (not found, aborted or failing its CRC)
+       progress may be lost (not found, aborted or failing its CRC). A
+       chip-phase search keeps the ``chip_len`` of its estimate.
 
 Status fields reach the ring from two domains. Fields of the sample domain
 (``smp_dropped``, ``fifo_overflow``) may come from a slightly different

@@ -588,7 +588,11 @@ write, and the window is the 512 samples newest after that write.
 
 After the estimate, the channel runs the chip-phase search: 128 buffered
 samples, starting at the slot after the write pointer, pass through the matched
-filters once for each of the ``chip_len`` sample phases. The phase with the
+filters once for each of the ``chip_len`` sample phases. The search keeps the
+``chip_len`` of its estimate to the end, even when a new value is written
+meanwhile. The matched filter counts the passes, from zero at every estimate,
+and its result ends the search. A hold or a disable may therefore cut a search
+at any point without affecting the channel's next search. The phase with the
 largest sum of ``| mag(Zm) - mag(Zs) |`` over the 16 chips starts the chip
 counter, where ``mag(z) = max(|re|, |im|) + min(|re|, |im|) / 2`` stands in for
 the magnitude, so no squarer is needed. The search takes several thousand
@@ -638,8 +642,9 @@ cycle.
 Matched filters and chip timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mark and space correlators over one chip of ``chip_len`` samples, with the tone
-phase step ``tone_step``. Per-channel accumulators. The chip-phase search is
+Mark and space correlators over one chip of ``chip_len`` samples (in a search,
+the ``chip_len`` taken at its estimate), with the tone phase step
+``tone_step``. Per-channel accumulators. The chip-phase search is
 described above. While decoding, an early-late error from the half-chip
 energy sums moves the chip boundary by one sample when it exceeds a fixed
 threshold.
@@ -743,14 +748,19 @@ Sample stream to the demodulator
 It sends at most one sample a cycle, and at most one sample of a channel in
 any two consecutive cycles. There is no back-pressure.
 
-Chip-phase search of channel c: ``chip_len`` passes p = 0, 1, ... in order.
+Chip-phase search of channel c: ``chip_len`` passes p = 0, 1, ... in order,
+with the ``chip_len`` that ``acq_ctrl`` took at the estimate. ``acq_ctrl``
+holds that value on ``search_chip_len`` until the channel's next estimate, and
+``matched_filter`` times the search's chips and counts its passes with it.
 Pass p carries ``16 * chip_len`` samples from the buffer slots starting at
 ``S + p``, where S is the slot after the write pointer at the estimate. Every
 sample of a pass has ``dm_search`` = 1 and the first has ``dm_first`` = 1.
 Passes of different channels may interleave sample by sample. After the last
 sample of the last pass, ``matched_filter`` pulses ``search_done`` with
 ``search_ch`` and ``search_phase``, the pass with the largest sum of
-``| mag(Zm) - mag(Zs) |`` over its 16 chips (the lowest p on a tie).
+``| mag(Zm) - mag(Zs) |`` over its 16 chips (the lowest p on a tie). The pass
+count of a channel restarts at its ``nco_load``, and ``acq_ctrl`` ends the
+search at the channel's first ``search_done``.
 
 Decoding of channel c: samples from slot ``S + search_phase`` onward with
 ``dm_search`` = 0. The first has ``dm_first`` = 1 and starts a chip. The

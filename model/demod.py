@@ -133,6 +133,7 @@ class FilterChannel:
         self.total = [0] * 4
         self.half = [0] * 4
         self.passes = 0
+        self.search_length = 8
         self.pass_sum = 0
         self.best_sum = 0
         self.best_phase = 0
@@ -146,10 +147,16 @@ class MatchedFilter:
         self.chip_len = chip_len
         self.state = [FilterChannel() for _ in range(CHANNELS)]
 
+    def start(self, ch):
+        """A search starts with the estimate's NCO load and keeps the chip length of that moment."""
+        st = self.state[ch]
+        st.passes = 0
+        st.search_length = self.chip_len
+
     def sample(self, ch, word, first, search):
         """Returns a list of ('chip', ch, first, corr) and ('search', ch, phase) events."""
         st = self.state[ch]
-        length = self.chip_len
+        length = st.search_length if search else self.chip_len
         events = []
 
         if first:
@@ -207,8 +214,6 @@ class MatchedFilter:
         if not search:
             corr = pack_corr(advance, full[0:2], full[2:4])
             events.append(('chip', ch, st.first_chip, corr))
-            if st.first_chip:
-                st.passes = 0
             st.first_chip = False
 
         mark_mag = magnitude(full[0], full[1])
@@ -221,10 +226,9 @@ class MatchedFilter:
                 if st.passes == 0 or st.pass_sum > st.best_sum:
                     st.best_sum = st.pass_sum
                     st.best_phase = st.passes
-                st.passes += 1
+                st.passes = (st.passes + 1) & 15
                 if st.passes == length:
                     events.append(('search', ch, st.best_phase))
-                    st.passes = 0
         else:
             tone = 0 if mark_mag >= space_mag else 2
             other = 2 - tone
@@ -439,6 +443,10 @@ class Chain:
     def feed(self, record):
         if record[0] == 'load':
             self.nco.load(record[1], record[2])
+            self.filter.start(record[1])
+            return
+        if record[0] == 'chip_len':
+            self.filter.chip_len = record[1]
             return
         _, ch, word, first, search = record
         rotated = self.nco.sample(ch, word, first)

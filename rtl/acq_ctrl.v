@@ -2,8 +2,9 @@
 // Each channel fills its buffer, arms, triggers on the RSSI and, 512 - L writes later, asks the
 // FFT for an offset. The estimate loads the NCO and starts replay from the slot after the write
 // pointer: chip_len search passes of 16 chips, then decoding from the chosen phase, running on
-// into live samples until the framer ends the frame. Replay reads of all channels share one
-// round-robin slot a cycle, and their data come back three cycles later on the dm stream.
+// into live samples until the framer ends the frame. The chip length taken at the estimate also
+// times the matched filter's search, whose search_done ends it. Replay reads of all channels
+// share one round-robin slot a cycle, and their data come back three cycles later on the dm stream.
 module acq_ctrl #(
     parameter N = 4
 ) (
@@ -45,6 +46,7 @@ module acq_ctrl #(
     output reg             dm_first,
     output reg             dm_search,
 
+    output wire [4*N-1:0]  search_chip_len,
     input  wire            search_done,
     input  wire [1:0]      search_ch,
     input  wire [3:0]      search_phase,
@@ -217,7 +219,7 @@ module acq_ctrl #(
             wire write     = bb_wr_done[c];
             wire gnt_here  = fft_gnt & (fft_gnt_ch == c);
             wire done_here = fft_done & (fft_done_ch == c) & granted;
-            wire find_here = search_done & (search_ch == c) & (state == S_SEARCH) & (pass == chip_len) & ~aligning;
+            wire find_here = search_done & (search_ch == c) & (state == S_SEARCH) & ~aligning;
             wire end_here  = frame_end & (frame_end_ch == c);
             wire stop      = hold | ~enabled;
             wire [9:0] count_now = count + {9'd0, write};
@@ -232,6 +234,7 @@ module acq_ctrl #(
             assign streaming[c]  = (state == S_SEARCH) | (state == S_DECODE);
             assign hold_ack[c]   = (state == S_HOLD) & hold & ~(|inflight);
             assign rp_rd_addr[9*c +: 9]   = address;
+            assign search_chip_len[4*c +: 4] = chip_len;
             assign chan_state[3*c +: 3]   = state;
             assign rssi_trig[16*c +: 16]  = trigger_level;
             assign last_offset[16*c +: 16] = offset;

@@ -290,6 +290,7 @@ module fluke_rx_core #(
     wire            nco_load;
     wire [1:0]      nco_ch;
     wire [15:0]     nco_offset;
+    wire [4*N-1:0]  search_chip_len;
     wire            search_done;
     wire [1:0]      search_ch;
     wire [3:0]      search_phase;
@@ -331,6 +332,7 @@ module fluke_rx_core #(
         .dm_data            (dm_data),
         .dm_first           (dm_first),
         .dm_search          (dm_search),
+        .search_chip_len    (search_chip_len),
         .search_done        (search_done),
         .search_ch          (search_ch),
         .search_phase       (search_phase),
@@ -443,6 +445,9 @@ module fluke_rx_core #(
         .rst_n         (rst_core_n),
         .cfg_tone_step (cfg_tone_step),
         .cfg_chip_len  (cfg_chip_len),
+        .search_chip_len (search_chip_len),
+        .search_start  (nco_load),
+        .search_start_ch (nco_ch),
         .in_valid      (rot_valid),
         .in_ch         (rot_ch),
         .in_data       (rot_data),

@@ -4,7 +4,9 @@
 // and over its first half. At a chip end the sums go down a short pipeline that
 // sends the chip to the Viterbi detector and, by channel, either scores the
 // chip-phase search or accumulates an early-late error that lengthens or
-// shortens one chip by a sample.
+// shortens one chip by a sample. A search runs on the chip length that
+// acq_ctrl took at its estimate, and its pass count restarts at that
+// estimate's NCO load, so a search cut part-way leaves no count behind.
 //
 // out_corr packs the chip: [71:64] tone phase advance over the chip (units of
 // 2 pi / 256), then mark imaginary [63:48], mark real [47:32], space imaginary
@@ -16,6 +18,9 @@ module matched_filter #(
     input  wire        rst_n,
     input  wire [7:0]  cfg_tone_step,
     input  wire [3:0]  cfg_chip_len,
+    input  wire [4*N-1:0] search_chip_len,
+    input  wire        search_start,
+    input  wire [1:0]  search_start_ch,
     input  wire        in_valid,
     input  wire [1:0]  in_ch,
     input  wire [31:0] in_data,
@@ -46,6 +51,7 @@ module matched_filter #(
     wire       now_first_chip;
     wire       chip_start;
     wire       adjust_here;
+    wire [3:0] chip_length;
     wire [3:0] now_length;
     wire       now_last;
     wire       now_half;
@@ -60,10 +66,11 @@ module matched_filter #(
     // block. That chip starts at least 12 samples (24 cycles) after the block's
     // last sample, and the decision is written back 7 cycles after it.
     assign adjust_here = chip_start & (now_position == 4'd2) & ~in_search & ~in_first;
-    assign now_length = adjust_here ? cfg_chip_len + {{2{adjust[in_ch][1]}}, adjust[in_ch]} :
-                        chip_start ? cfg_chip_len : length[in_ch];
+    assign chip_length = in_search ? search_chip_len[4*in_ch +: 4] : cfg_chip_len;
+    assign now_length = adjust_here ? chip_length + {{2{adjust[in_ch][1]}}, adjust[in_ch]} :
+                        chip_start ? chip_length : length[in_ch];
     assign now_last = (now_count == now_length - 4'd1);
-    assign now_half = (now_count < {1'b0, cfg_chip_len[3:1]});
+    assign now_half = (now_count < {1'b0, chip_length[3:1]});
     assign now_advance = now_tone + cfg_tone_step;
 
     // adjust: 01 lengthens, 11 shortens; written back from the early-late stage
@@ -436,12 +443,14 @@ module matched_filter #(
     reg [3:0]  best_phase [0:N-1];
 
     wire [3:0]         block_passes;
+    wire               block_end;
     wire               block_better;
     wire signed [20:0] threshold;
     wire signed [20:0] late_margin;
     wire signed [20:0] early_margin;
 
     assign block_passes = passes[block_ch];
+    assign block_end = (block_passes + 4'd1 == search_chip_len[4*block_ch +: 4]);
     assign block_better = (block_passes == 4'd0) | (block_score > best_sum[block_ch]);
     assign threshold = {5'd0, block_energy[18:3]};
     assign late_margin = threshold - {block_score[19], block_score};
@@ -459,16 +468,12 @@ module matched_filter #(
             for (i = 0; i < N; i = i + 1)
                 passes[i] <= 4'd0;
         end else begin
-            search_done <= 1'b0;
-            if (block_valid && block_first) begin
-                passes[block_ch] <= 4'd0;
-            end else if (block_valid && block_search) begin
-                if (block_passes + 4'd1 == cfg_chip_len) begin
-                    passes[block_ch] <= 4'd0;
-                    search_done <= 1'b1;
-                end else begin
-                    passes[block_ch] <= block_passes + 4'd1;
-                end
+            search_done <= block_valid & block_search & block_end;
+            for (i = 0; i < N; i = i + 1) begin
+                if (search_start && search_start_ch == i)
+                    passes[i] <= 4'd0;
+                else if (block_valid && block_search && block_ch == i)
+                    passes[i] <= block_passes + 4'd1;
             end
         end
     end

@@ -22,6 +22,7 @@ module demod_tb;
 
     reg [7:0] tone_step;
     reg [3:0] chip_len;
+    reg [4*N-1:0] search_chip_len;
     reg [2:0] loop_kp;
     reg [2:0] loop_ki;
 
@@ -93,6 +94,9 @@ module demod_tb;
         .rst_n         (rst_n),
         .cfg_tone_step (tone_step),
         .cfg_chip_len  (chip_len),
+        .search_chip_len (search_chip_len),
+        .search_start  (load),
+        .search_start_ch (load_ch),
         .in_valid      (rot_valid),
         .in_ch         (rot_ch),
         .in_data       (rot_data),
@@ -193,7 +197,9 @@ module demod_tb;
         end
     end
 
-    // Drive the records, a random idle now and then, never one channel in two cycles running
+    // Drive the records, a random idle now and then, never one channel in two cycles running.
+    // A load takes the chip length for the search as acq_ctrl does at the estimate. A chip_len
+    // record waits until the samples before it have passed the chip timing.
     string name;
     integer seed;
     integer idle_percent;
@@ -218,6 +224,7 @@ module demod_tb;
         $readmemh({"tests/cases/demod_", name, "_vit.hex"}, expect_vit);
         tone_step = cfg[0][7:0];
         chip_len = cfg[1][3:0];
+        search_chip_len = {N{chip_len}};
         loop_kp = cfg[2][2:0];
         loop_ki = cfg[3][2:0];
         for (c = 0; c < N; c = c + 1) begin
@@ -254,6 +261,12 @@ module demod_tb;
                 load = 1'b1;
                 load_ch = record[37:36];
                 load_offset = record[15:0];
+                search_chip_len[4*record[37:36] +: 4] = chip_len;
+                last_valid = 1'b0;
+                index = index + 1;
+            end else if (record[39:38] == 2'd2) begin
+                repeat (8) @(negedge clk);
+                chip_len = record[3:0];
                 last_valid = 1'b0;
                 index = index + 1;
             end else begin

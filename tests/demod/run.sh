@@ -20,7 +20,7 @@ iverilog -g2012 -o "$build/demod_tb.vvp" \
 passed=0
 failed=0
 for run in "case=four seed=1 idle=25" "case=four seed=7 idle=0" "case=single seed=3 idle=0" \
-           "case=single seed=5 idle=40" "case=drift seed=2 idle=10"; do
+           "case=single seed=5 idle=40" "case=drift seed=2 idle=10" "case=cut seed=4 idle=20"; do
     args=""
     for word in $run; do args="$args +$word"; done
     log="$build/$(echo "$run" | tr ' =' '_-').log"
@@ -35,7 +35,8 @@ for run in "case=four seed=1 idle=25" "case=four seed=7 idle=0" "case=single see
     fi
 done
 # Four-state runs: an unknown control output or a chip compared against X fails
-for run in "case=four seed=11 idle=30" "case=single seed=13 idle=0" "case=drift seed=17 idle=20"; do
+for run in "case=four seed=11 idle=30" "case=single seed=13 idle=0" "case=drift seed=17 idle=20" \
+           "case=cut seed=19 idle=0"; do
     args=""
     for word in $run; do args="$args +$word"; done
     log="$build/icarus_$(echo "$run" | tr ' =' '_-').log"
