@@ -227,11 +227,12 @@ core and port domains, but only at a frame boundary of the output port, as
 described under soft resets below. Both soft-reset bits hold their reset while
 they are 1, and the reset ends when a ring update clears the bit.
 
-A soft reset never clears a CDC FIFO pointer. While either side of a FIFO is in
-reset, the write side drops every word and the read side discards every word it
-sees. Each side learns the reset state of the other through a two-flop
-synchronizer. The pointers therefore move only by writes and reads. Words
-dropped for this reason are not counted in ``fifo_overflow``.
+A soft reset never clears a CDC FIFO pointer. While either side of a FIFO is
+in reset, the write side drops every word and the read side discards every
+word it sees. The read side also discards the words of a disabled channel.
+Each side learns the reset state of the other through a two-flop synchronizer.
+The pointers therefore move only by writes and reads. Words dropped for this
+reason are not counted in ``fifo_overflow``.
 
 While a domain is in reset no port behind it accepts a transfer. Sample words
 are dropped, ``out_valid`` is low and the ring does not shift. The first
@@ -897,7 +898,8 @@ A full access takes 297 ring cycles. Two updates are therefore at least
      - clearing bit c stops channel c at once: a frame in progress on it is
        lost, its words are dropped and not counted, and setting the bit again
        restarts the channel from the filling state with its fill count
-       cleared
+       cleared, so it arms after 512 new samples. Its decimator and RSSI
+       average keep their state while it is disabled and go on from it.
    * - ``rssi_threshold``
      - at the next RSSI comparison (each decimated sample in the armed state)
    * - ``line_spacing``

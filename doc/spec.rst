@@ -124,7 +124,14 @@ own domain. ``smp_reset`` passes through two flops on ``clk_smp``, and
 ``core_reset`` comes from a ``clk_core`` register of the reset sequencer,
 which also resets the port domain because ``clk_port`` is derived from
 ``clk_core``. We keep soft resets synchronous so that no write strobe falls at
-a random moment beside a FIFO pointer that the soft reset does not clear.
+a random moment beside a FIFO pointer that the soft reset does not clear. A
+soft reset still clears its flops through their clear pins, and static timing
+does not check those arcs. Every register that the reset leaves alone
+therefore takes its enable from the sequencer's registers in the first cycle
+of the reset. The FIFO pointers and the clock gates see flush terms that rise
+at the same edge as the reset, and the status snapshot waits out that cycle.
+The sequencer's own ``port_idle`` register reads ``in_frame`` of the output
+port, which is already 0 when the reset is taken.
 
 Every clock gate is also open while the core is in reset, so the gated flops
 see clock edges during a reset. The port clock divider is loaded with
@@ -154,12 +161,12 @@ held high then and can rise once as the reset asserts.
 A CDC FIFO is flushed whenever either of its sides is in reset. A soft reset
 never clears a FIFO pointer. Instead the write side drops words while either
 side is in reset, and the read side discards every word it sees while either
-side is in reset. The reset state of the other side is taken through a
-two-flop synchronizer, so each side acts on its own clock. The pointers move
-only by writes and reads, so they never disagree, and the decimators behind a
-FIFO see no asynchronous change. The word captured at the last ``clk_smp``
-edge before ``smp_reset`` takes effect is written as the reset asserts and is
-discarded by the read side.
+side is in reset or while its channel is disabled. The reset state of the
+other side is taken through a two-flop synchronizer, so each side acts on its
+own clock. The pointers move only by writes and reads, so they never disagree,
+and the decimators behind a FIFO see no asynchronous change. The word captured
+at the last ``clk_smp`` edge before ``smp_reset`` takes effect is written as
+the reset asserts and is discarded by the read side.
 
 ``core_reset`` is deferred to a frame boundary of the output port. Once the
 ring bit reaches the core, the framer stops committing frames (a frame not yet

@@ -2,6 +2,7 @@
 module burst_buffer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        restart,
 
     input  wire        wr_valid,
     input  wire [31:0] wr_data,
@@ -53,18 +54,20 @@ module burst_buffer (
         end
     end
 
-    // BIST destroys the contents, so a hold empties the buffer
+    // BIST destroys the contents, so a hold empties the buffer, and so does a
+    // restart of the channel. fill_full falls with restart at once, because
+    // acquisition control sees the enable in the same cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fill <= 10'd0;
-        end else if (hold_req) begin
+        end else if (hold_req | restart) begin
             fill <= 10'd0;
         end else if (write & ~fill[9]) begin
             fill <= fill + 10'd1;
         end
     end
 
-    assign fill_full = fill[9];
+    assign fill_full = fill[9] & ~restart;
 
     // Read return, three cycles after the grant
     reg [2:0] pending;

@@ -2,7 +2,10 @@
 // Neither soft reset touches the pointers. Instead each side sees the run state
 // of the other through a synchronizer: the write side drops words unless both
 // sides run, and the read side discards every word it sees unless both run.
-// The pointers then only move by writes and reads and always agree.
+// The pointers then only move by writes and reads and always agree. Each side
+// stops on its own flush term, which comes from a register of the reset
+// sequencer and rises with the soft reset, so that the pointer enables never
+// depend on a flop that the reset is clearing.
 module cdc_fifo #(
     parameter WIDTH = 24,
     parameter DEPTH = 8
@@ -10,12 +13,14 @@ module cdc_fifo #(
     input  wire             wr_clk,
     input  wire             wr_rst_n,
     input  wire             wr_run,
+    input  wire             wr_flush,
     input  wire             wr_en,
     input  wire [WIDTH-1:0] wr_data,
     output reg              wr_overflow,
     input  wire             rd_clk,
     input  wire             rd_rst_n,
     input  wire             rd_run,
+    input  wire             rd_flush,
     input  wire             rd_en,
     output wire [WIDTH-1:0] rd_data,
     output wire             rd_valid
@@ -48,7 +53,7 @@ module cdc_fifo #(
         .q     (rd_run_sync)
     );
 
-    wire           wr_open = wr_run & rd_run_sync;
+    wire           wr_open = ~wr_flush & rd_run_sync;
     wire           full = (wr_gray == {~rd_gray_sync[ABITS:ABITS-1], rd_gray_sync[ABITS-2:0]});
     wire           push = wr_en & wr_open & ~full;
     wire [ABITS:0] wr_bin_next = wr_bin + 1'b1;
@@ -86,7 +91,7 @@ module cdc_fifo #(
     );
 
     wire           empty = (rd_gray == wr_gray_sync);
-    wire           flushing = ~(rd_run & wr_run_sync);
+    wire           flushing = rd_flush | ~wr_run_sync;
     wire           pop = ~empty & (flushing | rd_en);
     wire [ABITS:0] rd_bin_next = rd_bin + 1'b1;
 

@@ -24,6 +24,9 @@ module clk_rst (
     output wire rst_ring_n,
     output reg  core_run,
     output reg  smp_run,
+    output wire core_flush,
+    output wire core_clearing,
+    output wire smp_flush,
     output wire stop_commit,
     output wire core_reset_pending,
     output wire core_reset_taken
@@ -141,8 +144,11 @@ module clk_rst (
     assign core_reset_taken = taken;
 
     // Core and port resets. taken is a clk_core register and clk_port is
-    // derived from clk_core, so both assertion and release of the soft term
-    // are timed paths and it needs no synchronizer of its own.
+    // derived from clk_core, so the release of the soft term is a timed
+    // recovery path and needs no synchronizer of its own. Its assertion acts
+    // through clear pins, which static timing does not check, so no register
+    // that the soft reset leaves alone may depend on a cleared flop in that
+    // cycle. Such registers take the flush terms below instead.
     wire soft_core = taken & ~test_mode;
 
     assign rst_core_n = rst_core_pad_n & ~soft_core;
@@ -165,6 +171,21 @@ module clk_rst (
             core_run <= 1'b1;
     end
 
+    // Core flush terms, from sequencer registers only. core_flush rises at
+    // the edge that asserts the soft reset, and core_clearing marks its first
+    // cycle, in which cleared flops may still be changing.
+    reg taken_seen;
+
+    always @(posedge clk_core or negedge rst_core_pad_n) begin
+        if (!rst_core_pad_n)
+            taken_seen <= 1'b0;
+        else
+            taken_seen <= soft_core;
+    end
+
+    assign core_flush = soft_core;
+    assign core_clearing = soft_core & ~taken_seen;
+
     // Sample resets. The soft term is synchronized to clk_smp in both
     // directions, because the FIFO write pointers stay out of it and must
     // never see fifo_wr fall at an arbitrary time.
@@ -184,7 +205,10 @@ module clk_rst (
         .q     (smp_request)
     );
 
-    assign rst_smp_n = rst_smp_pad_n & ~(smp_request & ~test_mode);
+    // The FIFO write side stops on the synchronizer's register, not on
+    // cleared flops
+    assign smp_flush = smp_request & ~test_mode;
+    assign rst_smp_n = rst_smp_pad_n & ~smp_flush;
 
     always @(posedge clk_smp or negedge rst_smp_n) begin
         if (!rst_smp_n)

@@ -42,6 +42,9 @@ module fluke_rx_core #(
     wire rst_ring_n;
     wire core_run;
     wire smp_run;
+    wire core_flush;
+    wire core_clearing;
+    wire smp_flush;
     wire stop_commit;
     wire core_reset_pending;
     wire core_reset_taken;
@@ -70,6 +73,9 @@ module fluke_rx_core #(
         .rst_ring_n         (rst_ring_n),
         .core_run           (core_run),
         .smp_run            (smp_run),
+        .core_flush         (core_flush),
+        .core_clearing      (core_clearing),
+        .smp_flush          (smp_flush),
         .stop_commit        (stop_commit),
         .core_reset_pending (core_reset_pending),
         .core_reset_taken   (core_reset_taken)
@@ -113,6 +119,7 @@ module fluke_rx_core #(
         .ring_out              (ring_out),
         .clk_core              (clk_core),
         .rst_core_pad_n        (rst_core_pad_n),
+        .core_clearing         (core_clearing),
         .ring_core_reset       (ring_core_reset),
         .ring_smp_reset        (ring_smp_reset),
         .cfg_gates_open        (cfg_gates_open),
@@ -177,10 +184,14 @@ module fluke_rx_core #(
     // Per-channel front end and burst buffers. Every clock gate also opens
     // while the core is in reset, so that the gated flops see clock edges then:
     // a reset that is already low when simulation starts has no falling edge.
+    // core_flush holds the gates open from the edge that asserts a soft reset,
+    // before the cleared flops in their enables change.
+    wire            gates_reset = ~core_run | core_flush;
     wire [N-1:0]    dec_gclk;
     wire [N-1:0]    fifo_rd;
     wire [N-1:0]    fifo_valid;
     wire [24*N-1:0] fifo_rd_data;
+    wire [N-1:0]    dec_out_valid;
     wire [N-1:0]    dec_valid;
     wire [32*N-1:0] dec_data;
     wire [N-1:0]    bb_wr_done;
@@ -206,7 +217,7 @@ module fluke_rx_core #(
         for (c = 0; c < N; c = c + 1) begin : g_ch
             clock_gate u_dec_gate (
                 .clk       (clk_core),
-                .enable    (cfg_chan_enable[c] | hold_req[c] | cfg_gates_open | (fft_busy & (fft_ch == c)) | ~core_run),
+                .enable    (cfg_chan_enable[c] | hold_req[c] | cfg_gates_open | (fft_busy & (fft_ch == c)) | gates_reset),
                 .test_mode (test_mode),
                 .gclk      (dec_gclk[c])
             );
@@ -215,12 +226,14 @@ module fluke_rx_core #(
                 .wr_clk      (clk_smp_tree),
                 .wr_rst_n    (rst_smp_pad_n),
                 .wr_run      (smp_run),
+                .wr_flush    (smp_flush),
                 .wr_en       (fifo_wr[c]),
                 .wr_data     (fifo_wr_data),
                 .wr_overflow (fifo_overflow[c]),
                 .rd_clk      (clk_core),
                 .rd_rst_n    (rst_core_pad_n),
                 .rd_run      (core_run),
+                .rd_flush    (core_flush | ~cfg_chan_enable[c]),
                 .rd_en       (fifo_rd[c]),
                 .rd_data     (fifo_rd_data[24*c +: 24]),
                 .rd_valid    (fifo_valid[c])
@@ -232,13 +245,31 @@ module fluke_rx_core #(
                 .in_valid   (fifo_valid[c]),
                 .in_data    (fifo_rd_data[24*c +: 24]),
                 .in_pop     (fifo_rd[c]),
-                .out_valid  (dec_valid[c]),
+                .out_valid  (dec_out_valid[c]),
                 .out_data   (dec_data[32*c +: 32])
             );
+
+            // A disabled channel's decimator is frozen by its gate and may
+            // hold out_valid high, so the output is masked for the buffer and
+            // the RSSI.
+            assign dec_valid[c] = dec_out_valid[c] & cfg_chan_enable[c];
+
+            // The buffer's gated clock stops while the channel is disabled, so
+            // the enable is watched on clk_core, and the buffer restarts at the
+            // first gated edge after the bit is set again.
+            reg enable_seen;
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n)
+                    enable_seen <= 1'b0;
+                else
+                    enable_seen <= cfg_chan_enable[c];
+            end
 
             burst_buffer u_bb (
                 .clk          (dec_gclk[c]),
                 .rst_n        (rst_core_n),
+                .restart      (cfg_chan_enable[c] & ~enable_seen),
                 .wr_valid     (dec_valid[c]),
                 .wr_data      (dec_data[32*c +: 32]),
                 .wr_done      (bb_wr_done[c]),
@@ -349,7 +380,7 @@ module fluke_rx_core #(
 
     clock_gate u_fft_gate (
         .clk       (clk_core),
-        .enable    ((|fft_req) | fft_busy | hold_req[4] | hold_req[5] | cfg_gates_open | ~core_run),
+        .enable    ((|fft_req) | fft_busy | hold_req[4] | hold_req[5] | cfg_gates_open | gates_reset),
         .test_mode (test_mode),
         .gclk      (fft_gclk)
     );
@@ -412,7 +443,7 @@ module fluke_rx_core #(
 
     clock_gate u_demod_gate (
         .clk       (clk_core),
-        .enable    (demod_active | nco_load | dm_valid | demod_busy | cfg_gates_open | ~core_run),
+        .enable    (demod_active | nco_load | dm_valid | demod_busy | cfg_gates_open | gates_reset),
         .test_mode (test_mode),
         .gclk      (demod_gclk)
     );
@@ -496,7 +527,7 @@ module fluke_rx_core #(
 
     clock_gate u_frame_gate (
         .clk       (clk_core),
-        .enable    (demod_active | chip_valid | framer_busy | ff_busy | hold_req[6] | cfg_gates_open | ~core_run),
+        .enable    (demod_active | chip_valid | framer_busy | ff_busy | hold_req[6] | cfg_gates_open | gates_reset),
         .test_mode (test_mode),
         .gclk      (frame_gclk)
     );
@@ -590,7 +621,7 @@ module fluke_rx_core #(
 
     clock_gate u_mbist_gate (
         .clk       (clk_core),
-        .enable    (cfg_mbist_run | mbist_busy | cfg_gates_open | ~core_run),
+        .enable    (cfg_mbist_run | mbist_busy | cfg_gates_open | gates_reset),
         .test_mode (test_mode),
         .gclk      (mbist_gclk)
     );

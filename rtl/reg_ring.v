@@ -16,6 +16,7 @@ module reg_ring #(
 
     input  wire            clk_core,
     input  wire            rst_core_pad_n,
+    input  wire            core_clearing,
 
     output wire            ring_core_reset,
     output wire            ring_smp_reset,
@@ -213,11 +214,13 @@ module reg_ring #(
         .q     (st_req_sync)
     );
 
+    // The snapshot waits out the first cycle of a core reset, in which the
+    // status flops that the reset clears may still be changing
     always @(posedge clk_core or negedge rst_core_pad_n) begin
         if (!rst_core_pad_n) begin
             st_ack  <= 1'b0;
             st_snap <= {STATUS_W{1'b0}};
-        end else if (st_req_sync != st_ack) begin
+        end else if ((st_req_sync != st_ack) & ~core_clearing) begin
             st_ack  <= st_req_sync;
             st_snap <= status_now;
         end

@@ -14,6 +14,7 @@ int          cos_table [129];
 
 // Per channel, from the last restart of the model
 bit  model_valid [NUM_CH];
+bit  model_enabled [NUM_CH] = '{default: 1'b1};
 int  model_inputs [NUM_CH];
 int  model_input_base [NUM_CH];
 int  arm_lost_at [NUM_CH];
@@ -59,6 +60,12 @@ endtask
 
 task automatic model_invalidate(input int ch);
   model_valid[ch] = 1'b0;
+endtask
+
+// A disabled channel drops its words, and its decimator and RSSI keep their
+// state. The first model input then moves on by one word for each drop.
+task automatic model_enable(input int ch, input bit on);
+  model_enabled[ch] = on;
 endtask
 
 // BIST of a buffer clears its fill count at a time the bench does not see,
@@ -109,7 +116,9 @@ task automatic model_accept(input int ch, input logic [23:0] word);
 endtask
 
 task automatic model_take(input int ch, input logic [23:0] word);
-  if (model_valid[ch])
+  if (!model_enabled[ch])
+    model_input_base[ch]++;
+  else if (model_valid[ch])
     model_accept(ch, word);
 endtask
 

@@ -52,6 +52,9 @@ rm -f build/ci/layout.out build/ci/layout.count
 ) > build/ci/layout.out 2>&1 &
 layout_pid=$!
 
+# Soft-reset paths into registers that the soft reset does not clear
+step soft_reset_paths python3 scripts/soft_reset_paths.py build/soft_reset_paths
+
 # Bench, coverage and mutants on the RTL
 step signoff_bench signoff run signoff/fluke_rx.toml --only lock,design,bench,coverage,mutants \
     -j $bench_cores --out build/signoff_ci

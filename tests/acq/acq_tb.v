@@ -85,6 +85,7 @@ module acq_tb;
             burst_buffer u_bb (
                 .clk         (clk),
                 .rst_n       (rst_n),
+                .restart     (1'b0),
                 .wr_valid    (dec_valid[g]),
                 .wr_data     (dec_data[32*g +: 32]),
                 .wr_done     (bb_wr_done[g]),

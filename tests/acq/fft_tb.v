@@ -31,6 +31,7 @@ module fft_tb;
     burst_buffer u_bb (
         .clk         (clk),
         .rst_n       (rst_n),
+        .restart     (1'b0),
         .wr_valid    (wr_valid),
         .wr_data     (wr_data),
         .wr_done     (wr_done),

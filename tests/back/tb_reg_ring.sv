@@ -60,6 +60,7 @@ module tb_reg_ring;
         .ring_out              (ring_out),
         .clk_core              (clk_core),
         .rst_core_pad_n        (rst_n),
+        .core_clearing         (1'b0),
         .ring_core_reset       (ring_core_reset),
         .ring_smp_reset        (ring_smp_reset),
         .cfg_gates_open        (cfg_gates_open),

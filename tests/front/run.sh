@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Front-end unit benches: decimator, clocks and resets, capture and CDC FIFOs.
+# Front-end unit benches: decimator, clocks and resets, capture and CDC FIFOs, soft resets.
 # Usage: tests/front/run.sh [cases folder], run from anywhere.
 set -u
 
@@ -65,6 +65,19 @@ for phases in "37.1 13.7" "1.0 5.0" "60.3 77.7" "90.1 41.2"; do
     set -- $phases
     run "front_smp$1_ring$2" "$build/obj_tb_front/sim" "+smp_phase=$1" "+ring_phase=$2"
 done
+
+# Four-state run of the whole core: CDC FIFO enables in the first cycle of
+# each soft reset, with every flop that the reset clears unknown
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+core=$(ls rtl/*.v | grep -v '/fluke_rx.v$')
+if iverilog -g2012 -DFUNCTIONAL -o "$build/tb_soft_reset.vvp" -s tb_soft_reset tests/front/tb_soft_reset.sv \
+        $core tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v \
+        "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$build/build_tb_soft_reset.log" 2>&1; then
+    run soft_reset vvp -n "$build/tb_soft_reset.vvp"
+else
+    record fail "soft_reset (see build/front/build_tb_soft_reset.log)"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -23,6 +23,9 @@ module tb_clk_rst;
     wire rst_ring_n;
     wire core_run;
     wire smp_run;
+    wire core_flush;
+    wire core_clearing;
+    wire smp_flush;
     wire stop_commit;
     wire core_reset_pending;
     wire core_reset_taken;
@@ -48,6 +51,9 @@ module tb_clk_rst;
         .rst_ring_n         (rst_ring_n),
         .core_run           (core_run),
         .smp_run            (smp_run),
+        .core_flush         (core_flush),
+        .core_clearing      (core_clearing),
+        .smp_flush          (smp_flush),
         .stop_commit        (stop_commit),
         .core_reset_pending (core_reset_pending),
         .core_reset_taken   (core_reset_taken)

@@ -30,6 +30,9 @@ module tb_front;
     wire rst_ring_n;
     wire core_run;
     wire smp_run;
+    wire core_flush;
+    wire core_clearing;
+    wire smp_flush;
     wire stop_commit;
     wire core_reset_pending;
     wire core_reset_taken;
@@ -55,6 +58,9 @@ module tb_front;
         .rst_ring_n         (rst_ring_n),
         .core_run           (core_run),
         .smp_run            (smp_run),
+        .core_flush         (core_flush),
+        .core_clearing      (core_clearing),
+        .smp_flush          (smp_flush),
         .stop_commit        (stop_commit),
         .core_reset_pending (core_reset_pending),
         .core_reset_taken   (core_reset_taken)
@@ -90,12 +96,14 @@ module tb_front;
                 .wr_clk      (clk_smp),
                 .wr_rst_n    (rst_smp_pad_n),
                 .wr_run      (smp_run),
+                .wr_flush    (smp_flush),
                 .wr_en       (fifo_wr[c]),
                 .wr_data     (fifo_wr_data),
                 .wr_overflow (fifo_overflow[c]),
                 .rd_clk      (clk_core),
                 .rd_rst_n    (rst_core_pad_n),
                 .rd_run      (core_run),
+                .rd_flush    (core_flush),
                 .rd_en       (fifo_rd[c]),
                 .rd_data     (fifo_rd_data[24*c +: 24]),
                 .rd_valid    (fifo_valid[c])
