@@ -650,7 +650,7 @@ read 0.
      - ``mbist_busy``
      - ``rst_n``, core reset
      - BIST is running, holds included, and for one core cycle after
-       ``mbist_run`` is cleared
+       ``mbist_run`` is cleared. Reads 1 while the core is held in soft reset.
    * - 77
      - ``mbist_done``
      - ``rst_n``, core reset
@@ -957,9 +957,11 @@ bit is set, ``core_reset_pending`` reads 1, the framer stops committing (a
 frame not yet committed is discarded), and ``out_port`` sends the rest of the
 frame it has started. At least eight core cycles after the bit reaches the
 core, the reset is taken in the first core cycle in which the port is between
-frames, and ``core_reset_taken`` then reads 1. Committed frames that have not
-started at the port are lost. If the reader holds ``out_ready`` low, the reset
-waits.
+frames and which ends with a rising edge of ``clk_port``, and
+``core_reset_taken`` then reads 1. The port outputs therefore change at the
+reset one core cycle after a rising edge of ``clk_out``, as at any launch.
+Committed frames that have not started at the port are lost. If the reader
+holds ``out_ready`` low, the reset waits.
 If the bit is cleared again before the reset is taken, the request is
 withdrawn, nothing is reset and the framer commits again.
 

@@ -166,10 +166,12 @@ ring bit reaches the core, the framer stops committing frames (a frame not yet
 committed is discarded) and ``out_port`` sends the rest of the frame it has
 started. The port sees the stop only on its own edges, so the sequencer waits
 eight core cycles (two port cycles) before it trusts ``port_frame_idle``, and
-then takes the reset in the first cycle in which that signal is high. If the
-reader holds ``out_ready`` low, the reset waits. The reset is held while the
-bit is 1. The ring status bits ``core_reset_pending`` and
-``core_reset_taken`` read back the state. The pad reset is never deferred.
+then takes the reset in the first cycle in which that signal is high and which
+ends with a rising edge of ``clk_port``, so the port outputs clear on an edge
+at which they may launch. If the reader holds ``out_ready`` low, the reset
+waits. The reset is held while the bit is 1. The ring status bits
+``core_reset_pending`` and ``core_reset_taken`` read back the state. The pad
+reset is never deferred.
 
 With ``test_mode`` = 1 each domain's reset is ``rst_n`` itself, and the soft
 reset bits and the FIFO flush terms are gated off, so that shifting through

@@ -110,7 +110,11 @@ module clk_rst (
     // register is an ordinary timed path and needs no synchronizer. The port
     // samples stop_commit only on its own edges, so we wait eight core cycles
     // (two port cycles) before trusting frame_idle, which rules out a frame
-    // started in the cycle that stop_commit rose.
+    // started in the cycle that stop_commit rose. The reset is then taken only
+    // in the core cycle that ends with a clk_port rising edge, so the port
+    // outputs clear on an edge where they may launch anyway.
+    wire port_rise_next = divider_out & ~divider_port;
+
     always @(posedge clk_core or negedge rst_core_pad_n) begin
         if (!rst_core_pad_n) begin
             port_idle <= 1'b0;
@@ -126,7 +130,7 @@ module clk_rst (
             end else if (!taken) begin
                 if (settle != 3'd7)
                     settle <= settle + 3'd1;
-                if ((settle == 3'd7) & port_idle) begin
+                if ((settle == 3'd7) & port_idle & port_rise_next) begin
                     pending <= 1'b0;
                     taken   <= 1'b1;
                 end else begin

@@ -105,6 +105,10 @@ module fluke_rx_core #(
     wire [7:0]  fft_count;
     wire [15:0] fft_latency_max;
 
+    // The MBIST state is cleared in a core reset, so the status field takes
+    // its busy reading from the reset itself while the reset is held
+    wire        status_mbist_busy = mbist_busy | core_reset_taken;
+
     reg_ring #(.N(N)) u_reg_ring (
         .clk_ring              (clk_ring_tree),
         .rst_ring_n            (rst_ring_n),
@@ -129,7 +133,7 @@ module fluke_rx_core #(
         .cfg_loop_ki           (cfg_loop_ki),
         .st_core_reset_pending (core_reset_pending),
         .st_core_reset_taken   (core_reset_taken),
-        .st_mbist_busy         (mbist_busy),
+        .st_mbist_busy         (status_mbist_busy),
         .st_mbist_done         (mbist_done),
         .st_mbist_fail         (mbist_fail),
         .st_mbist_fail_addr    (mbist_fail_addr),
@@ -485,6 +489,7 @@ module fluke_rx_core #(
     wire [31:0] ff_wr_data;
     wire        ff_commit;
     wire        ff_abort;
+    wire [3:0]  ff_slot_kept;
     wire        framer_busy;
     wire        ff_busy;
     wire        pw_valid;
@@ -521,6 +526,7 @@ module fluke_rx_core #(
         .ff_wr_data    (ff_wr_data),
         .ff_commit     (ff_commit),
         .ff_abort      (ff_abort),
+        .ff_slot_kept  (ff_slot_kept),
         .frame_end     (frame_end),
         .frame_end_ch  (frame_end_ch),
         .frames_ok     (frames_ok),
@@ -542,6 +548,7 @@ module fluke_rx_core #(
         .ff_wr_data    (ff_wr_data),
         .ff_commit     (ff_commit),
         .ff_abort      (ff_abort),
+        .ff_slot_kept  (ff_slot_kept),
         .pw_valid      (pw_valid),
         .pw_data       (pw_data),
         .pw_last       (pw_last),

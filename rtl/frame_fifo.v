@@ -17,6 +17,7 @@ module frame_fifo (
     input  wire [31:0] ff_wr_data,
     input  wire        ff_commit,
     input  wire        ff_abort,
+    output wire [3:0]  ff_slot_kept,
 
     output reg         pw_valid,
     output reg  [31:0] pw_data,
@@ -88,6 +89,11 @@ module frame_fifo (
 
     // BIST hold: the frame at the port finishes, then the owner acknowledges
     wire       hold_flush = port_hold & ~hold_req;
+
+    // Open slots in which a commit or abort that the framer serves now still
+    // counts. It arrives next cycle, by when a hold asked for now has begun,
+    // or the flush that ends a hold has freed every slot.
+    assign ff_slot_kept = open_valid & ~{4{port_hold | hold_req}};
 
     // One-hot masks, so that no store uses a variable bit position
     wire [15:0] take_slot     = grant ? (16'd1 << first_free) : 16'd0;

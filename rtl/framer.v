@@ -28,6 +28,7 @@ module framer #(
     output reg  [31:0]     ff_wr_data,
     output reg             ff_commit,
     output reg             ff_abort,
+    input  wire [3:0]      ff_slot_kept,
 
     output reg             frame_end,
     output reg  [1:0]      frame_end_ch,
@@ -283,6 +284,15 @@ module framer #(
     wire [31:0] open_word = pending_word[32*open_ch +: 32];
     wire [3:0]  open_idx = pending_index[4*open_ch +: 4];
 
+    // Channels whose frame holds a slot. A frame that ends while its slot is
+    // held or freed for BIST is lost, and no counter takes it.
+    reg  [3:0]  slot_granted;
+    wire [3:0]  grant_channel = (open_wait & ff_open_ok) ? (4'd1 << open_ch) : 4'd0;
+    wire        head_ends = serve & (head_kind != TK_OPEN) & (head_kind != TK_WRITE);
+    wire [3:0]  end_channel = head_ends ? (4'd1 << head_ch) : 4'd0;
+    wire        head_lost = slot_granted[head_ch] & ~ff_slot_kept[head_ch];
+    wire [7:0]  head_count = {7'd0, ~head_lost};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ff_open         <= 1'b0;
@@ -300,7 +310,9 @@ module framer #(
             frames_crc_fail <= 8'd0;
             frames_dropped  <= 8'd0;
             frames_aborted  <= 8'd0;
+            slot_granted    <= 4'd0;
         end else begin
+            slot_granted  <= (slot_granted | grant_channel) & ~end_channel;
             ff_open       <= 1'b0;
             ff_wr         <= 1'b0;
             ff_commit     <= 1'b0;
@@ -343,23 +355,23 @@ module framer #(
                         frame_end_ch <= head_ch;
                         if (stop_commit) begin
                             ff_abort       <= 1'b1;
-                            frames_aborted <= frames_aborted + 8'd1;
+                            frames_aborted <= frames_aborted + head_count;
                         end else begin
                             ff_commit <= 1'b1;
-                            frames_ok <= frames_ok + 8'd1;
+                            frames_ok <= frames_ok + head_count;
                         end
                     end
                     TK_CRCFAIL: begin
                         ff_abort        <= 1'b1;
                         frame_end       <= 1'b1;
                         frame_end_ch    <= head_ch;
-                        frames_crc_fail <= frames_crc_fail + 8'd1;
+                        frames_crc_fail <= frames_crc_fail + head_count;
                     end
                     TK_ABORT: begin
                         ff_abort       <= 1'b1;
                         frame_end      <= 1'b1;
                         frame_end_ch   <= head_ch;
-                        frames_aborted <= frames_aborted + 8'd1;
+                        frames_aborted <= frames_aborted + head_count;
                     end
                     TK_END: begin
                         frame_end      <= 1'b1;
@@ -368,7 +380,7 @@ module framer #(
                     end
                     default: begin
                         ff_abort       <= 1'b1;
-                        frames_aborted <= frames_aborted + 8'd1;
+                        frames_aborted <= frames_aborted + head_count;
                     end
                 endcase
             end

@@ -44,6 +44,7 @@ module tb_frame_path;
     wire [31:0] ff_wr_data;
     wire        ff_commit;
     wire        ff_abort;
+    wire [3:0]  ff_slot_kept;
     wire        frame_end;
     wire [1:0]  frame_end_ch;
     wire [7:0]  frames_ok;
@@ -93,6 +94,7 @@ module tb_frame_path;
         .ff_wr_data      (ff_wr_data),
         .ff_commit       (ff_commit),
         .ff_abort        (ff_abort),
+        .ff_slot_kept    (ff_slot_kept),
         .frame_end       (frame_end),
         .frame_end_ch    (frame_end_ch),
         .frames_ok       (frames_ok),
@@ -114,6 +116,7 @@ module tb_frame_path;
         .ff_wr_data      (ff_wr_data),
         .ff_commit       (ff_commit),
         .ff_abort        (ff_abort),
+        .ff_slot_kept    (ff_slot_kept),
         .pw_valid        (pw_valid),
         .pw_data         (pw_data),
         .pw_last         (pw_last),
@@ -248,6 +251,8 @@ module tb_frame_path;
     integer timeout;
     integer hold_seen;
     integer bytes_at_release = -1;
+    integer ok_at_hold = -1;
+    integer frames_after_release;
     integer hold_done = 0;
     integer stop_done = 0;
 
@@ -301,6 +306,8 @@ module tb_frame_path;
             if (hold_at >= 0 && i >= hold_at && !hold_done && !port_frame_idle) begin
                 hold_done = 1;
                 hold_req <= 1'b1;
+                #1;
+                ok_at_hold = frames_ok;
                 $display("hold requested with a frame at the port: %0d", !port_frame_idle);
                 hold_seen = 0;
                 timeout = 0;
@@ -373,6 +380,21 @@ module tb_frame_path;
             if (bytes_at_release >= 0 && got_count == bytes_at_release) begin
                 $display("FAIL no traffic after the hold");
                 errors = errors + 1;
+            end
+
+            // Frames still open at the hold are lost and not counted, so every
+            // frame counted from the hold on leaves the port after the flush
+            if (hold_done) begin
+                frames_after_release = 0;
+                for (i = bytes_at_release; i < got_count; i = i + 1)
+                    if (got[i][8]) frames_after_release = frames_after_release + 1;
+                $display("frames_ok %0d at the hold and %0d at the end, %0d frames after the flush",
+                         ok_at_hold, frames_ok, frames_after_release);
+                if (((frames_ok - ok_at_hold) & 8'hFF) != frames_after_release) begin
+                    $display("FAIL frames_ok counted %0d frames from the hold on, %0d left the port",
+                             (frames_ok - ok_at_hold) & 8'hFF, frames_after_release);
+                    errors = errors + 1;
+                end
             end
             if (got_count == 0 || !got[got_count - 1][8]) begin
                 $display("FAIL stream does not end on a whole frame: last %03h of %0d", got[got_count - 1], got_count);

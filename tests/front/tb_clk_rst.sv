@@ -76,6 +76,9 @@ module tb_clk_rst;
     integer smp_edges;
     reg [3:0] out_history;
     reg [3:0] port_history;
+    integer phase;
+    reg taken_before;
+    reg port_before;
 
     task fail(input [8*80-1:0] text);
         begin
@@ -195,6 +198,37 @@ module tb_clk_rst;
         @(posedge clk_ring_pad);
         ring_core_reset <= 1'b0;
         #500;
+
+        // Requests at every divider phase: the reset is taken only at a
+        // rising edge of clk_port, where the port registers launch
+        for (phase = 0; phase < 8; phase = phase + 1) begin
+            repeat (phase + 1) @(posedge clk_core);
+            #1;
+            ring_core_reset = 1'b1;
+            taken_before = 1'b0;
+            port_before = clk_port;
+            cycles = 0;
+            while (!core_reset_taken && cycles < 30) begin
+                @(posedge clk_core);
+                #0.5;
+                cycles = cycles + 1;
+                if (core_reset_taken && (!clk_port || port_before))
+                    fail("core_reset: taken away from a rising edge of clk_port");
+                if (core_reset_taken && rst_port_n)
+                    fail("core_reset: port reset not asserted with core_reset_taken");
+                port_before = clk_port;
+            end
+            $display("core_reset: request phase %0d taken after %0d core cycles", phase, cycles);
+            if (!core_reset_taken)
+                fail("core_reset: not taken with the port idle");
+            repeat (5) @(posedge clk_core);
+            #1;
+            ring_core_reset = 1'b0;
+            repeat (5) @(posedge clk_core);
+            #0.5;
+            if (!rst_core_n || !rst_port_n || core_reset_taken || stop_commit)
+                fail("core_reset: not released");
+        end
 
         // Sample soft reset
         @(posedge clk_ring_pad);
