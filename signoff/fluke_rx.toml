@@ -98,3 +98,39 @@ scheme = "qualified"
 from = ["u_core.u_reg_ring.st_snap", "u_core.u_reg_ring.cfg_hold", "u_core.g_ch[*].u_fifo.mem"]
 to = ["u_core.u_reg_ring.status_copy", "u_core.u_reg_ring.cfg_core", "u_core.g_ch[*].u_dec.sample_i", "u_core.g_ch[*].u_dec.sample_q"]
 reason = "status snapshot and configuration held stable while the synchronized request is in flight, and CDC FIFO words read only once the synchronized write pointer shows them"
+
+# Faults: each puts back one cause that a bench run or an own check was
+# written to catch, and that run must fail on it
+[[fault]]
+patch = "tests/faults/search_live_chip_len.patch"
+fails = "bench:run/test=search"
+
+[[fault]]
+patch = "tests/faults/search_count_kept.patch"
+fails = "bench:run/test=search"
+
+[[fault]]
+patch = "tests/faults/disable_fifo_open.patch"
+fails = "bench:run/test=disable"
+
+[[fault]]
+patch = "tests/faults/disable_no_restart.patch"
+fails = "bench:run/test=disable"
+
+[[fault]]
+patch = "tests/faults/flush_counted.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+patch = "tests/faults/busy_in_reset.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+patch = "tests/faults/reset_any_phase.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "fifo_cleared_enable"
+patch = "tests/faults/fifo_cleared_enable.patch"
+command = "python3 scripts/soft_reset_paths.py build/soft_reset_paths_fault"
+says = "FAIL soft_reset_paths"

@@ -913,7 +913,7 @@ module fluke_rx_tb;
     case (test)
       "virus":    watchdog_ns = 12.0e6;
       "recovery": watchdog_ns = 40.0e6;
-      "flush":    watchdog_ns = 50.0e6;
+      "flush":    watchdog_ns = 30.0e6;
       "shift":    watchdog_ns = 2.0e6;
       "search":   watchdog_ns = 30.0e6;
       default:    watchdog_ns = 20.0e6;

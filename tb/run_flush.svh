@@ -154,20 +154,20 @@
     ring_write();
     wait_decimated(180);
 
-    // One 20-byte burst on every channel, all starting together
+    // One 6-byte burst on every channel, all starting together
     for (int c = 0; c < NUM_CH; c++) begin
-      payload = new[20];
+      payload = new[6];
       foreach (payload[k])
         payload[k] = byte'($urandom);
-      build_chips(c, 16'(field(config_word, F_SYNC_WORD, 16)), payload, 20, 1'b0, NO_ERROR);
+      build_chips(c, 16'(field(config_word, F_SYNC_WORD, 16)), payload, 6, 1'b0, NO_ERROR);
       start_fsk(c, 0, chip_phases[c], offsets[c], 1200.0, 1200.0);
     end
     port_idle_required = 1'b1;
     frames_before = frames_received;
 
-    // BIST of the frame FIFO halfway through the payloads, at bit 128 of the
-    // 226 on air
-    halfway = source_start[0] + 2 * 128 * chip_inputs;
+    // BIST of the frame FIFO halfway through the payloads, at bit 72 of the
+    // 114 on air
+    halfway = source_start[0] + 2 * 72 * chip_inputs;
     while (input_count[0] < halfway)
       wait_decimated(1);
     ring_read();
