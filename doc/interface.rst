@@ -423,8 +423,8 @@ in which their CRC checks complete.
 The RSSI is a 16-bit unsigned exponential average of ``(I*I + Q*Q) >> 15``
 with a time constant of L = 32 decimated samples, I and Q being the 16-bit
 decimator outputs. Each decimated sample adds ``(power - rssi) >> 5``, an
-arithmetic shift, which rounds toward minus infinity. The offset is 16-bit two's complement in units of 1/64 FFT
-bin (4.6875 Hz). One bin is 300 Hz at the decimated rate of 153.6 kS/s, and
+arithmetic shift, which rounds toward minus infinity. The offset is 16-bit
+two's complement in units of 1/64 FFT bin (4.6875 Hz). One bin is 300 Hz at the decimated rate of 153.6 kS/s, and
 the search covers line-pair centres from -128 to +127 bins (-38.4 kHz to
 +38.1 kHz). A positive offset means the burst is above the nominal carrier.
 
