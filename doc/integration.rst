@@ -178,8 +178,8 @@ are not fitted.
      - 24
    * - ``line_spacing``
      - 64
-     - spacing in 300 Hz bins of the strongest pair of spectral lines of a
-       burst, even
+     - 512 / ``chip_len`` rounded, the spacing in 300 Hz bins of the two
+       spectral lines beside the carrier
      - 64
      - 64
    * - ``chip_len``
@@ -197,6 +197,46 @@ are not fitted.
      - trigger level, above the RSSI of the noise
      - 0x0100
      - 0x0100
+
+Other chip rates need their own ``line_spacing`` and a ``tone_step`` inside
+the range that the offset estimate serves. Other values are not supported.
+Below the range the line at the carrier can outweigh the pair the estimator
+looks for, and the estimate is then D/2 bins off. The nominal ``tone_step``
+gives a modulation index near 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``chip_len``
+     - Chip rate
+     - ``line_spacing``
+     - ``tone_step`` range
+     - Nominal ``tone_step``
+   * - 6
+     - 25.6 kchip/s
+     - 85
+     - 21 to 41
+     - 21
+   * - 7
+     - 21.94 kchip/s
+     - 73
+     - 18 to 35
+     - 18
+   * - 8
+     - 19.2 kchip/s
+     - 64
+     - 16 to 31
+     - 16
+   * - 9
+     - 17.07 kchip/s
+     - 57
+     - 14 to 27
+     - 14
+   * - 10
+     - 15.36 kchip/s
+     - 51
+     - 13 to 24
+     - 13
 
 The two tone spacings show why ``line_spacing`` is separate from
 ``tone_step``. At 19.2 kchip/s and a 19.2 kHz spacing the lines sit at the two

@@ -595,12 +595,17 @@ Writable fields
      - 16
      - RW
      - mark tone phase step per decimated sample in units of 2 pi / 256, space
-       is its negative
+       is its negative. The offset estimate serves a product
+       ``tone_step * chip_len`` from 126 to 248, which is 21 to 41 at
+       ``chip_len`` 6, 18 to 35 at 7, 16 to 31 at 8, 14 to 27 at 9 and 13 to
+       24 at 10. Other values are not supported
    * - 47:40
      - ``line_spacing``
      - 64
      - RW
-     - D, the spacing in bins between the two spectral lines of a burst, even
+     - D, the spacing in bins between the two spectral lines beside the
+       carrier, 512 / ``chip_len`` rounded to the nearest integer: 85, 73, 64,
+       57 and 51 for ``chip_len`` 6 to 10. Other values are not supported
    * - 51:48
      - ``chip_len``
      - 8

@@ -385,7 +385,8 @@ after ``rst_n``.
        space is its negative
    * - 47:40
      - ``line_spacing`` [64]
-     - D, the spacing in bins between the two spectral lines of a burst, even
+     - D, the spacing in bins between the two lines beside the carrier,
+       512 / ``chip_len`` rounded to the nearest integer
    * - 51:48
      - ``chip_len`` [8]
      - samples per chip, 6 to 10
@@ -620,12 +621,38 @@ scaled down by the pass's radix only if the previous pass's largest magnitude
 could overflow. The first pass reads the burst buffer oldest-first. The
 magnitude of each bin is ``max(|re|, |im|) + min(|re|, |im|) * 3/8``.
 
-A Manchester burst has two equal spectral lines D bins apart. The estimator
-searches every centre c from -128 to +127 bins for the largest
-``M[c - D/2] + M[c + D/2]``, interpolates each of the two lines from its
-neighbours, and reports the midpoint of the two interpolated lines as the
-offset. From a window's last write to the estimate takes at most 3,500 core
-cycles.
+The preamble's chips alternate, so its spectrum is a comb of lines 256 /
+``chip_len`` bins apart around the carrier. The two lines beside the carrier
+are equal and form the pair we look for, D = 512 / ``chip_len`` bins apart
+(85.3 bins at ``chip_len`` 6, 64 at 8, 51.2 at 10). Near a modulation index of
+1 the line at the carrier is stronger than either of them, and away from
+``chip_len`` 8 the lines fall between bins. A single bin can then lose up to
+36% of a line, which is enough for the carrier line and the second line on one
+side of it, also D apart, to win a sum of two bins. The estimator therefore
+measures each line over the two bins it falls between, as the larger plus half
+the smaller, which stays within about 5% of the line's amplitude wherever the
+line lies.
+
+``line_spacing`` gives D rounded to an integer, written D = 2h + o with o
+being 0 or 1. For a centre c the low line is measured over bins c - h - 1 and
+c - h, and the high line over bins c + h + o - 1 and c + h + o, so the two bin
+pairs are exactly D apart. The estimator searches every centre from -128 to
++127 bins for the largest sum of the two line powers, with the first centre
+winning a tie. Each line's peak is the larger of its two bins (the lower one
+if they are equal). A peak k moves toward its larger neighbour n by 64 M[n] /
+(M[k] + M[n]) in 1/64 bin, truncated (not at all if the neighbours are equal),
+and the offset is the midpoint of the two interpolated peaks, rounded toward
+minus infinity. From a window's last write to the estimate takes at most 3,500
+core cycles.
+
+The reference model gives the accuracy for bursts at a signal-to-noise ratio
+of 10 dB or more, offsets up to +-30 kHz and the settings of the integration
+notes (Configuration). The estimate is within 8/64 bin of the burst's offset
+at each ``chip_len``'s nominal ``tone_step``, and whenever the preamble fills
+the window (40 bits or more). Over the rest of the ``tone_step`` range
+(Fluke-RX interface, Writable fields) a 24-bit preamble leaves sync and data
+chips in the window, and the estimate is within 32/64 bin. Below the range the
+carrier line can win the pair, which puts the estimate D/2 bins away.
 
 NCO and rotator
 ~~~~~~~~~~~~~~~

@@ -57,12 +57,13 @@ def noise(rng, count, sigma):
     return sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
 
 
-def burst_window(rng, offset_hz, deviation_hz, snr_db, amplitude=4000.0, lead=None):
+def burst_window(rng, offset_hz, deviation_hz, snr_db, amplitude=4000.0, lead=None, chip_len=CHIP_LEN,
+                 preamble_bits=24):
     """512 decimated samples, oldest first, with a burst starting `lead` samples in."""
     if lead is None:
         lead = int(rng.integers(0, 2 * AVERAGE_LENGTH))
-    chips = manchester(frame_bits(rng))
-    burst = amplitude * cpfsk(chips, deviation_hz, offset_hz, rng.uniform(0, 2 * math.pi))
+    chips = manchester(frame_bits(rng, preamble_bits))
+    burst = amplitude * cpfsk(chips, deviation_hz, offset_hz, rng.uniform(0, 2 * math.pi), chip_len)
     sigma = amplitude / math.sqrt(2.0 * 10 ** (snr_db / 10.0))
     signal = noise(rng, POINTS, sigma)
     signal[lead:] += burst[:POINTS - lead]

@@ -12,6 +12,9 @@ HALF_SEARCH = 128
 TWIDDLE_BITS = 8
 TWIDDLE_ONE = 1 << TWIDDLE_BITS
 RADIX = [4, 4, 4, 4, 2]
+# The estimator serves tone_step * chip_len from 126 to 248, a modulation index of 0.98 to 1.94
+TONE_PRODUCT_MIN = 126
+TONE_PRODUCT_MAX = 248
 
 
 def sat16(value):
@@ -145,16 +148,33 @@ def transform(window):
     return images, shifts, magnitudes
 
 
+def line_power(older, newer):
+    """Power of a line lying between two adjacent bins, and whether the upper bin is the peak."""
+    larger = max(older, newer)
+    smaller = min(older, newer)
+    return larger + (smaller >> 1), newer > older
+
+
 def search(magnitudes, line_spacing):
-    half = (line_spacing & 0xFF) >> 1
+    """Centre of the strongest line pair and the peak bin of each line.
+
+    The low line of centre c lies in bins c - h - 1 and c - h, the high line in
+    c + h + odd - 1 and c + h + odd, with D = 2h + odd, so the two windows are
+    exactly D bins apart.
+    """
+    spacing = line_spacing & 0xFF
+    half = spacing >> 1
+    odd = spacing & 1
     best_sum = -1
-    best_centre = 0
+    best = (0, 0, 0)
     for centre in range(-HALF_SEARCH, HALF_SEARCH):
-        total = magnitudes[(centre - half) % POINTS] + magnitudes[(centre + half) % POINTS]
-        if total > best_sum:
-            best_sum = total
-            best_centre = centre
-    return best_centre, half
+        low, low_upper = line_power(magnitudes[(centre - half - 1) % POINTS], magnitudes[(centre - half) % POINTS])
+        high, high_upper = line_power(magnitudes[(centre + half + odd - 1) % POINTS],
+                                      magnitudes[(centre + half + odd) % POINTS])
+        if low + high > best_sum:
+            best_sum = low + high
+            best = (centre, centre - half - 1 + low_upper, centre + half + odd - 1 + high_upper)
+    return best
 
 
 def interpolate(magnitudes, k):
@@ -169,15 +189,16 @@ def interpolate(magnitudes, k):
 
 
 def estimate(window, line_spacing):
-    """Offset in 1/64 bin and the intermediate results."""
+    """Offset in 1/64 bin, the midpoint of the two interpolated lines, and the intermediate results."""
     images, shifts, magnitudes = transform(window)
-    centre, half = search(magnitudes, line_spacing)
-    low = interpolate(magnitudes, centre - half)
-    high = interpolate(magnitudes, centre + half)
-    offset = centre * 64 + ((low + high) >> 1)
+    centre, low_bin, high_bin = search(magnitudes, line_spacing)
+    low = interpolate(magnitudes, low_bin)
+    high = interpolate(magnitudes, high_bin)
+    offset = 32 * (low_bin + high_bin) + ((low + high) >> 1)
     offset = max(-32768, min(32767, offset))
-    return {"offset": offset, "centre": centre, "low_delta": low, "high_delta": high,
-            "shifts": shifts, "magnitudes": magnitudes, "images": images}
+    return {"offset": offset, "centre": centre, "low_bin": low_bin, "high_bin": high_bin,
+            "low_delta": low, "high_delta": high, "shifts": shifts, "magnitudes": magnitudes,
+            "images": images}
 
 
 def read_window(path):
@@ -194,24 +215,40 @@ def read_window(path):
     return samples
 
 
+def line_spacing_for(chip_len):
+    """The preamble's lines lie 512 / chip_len bins apart."""
+    return int(math.floor(POINTS / chip_len + 0.5))
+
+
 def accuracy(args):
+    """Wrong line pairs and estimate error over offsets, for each chip_len at the ends of its tone_step range."""
     sys.path.insert(0, __file__.rsplit("/", 1)[0])
     import acq
     import numpy as np
     rng = np.random.default_rng(args.seed)
-    cases = [("19.2 kHz spacing, D 64", 9600.0, 64), ("28.8 kHz spacing, D %d" % args.wide_d, 14400.0, args.wide_d)]
-    print("case                      SNR dB  offsets  worst err Hz  rms err Hz")
-    for name, deviation, spacing in cases:
-        for snr_db in args.snr:
-            errors = []
-            for trial in range(args.trials):
-                offset_hz = rng.uniform(-30000.0, 30000.0)
-                window = acq.burst_window(rng, offset_hz, deviation, snr_db)
-                result = estimate(window, spacing)
-                errors.append(result["offset"] * 300.0 / 64.0 - offset_hz)
-            errors = np.array(errors)
-            print("%-26s %6.1f  %7d  %12.1f  %10.1f" % (name, snr_db, args.trials,
-                                                      np.max(np.abs(errors)), np.sqrt(np.mean(errors ** 2))))
+    print("chip_len  tone_step  D    SNR dB  preamble  offsets  wrong pair  worst err /64 bin  rms err /64 bin")
+    for chip_len in args.chip_len:
+        spacing = line_spacing_for(chip_len)
+        steps = args.tone_step or sorted({-(-TONE_PRODUCT_MIN // chip_len), TONE_PRODUCT_MAX // chip_len})
+        for tone_step in steps:
+            for snr_db in args.snr:
+                for preamble in args.preamble:
+                    errors = []
+                    wrong = 0
+                    for trial in range(args.trials):
+                        offset_hz = rng.uniform(-args.range, args.range)
+                        window = acq.burst_window(rng, offset_hz, tone_step * 600.0, snr_db,
+                                                  lead=int(rng.integers(20, 40)), chip_len=chip_len,
+                                                  preamble_bits=preamble)
+                        error = estimate(window, spacing)["offset"] - offset_hz / 300.0 * 64
+                        if abs(error) > 192:
+                            wrong += 1
+                        else:
+                            errors.append(error)
+                    errors = np.array(errors) if errors else np.zeros(1)
+                    print("%8d  %9d  %3d  %6.1f  %8d  %7d  %10d  %17.1f  %15.1f" % (
+                        chip_len, tone_step, spacing, snr_db, preamble, args.trials, wrong,
+                        np.max(np.abs(errors)), np.sqrt(np.mean(errors ** 2))))
 
 
 def write_rom(path):
@@ -263,8 +300,11 @@ def main():
     parser.add_argument("--accuracy", action="store_true", help="estimate error on synthetic bursts")
     parser.add_argument("--trials", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--snr", type=float, nargs="+", default=[20.0, 10.0, 3.0])
-    parser.add_argument("--wide-d", type=int, default=64)
+    parser.add_argument("--snr", type=float, nargs="+", default=[20.0, 10.0])
+    parser.add_argument("--chip-len", type=int, nargs="+", default=[6, 7, 8, 9, 10])
+    parser.add_argument("--tone-step", type=int, nargs="+", help="default: the ends of the served range")
+    parser.add_argument("--preamble", type=int, nargs="+", default=[24, 40], help="preamble bits")
+    parser.add_argument("--range", type=float, default=30000.0, help="offsets up to this, in Hz")
     parser.add_argument("--sweep", action="store_true", help="estimate error against offset")
     parser.add_argument("--rom", help="write the cosine table as Verilog")
     args = parser.parse_args()
@@ -278,8 +318,9 @@ def main():
         sweep(args)
         return
     result = estimate(read_window(args.window), args.line_spacing)
-    print("centre %d low %d high %d shifts %s offset %d" % (result["centre"], result["low_delta"],
-                                                          result["high_delta"], result["shifts"], result["offset"]))
+    print("centre %d lines %d%+d and %d%+d (1/64 bin) shifts %s offset %d" % (
+        result["centre"], result["low_bin"], result["low_delta"], result["high_bin"], result["high_delta"],
+        result["shifts"], result["offset"]))
 
 
 if __name__ == "__main__":

@@ -3,8 +3,9 @@
 // radix-4 passes and one radix-2 pass run between u_mem_a and u_mem_b with block floating
 // point, one sample a cycle through a butterfly that adds leg pairs as they arrive and
 // issues its four outputs serially. The last pass leaves bin magnitudes in u_mem_a in natural
-// order, and the search takes the centre whose two lines, D bins apart, sum highest,
-// interpolates both lines from their neighbours and reports the midpoint in 1/64 bin.
+// order. The search takes the centre whose two lines, D bins apart, sum highest, where a line
+// counts the larger of the two bins it falls between plus half the smaller. It interpolates
+// both lines around their peak bins and reports the midpoint in 1/64 bin.
 module fft #(
     parameter N = 4
 ) (
@@ -74,7 +75,9 @@ module fft #(
     reg [1:0]  shift;
     reg        overflow;
     reg [8:0]  base;
-    reg [6:0]  half;
+    reg [8:0]  low_edge;
+    reg [8:0]  high_edge;
+    reg        spacing_odd;
     reg [15:0] latency;
 
     wire running = (phase != P_IDLE);
@@ -496,38 +499,64 @@ module fft #(
         wr_data <= last_pass ? {16'd0, magnitude} : {z_re, z_im};
     end
 
-    // Line search over centres -128 to 127, two reads a centre, three cycles to the data
-    reg       s_reading;
-    reg [8:0] s_index;
+    // Line search. With D = 2h + odd, the low line of centre c lies in bins c - h - 1 and c - h,
+    // the high line in c + h + odd - 1 and c + h + odd. Each centre reads the upper bin of both
+    // windows and takes the lower one from the centre before, so the reads start at centre -129.
+    reg              s_reading;
+    reg              s_side;
+    reg signed [8:0] s_centre;
 
-    wire signed [7:0] s_centre  = {~s_index[8], s_index[7:1]};
-    wire [8:0]        s_centre9 = {s_centre[7], s_centre};
-    wire [8:0]        s_addr    = s_index[0] ? (s_centre9 + {2'b00, half}) : (s_centre9 - {2'b00, half});
-    wire              s_read    = (phase == P_SEARCH) & s_reading;
+    wire [8:0] s_addr = s_centre + (s_side ? high_edge : low_edge) + 9'd1;
+    wire       s_read = (phase == P_SEARCH) & s_reading;
 
-    reg [2:0]        s_pending;
-    reg [2:0]        s_line;
-    reg [15:0]       m_low;
-    reg [16:0]       best_sum;
-    reg signed [7:0] best_centre;
-    reg signed [7:0] s_result;
+    reg [4:0]        s_pending;
+    reg [4:0]        s_line;
+    reg [15:0]       s_newest;
+    reg [15:0]       s_other;
+    reg [15:0]       s_older;
+    reg [17:0]       best_sum;
+    reg signed [8:0] best_centre;
+    reg              best_low_upper;
+    reg              best_high_upper;
+    reg signed [8:0] s_result;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s_pending <= 3'b000;
+            s_pending <= 5'b00000;
         end else begin
-            s_pending <= {s_pending[1:0], s_read};
+            s_pending <= {s_pending[3:0], s_read};
         end
     end
 
-    // The high line's read follows the low line's, so m_low holds the low line on its return
+    // The reads alternate between the lines, so s_older holds the same line's lower bin
     always @(posedge clk) begin
-        s_line <= {s_line[1:0], s_index[0]};
-        m_low  <= dout_a[15:0];
+        s_line   <= {s_line[3:0], s_side};
+        s_newest <= dout_a[15:0];
+        s_other  <= s_newest;
+        s_older  <= s_other;
     end
 
-    wire        s_high = s_pending[2] & s_line[2];
-    wire [16:0] s_sum  = {1'b0, m_low} + {1'b0, dout_a[15:0]};
+    // Line power
+    wire        s_upper   = (s_newest > s_older);
+    wire [15:0] s_larger  = s_upper ? s_newest : s_older;
+    wire [15:0] s_smaller = s_upper ? s_older : s_newest;
+
+    reg [16:0] line_power;
+    reg [16:0] line_power_low;
+    reg        line_upper;
+    reg        line_upper_low;
+
+    always @(posedge clk) begin
+        line_power     <= {1'b0, s_larger} + {2'b00, s_smaller[15:1]};
+        line_upper     <= s_upper;
+        line_power_low <= line_power;
+        line_upper_low <= line_upper;
+    end
+
+    // The pair of centre -129 holds a stale lower bin and is not scored
+    wire        s_high   = s_pending[4] & s_line[4];
+    wire        s_scored = s_high & (s_result != -9'sd129);
+    wire [17:0] s_sum    = {1'b0, line_power_low} + {1'b0, line_power};
 
     // Interpolation of one line, then the other, on a step count. Steps 0 to 2 read bins
     // k - 1, k + 1 and k, whose data arrive in steps 3 to 5, and steps 6 to 12 divide
@@ -541,8 +570,9 @@ module fft #(
     reg              d_zero;
     reg signed [7:0] delta_low;
 
-    wire [8:0] i_centre = {best_centre[7], best_centre};
-    wire [8:0] i_bin    = i_line ? (i_centre + {2'b00, half}) : (i_centre - {2'b00, half});
+    wire [8:0] i_edge   = i_line ? high_edge : low_edge;
+    wire       i_upper  = i_line ? best_high_upper : best_low_upper;
+    wire [8:0] i_bin    = best_centre + i_edge + {8'd0, i_upper};
     wire [8:0] i_addr   = (i_step == 4'd0) ? (i_bin - 9'd1) : ((i_step == 4'd1) ? (i_bin + 9'd1) : i_bin);
     wire       i_read   = (phase == P_INTERP) & (i_step < 4'd3);
 
@@ -552,8 +582,12 @@ module fft #(
 
     wire signed [7:0]  d_result   = d_zero ? 8'sd0 : (d_negative ? -{1'b0, d_quotient} : {1'b0, d_quotient});
     wire signed [8:0]  delta_sum  = delta_low + d_result;
-    wire signed [15:0] centre_q6  = {{2{best_centre[7]}}, best_centre, 6'd0};
     wire signed [15:0] delta_half = {{8{delta_sum[8]}}, delta_sum[8:1]};
+
+    // Sum of the two peak bins, 2c + odd - 2 plus the upper flags, so the midpoint is 32 times it
+    wire signed [9:0]  peak_sum   = {best_centre, 1'b0} + {9'd0, spacing_odd} + {9'd0, best_low_upper}
+                                  + {9'd0, best_high_upper} - 10'sd2;
+    wire signed [15:0] peak_q6    = {peak_sum[9], peak_sum, 5'd0};
 
     // Sequencer
     always @(posedge clk or negedge rst_n) begin
@@ -564,17 +598,22 @@ module fft #(
             shift       <= 2'd0;
             overflow    <= 1'b0;
             base        <= 9'd0;
-            half        <= 7'd0;
+            low_edge    <= 9'd0;
+            high_edge   <= 9'd0;
+            spacing_odd <= 1'b0;
             rd_ch       <= 2'd0;
             reading     <= 1'b0;
             rd_index    <= 9'd0;
             wr_count    <= 10'd0;
             drain       <= 3'd0;
             s_reading   <= 1'b0;
-            s_index     <= 9'd0;
-            s_result    <= -8'sd128;
-            best_sum    <= 17'd0;
-            best_centre <= -8'sd128;
+            s_side      <= 1'b0;
+            s_centre    <= -9'sd129;
+            s_result    <= -9'sd129;
+            best_sum    <= 18'd0;
+            best_centre <= -9'sd128;
+            best_low_upper  <= 1'b0;
+            best_high_upper <= 1'b0;
             i_line      <= 1'b0;
             i_step      <= 4'd0;
             d_rem       <= 18'd0;
@@ -603,13 +642,17 @@ module fft #(
                 shift    <= 2'd2;
                 overflow <= 1'b0;
                 base     <= grant_ptr + 9'd1;
-                half     <= cfg_line_spacing[7:1];
                 rd_ch    <= gnt_ch;
                 reading  <= 1'b1;
                 rd_index <= 9'd0;
                 wr_count <= 10'd0;
                 drain    <= 3'd0;
                 latency  <= 16'd2;
+
+                // Lower bin of each line window from the centre, -h - 1 and h + odd - 1
+                low_edge    <= ~{2'b00, cfg_line_spacing[7:1]};
+                high_edge   <= {2'b00, cfg_line_spacing[7:1]} - {8'd0, ~cfg_line_spacing[0]};
+                spacing_odd <= cfg_line_spacing[0];
             end
 
             // Passes
@@ -637,10 +680,13 @@ module fft #(
                     if (last_pass) begin
                         phase       <= P_SEARCH;
                         s_reading   <= 1'b1;
-                        s_index     <= 9'd0;
-                        s_result    <= -8'sd128;
-                        best_sum    <= 17'd0;
-                        best_centre <= -8'sd128;
+                        s_side      <= 1'b0;
+                        s_centre    <= -9'sd129;
+                        s_result    <= -9'sd129;
+                        best_sum    <= 18'd0;
+                        best_centre <= -9'sd128;
+                        best_low_upper  <= 1'b0;
+                        best_high_upper <= 1'b0;
                     end else begin
                         stage    <= stage + 3'd1;
                         reading  <= 1'b1;
@@ -658,23 +704,30 @@ module fft #(
 
             // Search
             if (s_read) begin
-                s_index <= s_index + 9'd1;
-                if (s_index == 9'd511) begin
-                    s_reading <= 1'b0;
+                s_side <= ~s_side;
+                if (s_side) begin
+                    s_centre <= s_centre + 9'sd1;
+                    if (s_centre == 9'sd127) begin
+                        s_reading <= 1'b0;
+                    end
                 end
             end
 
             if (s_high) begin
-                s_result <= s_result + 8'sd1;
-                if (s_sum > best_sum) begin
-                    best_sum    <= s_sum;
-                    best_centre <= s_result;
-                end
+                s_result <= s_result + 9'sd1;
             end
 
+            if (s_scored & (s_sum > best_sum)) begin
+                best_sum        <= s_sum;
+                best_centre     <= s_result;
+                best_low_upper  <= line_upper_low;
+                best_high_upper <= line_upper;
+            end
+
+            // The last pair is scored in the fifth cycle after its read
             if ((phase == P_SEARCH) & ~s_reading) begin
                 drain <= drain + 3'd1;
-                if (drain == 3'd3) begin
+                if (drain == 3'd4) begin
                     drain  <= 3'd0;
                     phase  <= P_INTERP;
                     i_line <= 1'b0;
@@ -728,7 +781,7 @@ module fft #(
                 phase   <= P_IDLE;
                 done    <= 1'b1;
                 done_ch <= rd_ch;
-                offset  <= centre_q6 + delta_half;
+                offset  <= peak_q6 + delta_half;
                 count   <= count + 8'd1;
                 if (latency > latency_max) begin
                     latency_max <= latency;

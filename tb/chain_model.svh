@@ -241,11 +241,26 @@ function automatic int interpolate(input int k);
   return 0;
 endfunction
 
-// Offset estimate in 1/64 bin of the window whose newest sample is `last`
+// Power of a line between two adjacent bins: the larger plus half the smaller
+function automatic int line_power(input int older, input int newer);
+  if (newer > older)
+    return newer + (older >> 1);
+  return older + (newer >> 1);
+endfunction
+
+// Offset estimate in 1/64 bin of the window whose newest sample is `last`. With
+// D = 2h + odd, the low line of centre c lies in bins c - h - 1 and c - h and the
+// high line in c + h + odd - 1 and c + h + odd. The centre with the largest sum of
+// the two line powers wins, and the estimate is the midpoint of the two lines,
+// each interpolated around its larger bin.
 function automatic int model_offset(input int ch, input int last, input int line_spacing);
   int half;
+  int odd;
+  int low_bin;
+  int high_bin;
   int best_sum;
-  int best_centre;
+  int best_low;
+  int best_high;
   int total;
   int offset;
 
@@ -256,16 +271,22 @@ function automatic int model_offset(input int ch, input int last, input int line
   fft_transform();
 
   half = (line_spacing & 255) >> 1;
+  odd = line_spacing & 1;
   best_sum = -1;
-  best_centre = 0;
+  best_low = 0;
+  best_high = 0;
   for (int centre = -128; centre < 128; centre++) begin
-    total = fft_mag[(centre - half) & 511] + fft_mag[(centre + half) & 511];
+    low_bin = centre - half - 1;
+    high_bin = centre + half + odd - 1;
+    total = line_power(fft_mag[low_bin & 511], fft_mag[(low_bin + 1) & 511])
+          + line_power(fft_mag[high_bin & 511], fft_mag[(high_bin + 1) & 511]);
     if (total > best_sum) begin
       best_sum = total;
-      best_centre = centre;
+      best_low = fft_mag[(low_bin + 1) & 511] > fft_mag[low_bin & 511] ? low_bin + 1 : low_bin;
+      best_high = fft_mag[(high_bin + 1) & 511] > fft_mag[high_bin & 511] ? high_bin + 1 : high_bin;
     end
   end
-  offset = best_centre * 64 + ((interpolate(best_centre - half) + interpolate(best_centre + half)) >>> 1);
+  offset = 32 * (best_low + best_high) + ((interpolate(best_low) + interpolate(best_high)) >>> 1);
   return saturate16(offset);
 endfunction
 

@@ -717,7 +717,7 @@ module fluke_rx_tb;
     // trigger waits for the buffer to fill.
     set_config(F_CHIP_LEN, 4, 6);
     set_config(F_TONE_STEP, 8, 21);
-    set_config(F_LINE_SPACING, 8, 84);
+    set_config(F_LINE_SPACING, 8, 85);
     set_config(F_SYNC_WORD, 16, 16'hB38F);
     ring_write();
     chip_inputs = 6 * 16;
@@ -913,6 +913,7 @@ module fluke_rx_tb;
     case (test)
       "virus":    watchdog_ns = 12.0e6;
       "recovery": watchdog_ns = 40.0e6;
+      "chip_len": watchdog_ns = 70.0e6;
       "shift":    watchdog_ns = 2.0e6;
       default:    watchdog_ns = 20.0e6;
     endcase

@@ -11,7 +11,8 @@ module fft_tb;
     always #4.237 clk = ~clk;
 
     reg [31:0] stream [0:PRELOAD + TRAILING];
-    reg [31:0] reference [0:513];
+    reg [31:0] reference [0:515];
+    integer    error;
 
     reg         wr_valid = 1'b0;
     reg  [31:0] wr_data = 32'd0;
@@ -221,6 +222,20 @@ module fft_tb;
                 $display("FAIL offset %0d, model %0d", $signed(offset), $signed(reference[1][15:0]));
                 errors = errors + 1;
             end
+
+            // Accuracy against the burst's own offset, where the case has a burst
+            if ($isunknown(reference[515])) begin
+                $display("FAIL expect file without the burst offset");
+                errors = errors + 1;
+            end else if (reference[515] != 0) begin
+                error = $signed(offset) - $signed(reference[514][15:0]);
+                if (error > $signed(reference[515]) || error < -$signed(reference[515])) begin
+                    $display("FAIL offset %0d, burst at %0d, more than %0d/64 bin away", $signed(offset),
+                             $signed(reference[514][15:0]), reference[515]);
+                    errors = errors + 1;
+                end
+            end
+
             if (latency_max != done_cycle - grant_cycle) begin
                 $display("FAIL latency_max %0d, measured %0d", latency_max, done_cycle - grant_cycle);
                 errors = errors + 1;

@@ -29,21 +29,36 @@ def write_words(path, words):
             handle.write("%08x\n" % (word & 0xFFFFFFFF))
 
 
-def fft_case(name, stream, line_spacing):
+# Accuracy of the estimate that the specification states, in 1/64 bin: at the nominal tone_step
+# or with a preamble that fills the window, and elsewhere in the tone_step range
+NOMINAL_ACCURACY = 8
+RANGE_ACCURACY = 32
+
+
+def fft_case(name, stream, line_spacing, offset_hz=None, accuracy=NOMINAL_ACCURACY):
+    """The expect file holds D, the model's offset, the magnitudes, then the burst's offset and
+    the accuracy that the estimate must meet, or two zeros for a case without a burst."""
     window = stream[PRELOAD - 511:PRELOAD + 1]
     result = fft.estimate(window, line_spacing)
     write_words(os.path.join(CASES, "fft_%s_stream.hex" % name), [acq.to_word(s) for s in stream])
-    expect = [line_spacing, result["offset"] & 0xFFFF] + result["magnitudes"]
+    truth = [0, 0]
+    if offset_hz is not None:
+        true_offset = int(round(offset_hz / 300.0 * 64))
+        if abs(result["offset"] - true_offset) > accuracy:
+            sys.exit("fft_%s: model offset %d, burst at %d" % (name, result["offset"], true_offset))
+        truth = [true_offset & 0xFFFF, accuracy]
+    expect = [line_spacing, result["offset"] & 0xFFFF] + result["magnitudes"] + truth
     write_words(os.path.join(CASES, "fft_%s_expect.hex" % name), expect)
     print("fft_%-14s D %3d offset %6d (%8.1f Hz) centre %4d shifts %s" % (
         name, line_spacing, result["offset"], result["offset"] * 300.0 / 64, result["centre"], result["shifts"]))
 
 
-def burst_stream(rng, offset_hz, deviation_hz, snr_db, amplitude=4000.0):
+def burst_stream(rng, offset_hz, deviation_hz, snr_db, amplitude=4000.0, chip_len=acq.CHIP_LEN,
+                 preamble_bits=24):
     total = PRELOAD + 1 + TRAILING
     lead = PRELOAD - 511 + int(rng.integers(0, 32))
-    chips = acq.manchester(acq.frame_bits(rng))
-    burst = amplitude * acq.cpfsk(chips, deviation_hz, offset_hz, rng.uniform(0, 2 * math.pi))
+    chips = acq.manchester(acq.frame_bits(rng, preamble_bits))
+    burst = amplitude * acq.cpfsk(chips, deviation_hz, offset_hz, rng.uniform(0, 2 * math.pi), chip_len)
     sigma = amplitude / math.sqrt(2.0 * 10 ** (snr_db / 10.0))
     signal = acq.noise(rng, total, sigma)
     signal[lead:] += burst[:total - lead]
@@ -94,6 +109,17 @@ def acq_case(name, bursts, rng):
         write_words(os.path.join(CASES, "acq_%s_ch%d_expect.hex" % (name, channel)), words)
 
 
+CHIP_LEN_CASES = [
+    ("chip6", 6, 21, -13400.0),
+    ("chip7", 7, 18, 3500.0),
+    ("chip9", 9, 16, -6400.0),
+    ("chip10", 10, 16, 13900.0),
+    ("chip6wide", 6, 41, 10030.0),
+    ("chip10narrow", 10, 13, 13400.0),
+    ("chip9narrow", 9, 14, 4100.0),
+]
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(7)
@@ -101,15 +127,22 @@ def main():
     acq_case("all", [(700, -21000.0), (702, 4000.0), (705, 17500.0), (707, -3000.0)], rng)
     acq_case("reset", [(100, 11000.0), (None, 0.0), (None, 0.0), (None, 0.0)], rng)
     rng = np.random.default_rng(2024)
-    fft_case("pos19", burst_stream(rng, 12345.0, 9600.0, 15.0), 64)
-    fft_case("neg19", burst_stream(rng, -27100.0, 9600.0, 10.0), 64)
-    fft_case("neg28", burst_stream(rng, -18000.0, 14400.0, 15.0), 64)
+    fft_case("pos19", burst_stream(rng, 12345.0, 9600.0, 15.0), 64, 12345.0)
+    fft_case("neg19", burst_stream(rng, -27100.0, 9600.0, 10.0), 64, -27100.0)
+    fft_case("neg28", burst_stream(rng, -18000.0, 14400.0, 15.0), 64, -18000.0, RANGE_ACCURACY)
     fft_case("wide28", burst_stream(rng, 29500.0, 14400.0, 15.0), 128)
     full = [(int(i), int(q)) for i, q in rng.integers(-32768, 32768, (PRELOAD + 1 + TRAILING, 2))]
     fft_case("fullscale", full, 64)
     tone = acq.quantize(32000.0 * np.exp(2j * math.pi * 37.25 * np.arange(PRELOAD + 1 + TRAILING) / 512))
     fft_case("loudtone", tone, 2)
     fft_case("silent", [(0, 0)] * (PRELOAD + 1 + TRAILING), 64)
+
+    # 40-bit preambles away from chip_len 8, where the lines fall between bins, at the ends of
+    # the tone_step range and at offsets where a pair of single bins picks the carrier line
+    rng = np.random.default_rng(612)
+    for name, chip_len, tone_step, offset_hz in CHIP_LEN_CASES:
+        stream = burst_stream(rng, offset_hz, tone_step * 600.0, 15.0, chip_len=chip_len, preamble_bits=40)
+        fft_case(name, stream, fft.line_spacing_for(chip_len), offset_hz)
 
 
 if __name__ == "__main__":

@@ -16,7 +16,8 @@ RTL = ["rtl/acq_ctrl.v", "rtl/acq_rssi.v", "rtl/fft.v", "rtl/fft_cmul.v", "rtl/f
 MODELS = [os.path.join(SRAM, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
           os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
 
-FFT_CASES = ["pos19", "neg19", "neg28", "wide28", "fullscale", "loudtone", "silent"]
+FFT_CASES = ["pos19", "neg19", "neg28", "wide28", "fullscale", "loudtone", "silent",
+             "chip6", "chip7", "chip9", "chip10", "chip6wide", "chip10narrow", "chip9narrow"]
 ACQ_RUNS = [
     "+case=single",
     "+case=all",
