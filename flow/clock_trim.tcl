@@ -179,12 +179,186 @@ proc trim_group_pins {mode leaves group} {
   return $pins
 }
 
+# Leaf clock pins below a net, through buffers, inverters and clock gates. A
+# clock mux below it is not followed, since in the shift mode the divider and
+# out_ready muxes select their own shift clock.
+proc trim_tree_pins {net} {
+  set pins {}
+  if {$net eq "NULL"} { return $pins }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend pins {*}[trim_tree_pins [[$inst findITerm X] getNet]]
+    } elseif {[regexp {^sg13g2_inv} $master]} {
+      lappend pins {*}[trim_tree_pins [[$inst findITerm Y] getNet]]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      if {$pin eq "CLK"} { lappend pins {*}[trim_tree_pins [[$inst findITerm GCLK] getNet]] }
+    } elseif {![regexp {^sg13g2_(mux2|antenna)} $master]} {
+      set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+      if {$sta_pin ne "NULL"} { lappend pins $sta_pin }
+    }
+  }
+  return $pins
+}
+
+proc trim_pins_span {pins} {
+  set values {}
+  foreach pin $pins {
+    set figure [trim_insertion $pin]
+    if {[llength $figure]} { lappend values [list [lindex $figure 0] $pin] }
+  }
+  return [trim_span $values]
+}
+
+proc trim_group_span {mode leaves} {
+  sta::find_timing 0
+  return [trim_span [dict get [trim_arrivals $mode $leaves] clk_core]]
+}
+
+# Test clock mux branches in the shift mode
+# The sample, ring and port trees reach the shift clock through their muxes'
+# shift inputs (A1), which the tree stage balanced on mean latency at
+# placement. On the routed layout of 0278d81 the ring tree's earliest leaves
+# came 0.67 ns before the latest core leaf. A buffer added on a mux's A1 pin,
+# or the pin moved up the chain of balance buffers that feeds it, delays or
+# advances that whole tree in the shift mode alone, since the functional mode
+# selects A0. A step is kept only where it lowers the group's skew without
+# raising its latest leaf.
+set trim_mux_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+proc trim_mux_branches {mode leaves report} {
+  global trim_mux_cells
+  set block [ord::get_db_block]
+  set trees {}
+  foreach mux {u_port_mux u_smp_mux u_ring_mux} {
+    set inst [$block findInst u_core.u_clk_rst.$mux.u_mux]
+    if {$inst eq "NULL"} {
+      puts $report "    $mux: no mux instance, skipped"
+      continue
+    }
+    dict set trees $mux [list $inst [trim_tree_pins [[$inst findITerm X] getNet]]]
+  }
+  set edits 0
+  for {set step 0} {$step < 6} {incr step} {
+    lassign [trim_group_span $mode $leaves] early late
+    set skew [expr {$late - $early}]
+    set spans {}
+    dict for {mux entry} $trees {
+      dict set spans $mux [trim_pins_span [lindex $entry 1]]
+      puts $report [format "    %s tree: %d leaves %.4f-%.4f ns, group %.4f-%.4f ns" $mux \
+        [llength [lindex $entry 1]] {*}[dict get $spans $mux] $early $late]
+    }
+
+    # The tree that holds the group's earliest leaf gets a buffer on its
+    # shift input, of the size that gives the lowest skew and, among equal
+    # ones, lifts the tree the most while it stays 0.03 ns below the latest
+    # leaf
+    set chosen ""
+    dict for {mux span} $spans {
+      lassign $span low high
+      if {$low <= $early + 0.005 && $high < $late - 0.03} { set chosen $mux }
+    }
+    if {$chosen ne ""} {
+      lassign [dict get $trees $chosen] inst tree
+      set shift_pin [$inst findITerm A1]
+      set source [$shift_pin getNet]
+      set sta_pin [sta::find_pin [$inst getName]/A1]
+      set buffer [insert_buffer -buffer_cell [lindex $trim_mux_cells 0] -net [get_nets -of_objects $sta_pin] \
+        -load_pins $sta_pin -buffer_name clk_shift_balance -net_name clk_shift_balance_net]
+      set added [$block findInst [get_full_name $buffer]]
+      $added setLocation {*}[$inst getLocation]
+      $added setPlacementStatus PLACED
+      set best ""
+      set best_skew $skew
+      set best_low 0.0
+      foreach size $trim_mux_cells {
+        replace_cell [$added getName] $size
+        lassign [trim_group_span $mode $leaves] new_early new_late
+        lassign [trim_pins_span $tree] low high
+        set new_skew [expr {$new_late - $new_early}]
+        puts $report [format "      %s on %s/A1: tree %.4f-%.4f ns, group %.4f-%.4f ns" $size $chosen $low $high $new_early $new_late]
+        if {$new_late > $late || $high >= $late - 0.03 || $new_skew >= $skew - 0.005} continue
+        if {$best eq "" || $new_skew < $best_skew - 0.005 || ($new_skew < $best_skew + 0.005 && $low > $best_low)} {
+          set best $size
+          set best_skew $new_skew
+          set best_low $low
+        }
+      }
+      if {$best eq ""} {
+        set added_net [[$added findITerm X] getNet]
+        $shift_pin disconnect
+        $shift_pin connect $source
+        odb::dbInst_destroy $added
+        odb::dbNet_destroy $added_net
+        sta::find_timing 0
+        puts $report "    $chosen: no buffer on the shift input lowers the skew"
+        break
+      }
+      replace_cell [$added getName] $best
+      puts $report [format "    %s: %s added on the shift input, skew %.4f ns" $chosen $best $best_skew]
+      incr edits
+      continue
+    }
+
+    # The tree that holds the latest leaf has its shift input moved one
+    # balance buffer up its chain
+    dict for {mux span} $spans {
+      lassign $span low high
+      if {$high >= $late - 0.005 && $low > $early + 0.02} { set chosen $mux }
+    }
+    if {$chosen eq ""} break
+    lassign [dict get $trees $chosen] inst tree
+    set shift_pin [$inst findITerm A1]
+    set driver NULL
+    foreach iterm [[$shift_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![regexp {^clk_(core|shift)_balance} [[$driver getInst] getName]]} {
+      puts $report "    $chosen: no balance buffer ahead of the shift input"
+      break
+    }
+    set source [$shift_pin getNet]
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    $shift_pin disconnect
+    $shift_pin connect $upstream
+    lassign [trim_group_span $mode $leaves] new_early new_late
+    puts $report [format "      %s/A1 on %s: group %.4f-%.4f ns" $chosen [$upstream getName] $new_early $new_late]
+    if {$new_late - $new_early < $skew - 0.005 && $new_late <= $late} {
+      puts $report "    $chosen: shift input moved ahead of [[$driver getInst] getName]"
+      set loads 0
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads == 0} {
+        # A balance buffer left without a load goes
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $source
+        sta::find_timing 0
+      }
+      incr edits
+      continue
+    }
+    $shift_pin disconnect
+    $shift_pin connect $source
+    sta::find_timing 0
+    puts $report "    $chosen: moving the shift input does not lower the skew"
+    break
+  }
+  return $edits
+}
+
 proc trim_clock_skew {mode report} {
   global skew_limit skew_target trim_slew_limit trim_buffers
   set leaves [trim_leaves $mode]
   set arrivals [trim_arrivals $mode $leaves]
   puts $report [format "clock skew trim in %s, target %.3f ns, limit %.3f ns" $mode $skew_target $skew_limit]
   set edits 0
+  if {$mode eq "shift"} {
+    incr edits [trim_mux_branches $mode $leaves $report]
+    set arrivals [trim_arrivals $mode $leaves]
+  }
   dict for {group items} $arrivals {
     lassign [trim_span $items] early late
     puts $report [format "  %-8s %5d leaves  early %.4f  late %.4f  skew %.4f ns (before)" \
