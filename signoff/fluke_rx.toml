@@ -134,3 +134,7 @@ name = "fifo_cleared_enable"
 patch = "tests/faults/fifo_cleared_enable.patch"
 command = "python3 scripts/soft_reset_paths.py build/soft_reset_paths_fault"
 says = "FAIL soft_reset_paths"
+
+[[fault]]
+patch = "tests/faults/line_single_bin.patch"
+fails = "bench:run/test=chip_len"

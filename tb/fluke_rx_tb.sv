@@ -914,7 +914,6 @@ module fluke_rx_tb;
       "virus":    watchdog_ns = 12.0e6;
       "recovery": watchdog_ns = 40.0e6;
       "flush":    watchdog_ns = 30.0e6;
-      "chip_len": watchdog_ns = 70.0e6;
       "shift":    watchdog_ns = 2.0e6;
       "search":   watchdog_ns = 30.0e6;
       default:    watchdog_ns = 20.0e6;

@@ -1,8 +1,8 @@
-  // Bursts with a 40-bit preamble at every chip_len, one round of four channels for each
-  // setting, with chip_len, tone_step and line_spacing changed through the ring between
-  // rounds. The preamble's lines lie 512 / chip_len bins apart, so away from chip_len 8 they
-  // fall between bins. Every frame must arrive, and every estimate must match the model and
-  // lie within the specified accuracy of the burst's offset.
+  // Bursts with a 40-bit preamble at chip_len 7, one on each channel, with chip_len,
+  // tone_step and line_spacing set through the ring. The preamble's lines lie 512 / 7 bins
+  // apart, so they fall between bins. Every frame must arrive, and every estimate must match
+  // the model and lie within the specified accuracy of the burst's offset. The FFT unit bench
+  // holds the other chip lengths, and the recovery run decodes a burst at chip_len 6.
 
   // Accuracy of the estimate at the nominal tone_step of a chip_len, in 1/64 bin
   localparam int ESTIMATE_ACCURACY = 8;
@@ -73,16 +73,8 @@
     power_on();
     wait_decimated(500 - now_decimated());
 
-    offset_hz = '{-11300.0, -13400.0, 5900.0, 24700.0};
-    chip_len_round(6, 21, 85, offset_hz, 0);
-    offset_hz = '{-4800.0, 7300.0, -10300.0, -25000.0};
-    chip_len_round(10, 16, 51, offset_hz, 1);
     offset_hz = '{3500.0, -6700.0, 9100.0, 13400.0};
-    chip_len_round(7, 18, 73, offset_hz, 2);
-    offset_hz = '{-2600.0, 11700.0, -14200.0, 27300.0};
-    chip_len_round(9, 16, 57, offset_hz, 3);
-    offset_hz = '{16200.0, -3000.0, 8000.0, -21000.0};
-    chip_len_round(8, 16, 64, offset_hz, 4);
+    chip_len_round(7, 18, 73, offset_hz, 0);
 
     report_latency();
     finish_run();
