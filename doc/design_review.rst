@@ -4,15 +4,17 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below is a case worked through the plan that fails, with the fix
 that the plan now carries and the test or run that covers it. Findings O1 to
-B5 come from that review, and R1 to R3 are further review cases found on a
-later reading of the plan. Every finding was fixed in the plan as stated.
+B5 come from that review, R1 to R3 are further review cases found on a
+later reading of the plan, and R4 was found in runs at chip lengths other
+than 8. Every finding was fixed in the plan as stated.
 
 The state gives what has run. Unless a row names another commit, the runs are
 those of ``make signoff`` on commit 4330239, whose RTL is the frozen RTL of
 commit ea7f7fd. A row is open where its run is missing or misses its target.
+"Pass on the RTL" means that the row's test passes on the repaired RTL in the
+bench and unit benches, which no ``make signoff`` run has covered yet.
 
-The top-level bench has five runs, named by their plus-argument, and all five
-pass in sign-off.
+The top-level bench has eleven runs, named by their plus-argument.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,24 @@ pass in sign-off.
    * - ``+test=shift``
      - the test mode at the shift clock, with the sample and ring trees on
        ``clk_core``, where setting the soft-reset bits must reset nothing
+   * - ``+test=estimate``
+     - four short tone pulses on a silent input, whose estimates decide the
+       line-pair search on the last bits of the transform
+   * - ``+test=tracking``
+     - weak bursts, two with unequal tones, decoded at the loop's largest gains
+   * - ``+test=search``
+     - chip-phase searches cut by a ``chip_len`` change, by BIST of a burst
+       buffer and by ``chan_enable``, each channel decoding a later burst
+   * - ``+test=chip_len``
+     - four bursts at ``chip_len`` 7 at offsets where a single-bin line
+       measure picks the carrier line
+   * - ``+test=disable``
+     - channels disabled at full load (no word counted) and enabled again
+       (filling until 512 new samples), then a burst on the enabled channel
+   * - ``+test=flush``
+     - BIST of the frame FIFO with a frame open on every channel, a core reset
+       with the port idle at a set divider phase, and a core reset in a BIST
+       run (``mbist_busy``)
 
 Across the runs ``core_reset`` is taken at byte positions 1, 2, 4 and the last
 byte of a frame, and bursts arrive at each of the eight chip phases. The unit
@@ -265,11 +285,27 @@ ring and MBIST, 18).
        +-9.6 and +-19.2 kHz (amplitudes 0.38 and 0.27). The strongest bin is
        +32, the search compares -64 and +128, picks -64 and reports -4.8 kHz.
      - medium
-     - The estimator searches every centre c for the largest
-       M[c - D/2] + M[c + D/2], with D the spacing of the line pair in the
-       ring register ``line_spacing``, separate from ``tone_step``.
+     - The estimator searches every centre c for the largest sum of the two
+       line powers D bins apart, with D the spacing of the line pair in the
+       ring register ``line_spacing``, separate from ``tone_step``. Each line
+       is measured over two bins (R4).
      - acq FFT unit bench at 28.8 kHz tone spacing with D = 64
-     - pass
+     - pass on the RTL
+   * - R4
+     - The preamble's lines lie 512 / ``chip_len`` bins apart, 73.1 bins at
+       ``chip_len`` 7, so with the even D of 74 and single bins the carrier
+       line (0.64) and the second line out beat the pair beside the carrier.
+       A floating-point run of that search on clean preambles at
+       ``tone_step`` 18 was more than 3 bins off for 60 of 120 offsets, and
+       the chip lost the bursts at +3.5 and +13.4 kHz in a sync timeout.
+     - high
+     - Each line is measured over the two bins it falls between (the larger
+       plus half the smaller), with D = 512 / ``chip_len`` rounded, odd values
+       allowed, and a ``tone_step`` range stated for each ``chip_len``.
+     - ``+test=chip_len``; acq FFT unit bench cases at ``chip_len`` 6, 7, 9
+       and 10 and at the range ends, each estimate bit for bit against the
+       model and within the stated accuracy of the burst's offset
+     - pass on the RTL
 
 Review of the release 1.3 plan
 ------------------------------

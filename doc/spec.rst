@@ -131,8 +131,8 @@ does not check those arcs. Every register that the reset leaves alone
 therefore takes its enable from the sequencer's registers in the first cycle
 of the reset. The FIFO pointers and the clock gates see flush terms that rise
 at the same edge as the reset, and the status snapshot waits out that cycle.
-The sequencer's own ``port_idle`` register reads ``in_frame`` of the output
-port, which is already 0 when the reset is taken.
+The sequencer's own ``port_idle`` register, which reads the output port's
+``port_frame_idle``, is held at 0 while the reset is taken.
 
 Every clock gate is also open while the core is in reset, so the gated flops
 see clock edges during a reset. The port clock divider is loaded with

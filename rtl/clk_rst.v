@@ -115,7 +115,9 @@ module clk_rst (
     // (two port cycles) before trusting frame_idle, which rules out a frame
     // started in the cycle that stop_commit rose. The reset is then taken only
     // in the core cycle that ends with a clk_port rising edge, so the port
-    // outputs clear on an edge where they may launch anyway.
+    // outputs clear on an edge where they may launch anyway. port_idle is
+    // masked while the reset is taken, since the reset clears the port flops
+    // behind port_frame_idle through their clear pins.
     wire port_rise_next = divider_out & ~divider_port;
 
     always @(posedge clk_core or negedge rst_core_pad_n) begin
@@ -125,7 +127,7 @@ module clk_rst (
             taken     <= 1'b0;
             settle    <= 3'd0;
         end else begin
-            port_idle <= port_frame_idle;
+            port_idle <= port_frame_idle & ~taken;
             if (!core_request) begin
                 pending <= 1'b0;
                 taken   <= 1'b0;

@@ -30,11 +30,7 @@ RESETS = {
 SOURCES = {"core_reset": "u_clk_rst.taken", "smp_reset": "u_clk_rst.u_smp_request_sync.stage2"}
 
 # Paths accepted with their reason
-ACCEPTED = {
-    ("u_clk_rst.port_idle", "u_out_port.in_frame"):
-        "the sequencer takes the core reset only after port_idle has shown in_frame at 0, and "
-        "stop_commit holds it there, so the clear makes no transition",
-}
+ACCEPTED = {}
 
 STATE = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe",
          "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr"}
