@@ -286,7 +286,7 @@ ring and MBIST, 18).
        +32, the search compares -64 and +128, picks -64 and reports -4.8 kHz.
      - medium
      - The estimator searches every centre c for the largest sum of the two
-       line powers D bins apart, with D the spacing of the line pair in the
+       line measures D bins apart, with D the spacing of the line pair in the
        ring register ``line_spacing``, separate from ``tone_step``. Each line
        is measured over two bins (R4).
      - acq FFT unit bench at 28.8 kHz tone spacing with D = 64
@@ -305,6 +305,83 @@ ring and MBIST, 18).
      - ``+test=chip_len``; acq FFT unit bench cases at ``chip_len`` 6, 7, 9
        and 10 and at the range ends, each estimate bit for bit against the
        model and within the stated accuracy of the burst's offset
+     - pass on the RTL
+
+Review of the RTL repairs
+-------------------------
+
+The plan as changed by the RTL repairs after release 1.2 (the two-bin line
+measure, the search's chip length and pass count, the disabled
+channel's refill, the core reset on a ``clk_port`` edge and the flush terms)
+was read once more against the requirements, with spectra and cycle counts
+worked in a floating-point model of the preamble.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Test or run
+     - State
+   * - V1
+     - Read as a sum of squared line measures, the search at ``chip_len`` 8,
+       ``tone_step`` 16 and -15.5 kHz scores the carrier pair at 140,592
+       against 139,624 for the right pair and reports -9.6 kHz too low; at
+       10 dB 7 to 19% of bursts at the nominal settings go wrong.
+     - high
+     - The plan now says that the pair score sums the line measures as
+       magnitudes, as the RTL does. With that sum the same model found no
+       wrong pair in 600 bursts at 10 dB at each nominal setting and at the
+       top of the range for ``chip_len`` 6, 7 and 8.
+     - ``+test=chip_len``, acq FFT unit bench
+     - pass on the RTL
+   * - V2
+     - At 10 dB, 0.2 to 0.8% of estimates lie beyond the 8/64 bin first
+       stated (worst 16.5/64 at ``chip_len`` 9, ``tone_step`` 17).
+     - low
+     - The accuracy is stated as 8/64 bin for a noiseless burst with a full
+       preamble at the nominal ``tone_step``, and 32/64 bin at 10 dB over the
+       range.
+     - ``+test=chip_len`` checks each estimate within 8/64 bin
+     - pass on the RTL
+   * - V3
+     - The word at the first or second ``clk_smp`` edge after the update that
+       clears ``core_reset`` seems to arrive before the write side can see
+       the core running.
+     - none
+     - No fault: a word reaches its FIFO two edges after the edge that
+       accepts it, and by then the write side sees the core's run state.
+     - ``+test=recovery`` sends the word at the edge after that update to a
+       chosen channel and holds it to the model
+     - pass
+   * - V4
+     - When ``smp_reset`` asserts at the third edge after its update and the
+       write pointer's synchronizer resolves a core cycle before the one
+       that carries the reset state, the last word written reaches the
+       decimator, where the plan said that it is discarded.
+     - low
+     - The specification and interface now give that word's outcome as free.
+       The RTL is unchanged.
+     - none; the bench drops the model's state at ``smp_reset``
+     - open
+   * - V5
+     - A search pass was stated as 128 samples in one section and
+       ``16 * chip_len`` in another, which differ away from ``chip_len`` 8.
+     - low
+     - Both sections say 16 chips of ``chip_len`` samples.
+     - demod unit bench ``cut`` at ``chip_len`` 6
+     - pass on the RTL
+   * - V6
+     - The plan said that an FFT request stays up until granted, so a channel
+       disabled or held while waiting would be granted a stale window after
+       it restarts.
+     - low
+     - The request is withdrawn by a hold or a disable, as the RTL already
+       does; the plan says so.
+     - ``+test=search`` (BIST and disable cuts), ``+test=disable``
      - pass on the RTL
 
 Review of the release 1.3 plan

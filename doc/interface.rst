@@ -262,8 +262,9 @@ The later edge applies when a synchronizer resolves one cycle late.
 
 ``smp_reset`` is asserted at the second rising edge of ``clk_smp`` after its
 update edge, or at the latest the third. The word at the last rising edge of
-``clk_smp`` before the update edge may be accepted or dropped, and every later
-word is dropped until the reset ends. ``core_reset`` is asserted when it is
+``clk_smp`` before the update edge may be accepted or dropped, and so may the
+word at the first edge after it when the reset asserts at the third edge.
+Every later word is dropped until the reset ends. ``core_reset`` is asserted when it is
 taken at the frame boundary.
 
 With ``test_mode`` = 1 every domain is reset by ``rst_n`` alone. The soft-reset
@@ -871,7 +872,7 @@ A channel requests the FFT once its fill count is 512 and 512 - L (480)
 samples have been written since its trigger. Among several requesting
 channels the FFT grants the one whose decimator write comes first, and the
 lowest channel when two writes fall in one cycle. A request stays up until it
-is granted. With ``fft_continuous`` = 1 a decoding channel requests the
+is granted, or until a hold for BIST or a disable of the channel withdraws it. With ``fft_continuous`` = 1 a decoding channel requests the
 next FFT as soon as its replay has caught up. Each estimate is still
 followed by the chip-phase search and by decoding of the buffered samples, and
 the next request needs no trigger and no refill.

@@ -167,7 +167,9 @@ other side is taken through a two-flop synchronizer, so each side acts on its
 own clock. The pointers move only by writes and reads, so they never disagree,
 and the decimators behind a FIFO see no asynchronous change. The word captured
 at the last ``clk_smp`` edge before ``smp_reset`` takes effect is written as
-the reset asserts and is discarded by the read side.
+the reset asserts. The read side discards it, unless the write pointer's
+synchronizer resolves a core cycle before the one that carries the reset
+state, in which case the word reaches the decimator.
 
 ``core_reset`` is deferred to a frame boundary of the output port. Once the
 ring bit reaches the core, the framer stops committing frames (a frame not yet
@@ -597,9 +599,10 @@ once the fill count is 512 and 512 - L samples have been written since the
 trigger. The FFT grants a request in the cycle of that channel's next decimator
 write, and the window is the 512 samples newest after that write.
 
-After the estimate, the channel runs the chip-phase search: 128 buffered
-samples, starting at the slot after the write pointer, pass through the matched
-filters once for each of the ``chip_len`` sample phases. The search keeps the
+After the estimate, the channel runs the chip-phase search: 16 chips of
+buffered samples (16 * ``chip_len``, 128 at ``chip_len`` 8), starting at the
+slot after the write pointer, pass through the matched filters once for each
+of the ``chip_len`` sample phases. The search keeps the
 ``chip_len`` of its estimate to the end, even when a new value is written
 meanwhile. The matched filter counts the passes, from zero at every estimate,
 and its result ends the search. A hold or a disable may therefore cut a search
@@ -651,22 +654,22 @@ line lies.
 being 0 or 1. For a centre c the low line is measured over bins c - h - 1 and
 c - h, and the high line over bins c + h + o - 1 and c + h + o, so the two bin
 pairs are exactly D apart. The estimator searches every centre from -128 to
-+127 bins for the largest sum of the two line powers, with the first centre
-winning a tie. Each line's peak is the larger of its two bins (the lower one
++127 bins for the largest sum of the two line measures, which are magnitudes,
+not squared, with the first centre winning a tie. Each line's peak is the larger of its two bins (the lower one
 if they are equal). A peak k moves toward its larger neighbour n by 64 M[n] /
 (M[k] + M[n]) in 1/64 bin, truncated (not at all if the neighbours are equal),
 and the offset is the midpoint of the two interpolated peaks, rounded toward
 minus infinity. From a window's last write to the estimate takes at most 3,500
 core cycles.
 
-The reference model gives the accuracy for bursts at a signal-to-noise ratio
-of 10 dB or more, offsets up to +-30 kHz and the settings of the integration
-notes (Configuration). The estimate is within 8/64 bin of the burst's offset
-at each ``chip_len``'s nominal ``tone_step``, and whenever the preamble fills
-the window (40 bits or more). Over the rest of the ``tone_step`` range
-(Fluke-RX interface, Writable fields) a 24-bit preamble leaves sync and data
-chips in the window, and the estimate is within 32/64 bin. Below the range the
-carrier line can win the pair, which puts the estimate D/2 bins away.
+The accuracy below holds for offsets up to +-30 kHz with the settings of the
+integration notes (Configuration). For a noiseless burst whose preamble fills
+the window (40 bits or more) at a ``chip_len``'s nominal ``tone_step``, the
+estimate is within 8/64 bin of the burst's offset, which the bench checks. At
+a signal-to-noise ratio of 10 dB the estimate is within 32/64 bin over the
+whole ``tone_step`` range (Fluke-RX interface, Writable fields), and a few
+bursts in a thousand lie beyond 8/64 bin. Below the range the carrier line can
+win the pair, which puts the estimate D/2 bins away.
 
 NCO and rotator
 ~~~~~~~~~~~~~~~
@@ -829,7 +832,8 @@ buffer's ``rd_data`` three cycles after the grant, with ``rd_valid`` and
 FFT request and grant
 ~~~~~~~~~~~~~~~~~~~~~
 
-``acq_ctrl`` holds ``fft_req[c]`` high until ``fft_gnt`` names the channel.
+``acq_ctrl`` holds ``fft_req[c]`` high until ``fft_gnt`` names the channel, or
+until a hold or a disable of the channel withdraws it.
 The FFT grants a requesting channel only in a cycle where that channel's
 ``bb_wr_done`` is high, and its window is the 512 slots that end at that
 write. Among several requests it takes the lowest channel whose write comes
