@@ -79,14 +79,14 @@ endfunction
 // Frame on air to Manchester chips (mark = 1)
 task automatic build_chips(input int ch, input logic [15:0] sync, input byte payload [],
                            input int length, input bit bad_crc, input int coding_error_bit,
-                           input int length_field = -1);
+                           input int length_field = -1, input int preamble_bits = 24);
   bit   frame_bits [0:599];
   int   bit_count;
   byte  covered [];
   logic [15:0] crc;
 
   bit_count = 0;
-  for (int k = 0; k < 24; k++)
+  for (int k = 0; k < preamble_bits; k++)
     frame_bits[bit_count++] = 0;
   for (int k = 15; k >= 0; k--)
     frame_bits[bit_count++] = sync[k];

@@ -915,7 +915,7 @@ module fluke_rx_tb;
       "recovery": watchdog_ns = 40.0e6;
       "flush":    watchdog_ns = 30.0e6;
       "shift":    watchdog_ns = 2.0e6;
-      "search":   watchdog_ns = 30.0e6;
+      "disable":  watchdog_ns = 17.0e6;
       default:    watchdog_ns = 20.0e6;
     endcase
     fork
