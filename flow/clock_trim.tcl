@@ -412,6 +412,10 @@ proc trim_clock_skew {mode report} {
       if {$kept ne $master} { incr edits }
     }
   }
+  # The resizes can leave a muxed tree holding the earliest leaf again
+  if {$mode eq "shift"} {
+    incr edits [trim_mux_branches $mode $leaves $report]
+  }
   dict for {group items} [trim_arrivals $mode $leaves] {
     lassign [trim_span $items] early late
     puts $report [format "  %-8s %5d leaves  early %.4f  late %.4f  skew %.4f ns (after, on the wires as extracted)" \
