@@ -746,7 +746,9 @@ module fluke_rx_tb;
   // so the line-pair search and the interpolation are decided by the last
   // bits of the transform. A threshold of 0 triggers at the first RSSI
   // update above zero, and the pulses are 8 samples apart, so each channel
-  // finds the FFT free.
+  // finds the FFT free. Channels 2 and 3 send their pulse at amplitude 80,
+  // about the least that moves the RSSI, so that their bins are small and an
+  // error of one LSB in a butterfly changes the estimate.
   task automatic run_estimate();
     byte preamble [];
 
@@ -760,7 +762,7 @@ module fluke_rx_tb;
     preamble[0] = 8'h00;
     for (int c = 0; c < NUM_CH; c++) begin
       build_chips(c, 16'h2DD4, preamble, 1, 1'b0, NO_ERROR);
-      start_fsk(c, 8 * c, 0, 150.0 + 300.0 * c, 400.0, 400.0);
+      start_fsk(c, 8 * c, 0, 150.0 + 300.0 * c, c < 2 ? 400.0 : 80.0, c < 2 ? 400.0 : 80.0);
       source_length[c] = 2 * 16;
     end
     wait_decimated(8 * NUM_CH + 500);
