@@ -1,0 +1,197 @@
+RTL repairs after release 1.2
+=============================
+
+Release 1.2 carries the RTL of commit ea7f7fd. Runs of the bench against the
+specification found seven faults in it, listed below with their causes, the
+mends and the tests that show them. Each test was run on ea7f7fd's RTL
+(``RTL_FILES`` pointing at a copy of it, since the top-level ports are
+unchanged) and fails there, and passes on the repaired RTL. The layout of
+the repaired RTL has a trial (below); its ``make signoff`` run from a clean
+clone has not been made.
+
+The repairs
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Fault
+     - Cause
+     - Mend
+     - Test
+   * - A channel stays in the chip-phase search for good after a search is
+       cut by a disable, a BIST hold or a ``chip_len`` write
+     - ``matched_filter`` counted search passes across a cut and timed the
+       search with the live ``chip_len``, while ``acq_ctrl`` ended it on its
+       own count with the chip length latched at the estimate
+     - ``acq_ctrl`` hands its latched chip length to the matched filter
+       (``search_chip_len``), which clears the channel's pass count at the
+       NCO load and ends the search alone
+     - ``+test=search``; demod unit case ``cut``
+   * - The estimate lands about D/2 bins off at ``chip_len`` 6, 7, 9 and 10
+     - the preamble's lines lie 512 / ``chip_len`` bins apart, so single bins
+       lose up to 36% of a line and the carrier line wins the pair
+     - each line is measured over the two bins it falls between (larger plus
+       half the smaller), ``line_spacing`` = 512 / ``chip_len`` rounded, odd
+       values allowed, a ``tone_step`` range stated for each ``chip_len``
+     - ``+test=chip_len``; FFT unit cases ``chip6``, ``chip7``, ``chip9``,
+       ``chip10``, ``chip6wide``, ``chip9narrow``, ``chip10narrow``
+   * - A disabled channel fills ``fifo_overflow``, and an enabled channel
+       arms at once on old samples
+     - the CDC FIFO's read side kept taking the channel's words into a
+       decimator stopped by its clock gate, and the fill count was cleared
+       only by a hold
+     - the read side discards a disabled channel's words; a register on
+       ``clk_core`` sees the enable rise and the buffer clears its fill count
+       at the first gated edge after it
+     - ``+test=disable``
+   * - Frames lost in a BIST flush of the frame FIFO are counted
+     - the framer counted every commit it served, while the FIFO ignored
+       commits for slots that the flush freed
+     - the frame FIFO tells the framer which slots are still kept
+       (``ff_slot_kept``), and a frame whose slot was lost is counted nowhere
+     - ``+test=flush``; back unit runs ``frame_hold_early`` and
+       ``frame_hold_late``
+   * - ``mbist_busy`` reads 0 in a core reset that ended a BIST run
+     - the BIST unit's busy term reads the inverse of ``mbist_run`` in reset
+     - the status field is ``mbist_busy`` or ``core_reset_taken``
+     - ``+test=flush``
+   * - A core reset changes ``out_data`` two or four core cycles after a
+       rising edge of ``clk_out``
+     - the sequencer took the reset in any cycle with the port idle
+     - the reset is taken only in the core cycle that ends with a rising
+       edge of ``clk_port``
+     - ``+test=flush`` (one divider phase); front unit ``tb_clk_rst`` (eight
+       request phases)
+   * - A soft reset's assertion reaches the CDC FIFO pointers, the clock-gate
+       latches, the status snapshot and ``port_idle`` through clear-to-Q
+       arcs that static timing leaves out
+     - their enables were built from flops that the soft reset clears
+     - flush terms from sequencer registers (``core_flush``, ``smp_flush``,
+       ``core_clearing``) mask those enables from the edge that asserts the
+       reset, and ``port_idle`` is masked while the reset is taken
+     - ``scripts/soft_reset_paths.py`` (in CI); front unit ``soft_reset``
+
+The sign-off crossing list now names ``rd_bin[3]``, ``setting[0]`` and
+``setting[1]`` where it named the whole buses, since its reason covers only
+those bits. Sign-off's crossing check has not yet read a netlist of the
+repaired RTL.
+
+What the tests printed
+----------------------
+
+On ea7f7fd's RTL, from the runs as committed::
+
+  search:   BENCH FAIL channel 1 reads state 2 after its enable
+            BENCH FAIL status chan_state[2] after the chip_len change is 4, expected 5
+            BENCH FAIL no frame from channel 1
+            BENCH FAIL no frame from channel 0
+  chip_len: BENCH FAIL channel 0 estimate 3086, model 747 (trigger at sample 531)
+            BENCH FAIL chip_len 7 channel 0 estimate 3086 is 2339/64 bin from the burst's offset
+            BENCH FAIL no frame from channel 0
+            BENCH FAIL no frame from channel 3
+  disable:  BENCH FAIL chan_state[0] is 1 4 samples after the enable, expected 0 up to 512
+            BENCH FAIL status fifo_overflow after the refill is 255, expected 0
+            BENCH FAIL no frame from channel 0
+  flush:    BENCH FAIL status frames_ok after the flush is 4, expected 0
+            BENCH FAIL port changed from valid 0 last 0 data a5 to 0 0 00 2 core cycles after a rising edge of clk_out
+            BENCH FAIL mbist_busy reads 0 while the core is held in soft reset after a BIST start
+  soft_reset_paths: FAIL soft_reset_paths: 126 paths
+  FFT unit bench: 22 passed, 10 failed (for example chip7: FAIL offset -1570, model 748)
+  demod unit case cut: MISMATCH search #0: got 00000000000000000012 expected 00000000000000000045
+
+On the repaired RTL every run and unit bench passes: the eleven bench runs,
+front 19, acq 32, demod 10 and back 18, and ``soft_reset_paths`` with no
+path over 166 destinations.
+
+Each cause is also planted back in a copy of the project as a sign-off fault
+(``[[fault]]`` in signoff/fluke_rx.toml, patches in tests/faults/), which the
+named bench run or ``soft_reset_paths`` must catch in every full sign-off
+run. The faults check has not run yet.
+
+Bench run lengths
+-----------------
+
+Sign-off's gate-level check repeats every bench run on two netlists from four
+starts, at about 10 us of simulated time a second, and in release 1.2 it was
+the last check to end, 8,013 s into the run. The new runs were therefore cut to what their
+checks need: ``search`` from 24.8 to 16.6 ms simulated, ``disable`` from 16.8
+to 13.8, ``flush`` from 34.6 to 22.9 (6-byte bursts instead of 20-byte), and
+``chip_len`` from 55.3 to 12.4 (one round at ``chip_len`` 7, the other chip
+lengths being held in the FFT unit bench). Together they add about 66 ms to
+the eleven runs, against about 84 ms for the seven before, so the gate-level
+check will take longer in the next sign-off run.
+
+Mutants
+-------
+
+The RTL changes draw a new set of mutants. CI of 84c55a1 caught 25 of the
+30 in the draw over all modules (83.3%, against 85%) and 14 of the 20 in
+control logic. Of the five survivors over all modules, we found no way to show
+three at a port, by reasoning rather than by a run: a clock gate's test
+enable inverted (the gate is then always open in func, which costs only
+power), ``~core_run`` dropped from the gates' reset term (in the bench's
+starts the gated flops are reset through their clear pins on the falling
+``rst_n``) and ``cfg_ack`` without a reset (the handshake then resends the
+reset configuration once). Mutant 20, a Booth digit of the Viterbi's
+``imag * cos`` product lost, changes the branch metrics by less than the
+bursts' margins, and it stays a survivor with no better test yet. Mutant 15 inverts bit 5 of an
+imaginary partial sum in the FFT's complex multiplier, a change of one LSB
+in about one product in eight. The ``estimate`` run now sends two of its
+four pulses at amplitude 80, about the least that moves the RSSI, so their
+bins are small and such an error moves the estimate::
+
+  mutant 15, +test=estimate: BENCH FAIL channel 2 estimate -2335, model -2657 (trigger at sample 538)
+                             BENCH FAIL channel 3 estimate -2673, model -2336 (trigger at sample 546)
+  no mutant:                 channel 2 estimate -2657 matches the model (trigger at sample 538)
+                             BENCH PASS
+
+Shift skew before the clock rounds
+----------------------------------
+
+The first release run of 1.3 failed the shift skew (0.718 ns), and its ECO
+stage had 0.667 ns of shift skew before any clock round, with the ring
+tree's leaves earliest. In the shift mode the sample, ring and port trees
+hang on their clock muxes' shift inputs, which the tree stage balances on
+mean latency at placement, and routing leaves the ring tree early. The shift
+clock round now first moves a muxed tree that holds the group's earliest
+leaf: a buffer on its mux's shift input (A1) delays that tree in the shift
+mode alone, since the functional mode selects the other input. It keeps the
+cell that lowers the skew most without raising the latest leaf, then the
+existing resizes run, then the mux step once more.
+
+Trials on the routed database of 2bbba18 (this machine's rebuild, route
+stage, extracted), each followed by the round's own routing and a new
+extraction, read by ``scripts/clock_insertion.tcl`` at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Shift skew
+     - Func skew
+     - Insertion
+     - Shift round's own estimate
+   * - route stage, before any round
+     - 0.635 ns
+     -
+     - 3.455 ns
+     -
+   * - first form (buf_8 on the ring mux's A1, 4 resizes)
+     - 0.592 ns
+     -
+     - 3.484 ns
+     - 0.569 ns
+   * - commit of this record (dlygate4sd1_1 on the ring mux's A1, buf_4 on
+       the sample mux's A1, 4 resizes)
+     - 0.558 ns
+     - 0.558 ns
+     - 3.484 ns
+     - 0.558 ns
+
+The latest leaf moved from 3.455 to 3.484 ns in both trials, although no
+cell on its path changed. Every round routes the clock trunk's nets again,
+because they carry a non-default rule, and that move is the trunk's. The
+insertion margin is therefore 16 ps on this layout before the further
+rounds, which route the trunk again.

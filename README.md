@@ -24,11 +24,15 @@ its place. Setup (0.061 ns), hold, removal, recovery, every electrical limit,
 DRC, LVS, IR drop and gate-level simulation pass in sign-off, and all nine of
 our own checks pass. `signoff run --release` was not run on release 1.1 or
 1.2; on release 1.0's views it ended SIGNOFF FAIL on that build's two pending
-items (slack and routing). CI of commit 7414a53, the latest flow change, passed from a fresh clone with an
-empty HOME in 671 s on six cores.
+items (slack and routing). CI of commit 3db372b, with the repaired RTL and the
+eleven bench runs, passed from a fresh clone with an empty HOME in 1,202 s on
+six cores: 96% of lines and 92.9% of branches covered, 26 of 30 and 14 of 20
+mutants caught.
 
-The RTL is frozen at commit ea7f7fd. A later RTL change needs a reason from a
-report, a review finding or a failing test, and its record in runs/ names it.
+Release 1.2 carries the RTL of commit ea7f7fd. That RTL has since been
+repaired (below), and the repaired RTL is the frozen RTL from this commit on.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -57,6 +61,33 @@ report, a review finding or a failing test, and its record in runs/ names it.
 | Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items | release 1.2 |
 | Hand-off views | built and read back by their consumers | 9 read-backs pass | release 1.2, `make views` |
 
+## Repairs after release 1.2
+
+Seven faults of release 1.2's RTL are repaired, each with a test that fails on
+ea7f7fd's RTL and passes now (runs/rtl-repairs.rst):
+
+| Fault | Test |
+| --- | --- |
+| a chip-phase search cut by a disable, a BIST hold or a `chip_len` write left the channel in the search for good | bench `+test=search`, demod unit case `cut` |
+| the offset estimate landed D/2 bins off at `chip_len` 6, 7, 9 and 10; each spectral line is now measured over two bins, with `line_spacing` = 512 / `chip_len` rounded and a `tone_step` range for each `chip_len` | bench `+test=chip_len`, seven FFT unit cases |
+| a disabled channel filled `fifo_overflow`, and a re-enabled one armed on old samples | bench `+test=disable` |
+| frames lost in a BIST flush of the frame FIFO were counted | bench `+test=flush`, back unit hold runs |
+| `mbist_busy` read 0 in a core reset that ended a BIST run | bench `+test=flush` |
+| a core reset changed `out_data` between `clk_port` edges | bench `+test=flush`, front unit `tb_clk_rst` |
+| a soft reset's assertion reached registers that it does not clear through untimed clear-to-Q arcs | `scripts/soft_reset_paths.py` (CI), front unit `soft_reset` |
+
+The crossing list names only the bits its synchronizer reason covers
+(`rd_bin[3]`, `setting[0]`, `setting[1]`). Each cause is planted back as a
+sign-off fault (tests/faults/), which the full sign-off run must see caught.
+The plan's changes were reviewed once more (findings V1 to V6 in
+doc/design_review.rst). Finding V4 stays open: the last sample word written
+as `smp_reset` asserts can reach the decimator, which the documents now
+leave free.
+
+The repaired RTL has not yet been through `make signoff`: its layout from a
+clean clone, sign-off with the faults, and the own checks on that layout are
+the next run. Release 1.2 above stays the released design until then.
+
 ## Release 1.3 work
 
 The flow at commits d27938f and e4a1ee8 carries the changes for release
@@ -84,7 +115,8 @@ above. On a copy of that run's ECO stage, func then passes (3.496 ns, skew
 0.568 ns). Shift still fails at 0.675 ns, since the shift skew was already
 0.667 ns before the clock rounds.
 
-So release 1.2 above stays the released design. The figures below come from
+So release 1.2 above stays the released design. The layout of the repaired
+RTL is made with this flow. The figures below come from
 that first run unless they say otherwise.
 
 | Release 1.3 target | Release 1.2 | Target | First release run (0278d81) | State |
@@ -101,8 +133,8 @@ that first run unless they say otherwise.
 ## Closed and open
 
 Closed: the specification, review table and interface; the reference models;
-the full RTL at four channels, frozen; the top-level bench (seven runs)
-passing in sign-off on the RTL; unit benches held bit for bit to the models;
+the full RTL at four channels, repaired after release 1.2 and frozen; the
+top-level bench (eleven runs) passing on the RTL; unit benches held bit for bit to the models;
 coverage and mutants in CI; constraints for both modes, with the shift mode
 following the tester's drive and strobe times; the flow from synthesis to a
 sealed and filled GDS in readable stages, each with its database, and an ECO
@@ -120,13 +152,18 @@ check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
-Open: the routing-layer item of the sign-off command (`tool:` row); finding
+Open: the layout and `make signoff` of the repaired RTL, on which sign-off's
+crossing, gate-level and fault checks have not yet run; finding V4 of the
+review (the last sample word as `smp_reset` asserts); the routing-layer item
+of the sign-off command (`tool:` row); finding
 B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early in
 release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
 the release 1.3 flow address. Its first release run left 458 delay
 cells, and B2 closes only on a passing release run. Release 1.3 itself is
-open: its first run failed the clock insertion and skew limits. A second run
-needs the shift skew fixed first. Two targets are missed after three
+open: its first run failed the clock insertion and skew limits. The shift
+clock round now also moves the trees behind the test clock muxes, which took
+a routed trial's shift skew from 0.635 to 0.558 ns (runs/rtl-repairs.rst),
+while the insertion stays within 16 ps of its limit there. Two targets are missed after three
 attempts: the delay cells and closure's area. The ECO clock rounds judge a
 resize on the old wires; the new wires can then cost about 0.1 ns more. The ECO stage of release 1.2 reaches setup
 through rounds whose own figures read well above what extraction then gives
