@@ -73,7 +73,7 @@
     power_on();
     wait_decimated(500 - now_decimated());
 
-    offset_hz = '{3500.0, -6700.0, 9100.0, 13400.0};
+    offset_hz = '{3500.0, -4500.0, 10500.0, 13400.0};
     chip_len_round(7, 18, 73, offset_hz, 0);
 
     report_latency();
