@@ -89,8 +89,8 @@ On ea7f7fd's RTL, from the runs as committed::
             BENCH FAIL no frame from channel 0
   chip_len: BENCH FAIL channel 0 estimate 3086, model 747 (trigger at sample 531)
             BENCH FAIL chip_len 7 channel 0 estimate 3086 is 2339/64 bin from the burst's offset
-            BENCH FAIL no frame from channel 0
-            BENCH FAIL no frame from channel 3
+            (the same for channels 1, 2 and 3)
+            BENCH FAIL no frame from channel 0 (and from channels 1, 2 and 3)
   disable:  BENCH FAIL chan_state[0] is 1 4 samples after the enable, expected 0 up to 512
             BENCH FAIL status fifo_overflow after the refill is 255, expected 0
             BENCH FAIL no frame from channel 0
@@ -108,7 +108,22 @@ path over 166 destinations.
 Each cause is also planted back in a copy of the project as a sign-off fault
 (``[[fault]]`` in signoff/fluke_rx.toml, patches in tests/faults/), which the
 named bench run or ``soft_reset_paths`` must catch in every full sign-off
-run. The faults check has not run yet.
+run. The first forms of three faults were not caught (``signoff run --only
+faults`` on 76f3fcd, 6 of 9): the FIFO fault was masked by the flush term it
+left in place, the search fault kept the repaired ``acq_ctrl`` and so was not
+the cause, and the estimator fault (each line on its larger bin) chose the
+same pairs as the two-bin measure at the run's offsets. The FIFO and search
+faults now put back the causes themselves, the estimator fault measures each
+line on one bin with the pair D apart, and the ``chip_len`` run moved two of
+its four bursts to -4.5 and +10.5 kHz, where the reference model's
+single-bin search picks the carrier line. There the fault fails the run, and ``signoff run --only faults`` on 5d12446
+caught all nine faults (9 of 9 items, 483 s)::
+
+  BENCH FAIL channel 1 estimate 1381, model -960 (trigger at sample 546)
+  BENCH FAIL channel 2 estimate 4581, model 2240 (trigger at sample 561)
+  BENCH FAIL no frame from channel 1
+  BENCH FAIL no frame from channel 2
+
 
 Bench run lengths
 -----------------
