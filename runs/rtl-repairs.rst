@@ -210,3 +210,62 @@ cell on its path changed. Every round routes the clock trunk's nets again,
 because they carry a non-default rule, and that move is the trunk's. The
 insertion margin is therefore 16 ps on this layout before the further
 rounds, which route the trunk again.
+
+Layout trial of the repaired RTL
+--------------------------------
+
+A clean clone of 618bf55 (all repairs but the ``port_idle`` mask of
+20991d6, which changes one gate, and with flow/clock_trim.tcl of a49e6a4)
+ran ``make gds`` at ``NUM_CORES=6`` beside the other
+work, so its figures are a trial and not a release. The ECO stage had not
+ended when these records were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rebuild of 2bbba18 (RTL of ea7f7fd)
+     - Trial of the repaired RTL
+   * - logic cells at synthesis (flops)
+     - 63,964 (10,241)
+     - 64,977 (10,354)
+   * - cell area with scan flops at the floorplan
+     - 1.2084 mm2
+     - 1.2257 mm2
+   * - die at 53% utilization
+     - 2,531 um (6,405,961 um2)
+     - 2,542 um (6,461,764 um2)
+   * - setup at placement, slow corner
+     - -0.043 ns
+     - -0.104 ns
+   * - global route, before and after its repair
+     - -0.962 / -0.069 ns
+     - -1.108 / -0.372 ns
+   * - routed, extracted, before the ECO stage
+     - +0.222 ns, as in the first release run of 1.3
+     - -0.216 ns, 0 overflow, 0 router and 0 antenna violations
+   * - after two setup rounds (rounds 3 to 5 skipped)
+     -
+     - +0.161 ns at the next extraction
+
+The repaired RTL adds 1,013 logic cells, 113 of them flops (89 in the FFT's
+two-bin search), and the core sized at 53% then needs a die of 2,542 um. The
+specification's goal for the die is 6,406,000 um2, the outline of the RTL
+frozen at ea7f7fd, and the trial's die is 0.9% over it. The release run of
+the repaired RTL will fail that goal unless the die is held at 2,531 um,
+which puts the starting utilization at about 53.5%.
+
+The clock tree came out about 0.2 ns later. At the tree stage the branch
+means were 3.36 to 3.38 ns against 3.17 to 3.26 ns in the rebuild, and the
+latest leaf was 3.466 ns against 3.325 ns. On the database that the shift
+clock round starts from (eco_5, extracted), the shift group read 3.024 to
+3.638 ns, so the insertion limit of 3.5 ns is missed before any clock round,
+and the round, which can only trim the skew, left 0.614 ns. The tree
+builder's log gives the cause. The early tap, which feeds the port divider
+and the test clock muxes two trunk stages before its end, got a path depth
+of 3 where the rebuild had 2 (average sink wire 1,048 um against 818 um),
+although those cells lie within about 100 um of where they were. The tree
+stage then padded every other branch up to that later branch. The next
+layout needs the early tap held to one buffer level, for example with the
+muxes placed beside the early tap buffer or the tap net left out of the tree
+builder's nets, and the die question settled, before its release run.

@@ -243,3 +243,21 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna
      - func insertion 3.496 ns, skew 0.568 ns; shift skew 0.675 ns (fail)
      - release-1.3-run1.rst
+   * - 2bbba18 (rebuild on this machine)
+     - route, then trials of the shift clock round on its database
+     - +0.222 (routed, extracted)
+     - 0
+     - 0.168
+     - 0
+     - 0 router, 0 antenna
+     - shift skew 0.635 ns at route; after the round of a49e6a4 0.558 ns, func 0.558 ns, insertion 3.484 ns
+     - rtl-repairs.rst
+   * - 618bf55 with clock_trim.tcl of a49e6a4 (repaired RTL, trial)
+     - ECO stage, round 6 of 11 when recorded
+     - -0.216 routed; +0.161 after two setup rounds
+     - 0
+     - 0.164
+     - 0
+     - 0 router, 0 antenna
+     - 64,977 logic cells, die 2,542 um (goal 2,531 um); shift insertion 3.638 ns before the clock rounds (fail)
+     - rtl-repairs.rst

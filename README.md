@@ -86,7 +86,16 @@ leave free.
 
 The repaired RTL has not yet been through `make signoff`: its layout from a
 clean clone, sign-off with the faults, and the own checks on that layout are
-the next run. Release 1.2 above stays the released design until then.
+the next run. Release 1.2 above stays the released design until then. A
+layout trial of the repaired RTL (runs/rtl-repairs.rst) found two problems
+that run must solve first. Its core at 53% needs a die of 2,542 um, 0.9% over
+the specification's goal of 6,406,000 um2, which the RTL frozen at ea7f7fd
+set. Its clock tree is about 0.2 ns later than before, with the latest leaf
+at 3.638 ns against the 3.5 ns limit before the clock rounds, because the
+early tap that feeds the divider and the test clock muxes got a third tree
+level and the tree stage balanced every branch to it. The sign-off faults
+check catches all nine planted causes (`signoff run --only faults` on
+5d12446).
 
 ## Release 1.3 work
 
