@@ -169,8 +169,13 @@ $early_buffer setLocation [expr {int($centroid_x * $dbu)}] [expr {int($centroid_
 set early_net [[[$early_buffer findITerm X] getNet] getName]
 puts "early tap: [llength $early_pins] pins on $early_net"
 
-# Nets that get a tree: the tap, the early tap and the muxed trees
-set tree_nets [list $tap_net $early_net]
+# Nets that get a tree: the tap and the muxed trees. The early tap's buf_16
+# drives its six pins itself (0.15 ns of slew at most at the slow corner).
+# Given to the tree builder, it got a third level on the repaired RTL's
+# placement, with the muxes within 100 um of where they were before, and the
+# balancing below then put every branch 0.2 ns later (latest leaf 3.466 ns
+# against 3.252 ns without that tree, runs/rtl-repairs.rst).
+set tree_nets [list $tap_net]
 foreach inst [$block getInsts] {
   if {[regexp {u_clk_rst\.u_(port|smp|ring)_mux} [$inst getName]]} {
     lappend tree_nets [[[$inst findITerm X] getNet] getName]

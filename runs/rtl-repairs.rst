@@ -265,7 +265,35 @@ builder's log gives the cause. The early tap, which feeds the port divider
 and the test clock muxes two trunk stages before its end, got a path depth
 of 3 where the rebuild had 2 (average sink wire 1,048 um against 818 um),
 although those cells lie within about 100 um of where they were. The tree
-stage then padded every other branch up to that later branch. The next
-layout needs the early tap held to one buffer level, for example with the
-muxes placed beside the early tap buffer or the tap net left out of the tree
-builder's nets, and the die question settled, before its release run.
+stage then padded every other branch up to that later branch. The clock rounds
+then read 3.017 to 3.629 ns in func (skew 0.612 ns), as expected from that
+start.
+
+Two tree stages were run again from the trial's scan-stitched database, on
+four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Early tap depth
+     - Branch means
+     - Latest leaf before / after the SRAM taps
+   * - as in the trial
+     - 3
+     - 3.331 to 3.376 ns
+     - 3.466 / 3.483 ns
+   * - muxes moved beside the early tap buffer
+     - 2
+     - 3.195 to 3.287 ns
+     - 3.382 ns / not read
+   * - early tap left out of the tree builder's nets (the buf_16 drives its
+       six pins, slew 0.124 to 0.152 ns at the slow corner)
+     - 1
+     - 3.128 to 3.184 ns
+     - 3.252 / 3.269 ns
+
+flow/cts.tcl now leaves the early tap out of the tree builder's nets. The
+SRAM taps came out the same in both (the buffer of channel 3 again found no
+tap, lead -0.011 ns). This change has been judged at the tree stage only: no
+layout has been routed with it. The die question stays for the release run.

@@ -93,7 +93,10 @@ the specification's goal of 6,406,000 um2, which the RTL frozen at ea7f7fd
 set. Its clock tree is about 0.2 ns later than before, with the latest leaf
 at 3.638 ns against the 3.5 ns limit before the clock rounds, because the
 early tap that feeds the divider and the test clock muxes got a third tree
-level and the tree stage balanced every branch to it. The sign-off faults
+level and the tree stage balanced every branch to it. flow/cts.tcl now
+leaves that tap out of the tree builder, which took the latest leaf at the
+tree stage from 3.483 to 3.269 ns on the same placement; no layout has been
+routed with it yet. The sign-off faults
 check catches all nine planted causes (`signoff run --only faults` on
 5d12446).
 
