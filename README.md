@@ -24,8 +24,8 @@ its place. Setup (0.061 ns), hold, removal, recovery, every electrical limit,
 DRC, LVS, IR drop and gate-level simulation pass in sign-off, and all nine of
 our own checks pass. `signoff run --release` was not run on release 1.1 or
 1.2; on release 1.0's views it ended SIGNOFF FAIL on that build's two pending
-items (slack and routing). CI of commit 3db372b, with the repaired RTL and the
-eleven bench runs, passed from a fresh clone with an empty HOME in 1,202 s on
+items (slack and routing). CI of commit 6ce092a, with the repaired RTL and the
+eleven bench runs, passed from a fresh clone with an empty HOME in 1,176 s on
 six cores: 96% of lines and 92.9% of branches covered, 26 of 30 and 14 of 20
 mutants caught.
 
