@@ -48,6 +48,12 @@ set core_height [expr {ceil($side / $row_height) * $row_height}]
 set die_for_core [expr {max($core_width, $core_height) + 2 * ($pad_ring_depth + $ring_core_gap)}]
 set die_for_pads [expr {2 * $pad_ring_depth + 19 * $pad_pitch + 20 * $pad_gap_min}]
 set die [expr {ceil(max($die_for_core, $die_for_pads))}]
+if {$die > $die_side_max && $die_for_pads <= $die_side_max} {
+  set die $die_side_max
+  set core_side [expr {$die - 2 * ($pad_ring_depth + $ring_core_gap)}]
+  set core_width [expr {floor($core_side / $site_width) * $site_width}]
+  set core_height [expr {floor($core_side / $row_height) * $row_height}]
+}
 
 set core_x [expr {floor(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {floor(($die - $core_height) / 2 / 0.42) * 0.42}]
@@ -69,7 +75,7 @@ set report [open $build_dir/floorplan.rpt w]
 puts $report [format "cell area with scan flops  %.4f mm2 (%d flops)" [expr {$cell_area / 1e6}] $flops]
 puts $report [format "SRAM area                  %.4f mm2" [expr {$sram_area / 1e6}]]
 puts $report [format "core                       %.2f x %.2f um" $core_width $core_height]
-puts $report [format "die                        %.0f x %.0f um (core needs %.1f, pads %.1f)" $die $die $die_for_core $die_for_pads]
+puts $report [format "die                        %.0f x %.0f um (core at 53%% needs %.1f, pads %.1f, outline limit %.0f)" $die $die $die_for_core $die_for_pads $die_side_max]
 puts $report [format "utilization                %.2f %%" [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 close $report
 puts [exec cat $build_dir/floorplan.rpt]

@@ -1,8 +1,8 @@
 # Fluke-RX stages after placement: scan chains, clock tree, routing, final views
 # Included by the Makefile, whose hash, stamps and PLACE_HASH it builds on.
 
-# These tools run on six threads, pinned so that runs repeat
-LATE_OPENROAD := openroad -exit -no_init -threads 6
+# These tools run on twelve threads, pinned so that runs repeat
+LATE_OPENROAD := openroad -exit -no_init -threads 12
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 # Inputs by stage

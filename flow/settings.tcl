@@ -2,6 +2,10 @@
 
 # Floorplan
 set core_utilization 0.53
+# The outline limit of the specification's goals: a die of at most
+# 6,406,000 um2, 2,531 um on a side. Where the core at 53% would need a larger
+# die, the die is held at this side and the core fills it at a little more.
+set die_side_max 2531.0
 set pad_ring_depth 320.0
 set ring_core_gap 40.0
 set pad_pitch 80.0
