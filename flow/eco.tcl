@@ -123,6 +123,20 @@ foreach net [$block getNets] {
 # Edits
 remove_fillers
 global_route -start_incremental
+
+# Registers keep their size in the repairs. A larger register is legalized where
+# a site is free, which in the dense units can be 80 um from the clock-gate
+# clone that drives it: in the build of 0cc0413 the first two setup rounds moved
+# two FFT multiplier registers so, and the clone's net then gave their clock
+# pins 192 ps of slew at the typical corner, over the 150 ps limit. A clone has
+# one size and no later round balances its net again. The register masters are
+# barred for the session's repairs rather than the registers held, since the
+# resizer stops on a held load pin where it buffers a net (RSZ-3006). Every
+# flop is a scan flop by then, and the latches have one size.
+set register_masters [get_lib_cells sg13g2_sdf*]
+if {$round ne "clock"} {
+  set_dont_use $register_masters
+}
 if {$round eq "clock"} {
   # Clock skew only (clock_trim.tcl)
   trim_clock_skew $mode $report
@@ -154,6 +168,9 @@ if {$round ne "clock"} {
   repair $report hold -hold -hold_margin $hold_margin -setup_margin $setup_margin
   # Antenna diodes, judged on the wires as routed before this session's edits
   add_diodes [near_limit_gates $antenna_margin] antenna_$to $report
+}
+if {$round ne "clock"} {
+  unset_dont_use $register_masters
 }
 figures $report edited
 
