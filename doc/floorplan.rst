@@ -38,26 +38,19 @@ Sizes
 
 The core side follows from the starting utilization U = 53%, counted as the
 synthesized standard-cell area with every flop at the size of its scan flop,
-plus the SRAM area, over the core area. The synthesized netlist gives
-1.2084 mm2 of cells (10,241 flops):
+plus the SRAM area, over the core area. The synthesized netlist of the
+repaired RTL gives 1.2217 mm2 of cells (10,354 flops):
 
 .. math::
 
    s_\mathrm{core} = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{U}}
-   = \sqrt{\frac{1.2084 + 0.5278}{0.53}}\ \mathrm{mm} = 1.8099\ \mathrm{mm}
-
-The flow rounds the width up to the 0.48 um site and the height up to the
-3.78 um row, which gives a core of 1,810.08 x 1,810.62 um and a utilization of
-(1.2084 + 0.5278) / (1.81008 x 1.81062) = 52.97%. The rows then snap to the
-row grid of the die, so the placed core holds 478 rows and is
-1,810.08 x 1,806.84 um. The flow computes the side from the netlist on every
-run. Each further 0.1 mm2 of cells adds about 52 um to the side
-(1 / (2 U s_core) = 0.52 um per 1,000 um2).
+   = \sqrt{\frac{1.2217 + 0.5278}{0.53}}\ \mathrm{mm} = 1.8169\ \mathrm{mm}
 
 Each side of the pad ring is 320 um deep: 70 um of seal-ring offset, 70 um of
 bond pad and 180 um of pad cell. Pads are 80 um wide with at least 2 um
 between them, and the longest edges (west and south) hold 19 pads. The die
-side is the larger of the two limits:
+side is the larger of the two limits, and at most the outline limit of the
+specification's goals (6,406,000 um2, 2,531 um on a side):
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +61,26 @@ side is the larger of the two limits:
    * - pads
      - 19 x 80 + 20 x 2 + 2 x 320
      - 2,200
-   * - core
-     - 1,810.62 + 2 x (320 + 40)
-     - 2,530.62
+   * - core at 53%
+     - 1,818.18 + 2 x (320 + 40)
+     - 2,538.2
+   * - outline limit
+     - sqrt(6,406,000)
+     - 2,531
 
-The die is core-limited and rounded up to 2,531 um square (6.41 mm2), with a
-40 um gap between the pad ring and the core for the core supply ring. Each
-edge then has 1,891 um between the corner cells. Nineteen pads use 1,520 um
-and filler cells take the rest.
+The core at 53% would need a die of 2,538.2 um, so the die is held at the
+outline limit of 2,531 um square (6.41 mm2), with a 40 um gap between the pad
+ring and the core for the core supply ring. The core is then
+2,531 - 2 x 360 = 1,811 um on a side, rounded down to the 0.48 um site and
+the 3.78 um row: 1,810.56 x 1,810.62 um, a utilization of
+(1.2217 + 0.5278) / (1.81056 x 1.81062) = 53.37%. The rows then snap to the
+row grid of the die, so the placed core holds 478 rows and is
+1,810.56 x 1,806.84 um, and the placed utilization at the floorplan is
+53.48%. The flow computes the side from the netlist on every run
+(flow/floorplan.tcl). Each further 0.1 mm2 of cells would add about 52 um to
+the side at 53% (1 / (2 U s_core) = 0.52 um per 1,000 um2); with the die held,
+it adds about 3 points of utilization instead. Each edge has 1,891 um between
+the corner cells. Nineteen pads use 1,520 um and filler cells take the rest.
 
 Pads
 ----
@@ -384,7 +389,7 @@ stitched at placement and are only noted.
    * - Target
      - Value
    * - starting utilization
-     - 53%
+     - 53%, with the die held at the outline limit (53.4%)
    * - SRAM halo
      - 40 um on every side
    * - macro orientation

@@ -213,7 +213,7 @@ content of its inputs changes.
 | `tests/` | unit benches, generated cases in `tests/cases/`, simulation models of kit cells in `tests/models/` |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | ORFS configuration for synthesis and our own Tcl stages |
-| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion and skew by group with each SRAM clock pin's lead, SRAM hold cells by port, routing layers, IR maps and hot spots, antenna ratios with diodes per net, view read-back, wire RC fit; and measurements: cells by class, stage and power, long nets by unit pair, SRAM paths at both corners |
+| `scripts/` | our own checks: floorplan, scan shift, netlist MBIST, four-state simulation, clock insertion and skew by group with each SRAM clock pin's lead, SRAM hold cells by port, routing layers, IR maps and hot spots, antenna ratios with diodes per net, view read-back, wire RC fit; and measurements: cells by class, stage and power, long nets by unit pair, SRAM paths at both corners, registers by distance from their clock-gate clone |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes and the review table |
 | `runs/` | the table of runs and their records |
