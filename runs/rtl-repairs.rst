@@ -297,3 +297,6 @@ flow/cts.tcl now leaves the early tap out of the tree builder's nets. The
 SRAM taps came out the same in both (the buffer of channel 3 again found no
 tap, lead -0.011 ns). This change has been judged at the tree stage only: no
 layout has been routed with it. The die question stays for the release run.
+
+The layout and sign-off of the repaired RTL from a clean clone (0cc0413) are
+recorded in signoff-0cc0413.rst.

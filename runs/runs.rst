@@ -261,3 +261,21 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna
      - 64,977 logic cells, die 2,542 um (goal 2,531 um); shift insertion 3.638 ns before the clock rounds (fail)
      - rtl-repairs.rst
+   * - 0cc0413 (repaired RTL, clean clone)
+     - make signoff: sign-off (verdict not given at landing; gate-level runs still going) and own checks
+     - -0.356 routed, before the ECO stage; +0.160 in sign-off
+     - 0
+     - 0.050 (sign-off)
+     - 0
+     - 0 router, 0 antenna; DRC and LVS pass; strict antenna check 0 markers
+     - die 2,531 um at 53.37%; 64,599 logic cells; 473 delay cells on SRAM inputs; clock insertion 3.413 ns, skew 0.564 ns; clock-pin slew 192 ps at four pins (fail)
+     - signoff-0cc0413.rst
+   * - 61f9ad2 (copy of the 0cc0413 build from its routed database)
+     - ECO stage with the register masters barred, stopped in round 6
+     - +0.201 after round 1, +0.189 after round 2 (extracted)
+     - 0
+     - 0.096 (flow, before the hold rounds)
+     -
+     - 0 router, 0 antenna in rounds 1 and 2
+     - farthest register 54.9 um from its clock-gate clone (111.4 um in the build)
+     - signoff-0cc0413.rst

@@ -10,56 +10,74 @@ the decoded frames for an 8-bit output port. A serial register ring on its
 own clock carries configuration, status and memory BIST. The chip is one flat
 level with its 69-pad ring and seven SRAMs.
 
-![Routed layout](runs/routed.png)
+![Routed layout](runs/routed_0cc0413.png)
 
-The picture and the table come from release 1.2: `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit b422c0e, every stage from
-synthesis to the filled GDS and the sign-off run in one build
-(runs/release-1.2.rst), unless the Run column names another run. Its verdict
-is SIGNOFF OPEN (27 checks passed; open: routing). The design is not signed
-off: the one open item is the sign-off command's routing-layer item, which
-counts the bond pads' TopMetal2 and stands in `signoff/pending` as a fault of
-the command (`tool:` row), with our own check of the routed wires passing in
-its place. Setup (0.061 ns), hold, removal, recovery, every electrical limit,
-DRC, LVS, IR drop and gate-level simulation pass in sign-off, and all nine of
-our own checks pass. `signoff run --release` was not run on release 1.1 or
-1.2; on release 1.0's views it ended SIGNOFF FAIL on that build's two pending
-items (slack and routing). CI of commit 6ce092a, with the repaired RTL and the
-eleven bench runs, passed from a fresh clone with an empty HOME in 1,176 s on
-six cores: 96% of lines and 92.9% of branches covered, 26 of 30 and 14 of 20
-mutants caught.
+The picture and the table come from the first layout of the repaired RTL:
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 0cc0413,
+every stage from synthesis to the filled GDS and the sign-off run in one
+build (runs/signoff-0cc0413.rst), unless the Run column names another run.
+The sign-off command had not given its verdict when this was landed: its
+last gate-level runs of the final netlist, and the faults, goals and record
+checks after them, were still to end. One check that had ended fails, so the
+verdict will be SIGNOFF FAIL. The design is not signed off. The clocks
+check finds four clock pins of one clock-gate clone at 192 ps of slew at the
+typical corner, over the 150 ps limit. The ECO stage's setup rounds had
+upsized two of its registers, and the legalizer put them 92 and 111 um from
+the clone. flow/eco.tcl now keeps every register at its size (61f9ad2). A
+trial of that ECO stage on a copy of the build kept every register within
+55 um of its clone, as at routing, and met setup in two rounds. It was
+stopped before the clock and hold rounds, so it has no sign-off result. The
+routing row stays open as before: sign-off's routing-layer item counts the
+bond pads' TopMetal2 and stands in `signoff/pending` as a fault of the command
+(`tool:` row), with our own check of the routed wires passing in its place.
+Every other check that had ended passes (slack, electrical, DRC, LVS, IR
+drop, crossings, equivalence, coverage, mutants and fifteen more), and the
+seven own checks that read the final views pass; the eighth, the IR
+maps, follows the sign-off command in `tests/signoff.sh`, and its script was
+run by hand on the same run's drop (runs/ir_vdd_0cc0413.png,
+runs/ir_vss_0cc0413.png). The die is held at the
+specification's outline limit of 2,531 um, where the repaired netlist at 53%
+would need 2,538 um, so the starting utilization is 53.37%.
 
-Release 1.2 carries the RTL of commit ea7f7fd. That RTL has since been
-repaired (below), and the repaired RTL is the frozen RTL from this commit on.
-A later RTL change needs a reason from a report, a review finding or a failing
-test, and its record in runs/ names it.
+Release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last build whose only
+open item was the `tool:` row (runs/release-1.2.rst); its RTL has the faults
+repaired below. `signoff run --release` has not been run since release 1.0,
+whose views ended SIGNOFF FAIL on that build's two pending items (slack and
+routing). CI of commit ae51f93 passed from a fresh clone with an empty HOME in
+2,310 s on four cores, beside the sign-off run: 96% of lines and 92.9% of
+branches covered, 26 of 30 and 14 of 20 mutants caught, utilization 53.48%
+at the floorplan.
+
+The repaired RTL is the frozen RTL. A later RTL change needs a reason from a
+report, a review finding or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, routed | WNS 0 in sign-off | +0.061 ns at the slow corner in func | release 1.2, sign-off |
-| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.050 ns | release 1.2, sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.431 ns in func and in shift | release 1.2, `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over each skew group | func 0.481 ns (`clk_core` with `clk_port`), 0.358 (`clk_smp`), 0.225 (`clk_ring`); shift 0.548 ns | release 1.2, `scripts/clock_insertion.tcl` |
-| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19, 134 ps | release 1.2, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | release 1.2, sign-off |
-| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,562, 2,562, 2,562, 2,555 flops) | release 1.2, `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | release 1.2, `scripts/mbist_sim.py` |
-| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | release 1.2, `scripts/xprop_sim.py` |
-| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | release 1.2, `scripts/routing_layers.tcl` |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | release 1.2, route and ECO reports, sign-off |
-| Antennas with diodes per net | no marker | 0 markers (58 diodes placed by the ECO stage) | release 1.2, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | pass | release 1.2, sign-off |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 63,875 logic cells at N = 4 (sign-off), 7 SRAMs | release 1.2, sign-off |
-| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, set by the core at 53% | release 1.2, sign-off |
-| Throughput | at most 12 core cycles per sample word | 12.000 | release 1.2, bench `+test=virus` |
-| Offset latency | at most 6,000 cycles | 3,183 | release 1.2, bench |
-| Coverage | 90% of lines and branches | 95.2% and 91.3% | release 1.2, sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | release 1.2, sign-off |
-| Static IR drop | 24 mV (1.6% at virus power) | 6.07 mV on VDD (0.51%), 5.68 mV on VSS at 89.8 mW; SRAM power is the Liberty's abstract per-access figure | release 1.2, sign-off and `scripts/ir_maps.py` |
-| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | release 1.2 |
-| LVS | clean | pass, 25 of 25 items | release 1.2 |
-| Gate-level simulation | the bench on both netlists from random starts | pass, 14 of 14 items | release 1.2 |
-| Hand-off views | built and read back by their consumers | 9 read-backs pass | release 1.2, `make views` |
+| Core clock, routed | WNS 0 in sign-off | +0.160 ns at the slow corner in func | 0cc0413, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.050 ns | 0cc0413, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.413 ns in func and in shift | 0cc0413, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.564 ns (`clk_core` with `clk_port`), 0.370 (`clk_smp`), 0.232 (`clk_ring`); shift 0.564 ns | 0cc0413, `scripts/clock_insertion.tcl` |
+| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | **fail**, 17 of 19: 192 ps at four pins of one clock-gate clone in both modes, the next pin 122 ps | 0cc0413, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | 0cc0413, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,591, 2,591, 2,591, 2,581 flops) | 0cc0413, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | 0cc0413, `scripts/mbist_sim.py` |
+| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | 0cc0413, `scripts/xprop_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | 0cc0413, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | 0cc0413, route and ECO reports, sign-off |
+| Antennas with diodes per net | no marker | 0 markers (45 diodes placed by the ECO stage) | 0cc0413, `scripts/antenna_strict.sh` |
+| Crossings, equivalence, structure | pass | pass (5 of 5, 6 of 6, 7 of 7) | 0cc0413, sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 64,599 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | 0cc0413, flow and sign-off |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.37% | 0cc0413, sign-off |
+| Throughput | at most 12 core cycles per sample word | 12.000 | CI of ae51f93 (same RTL), bench `+test=virus`; sign-off's bench passes |
+| Offset latency | at most 6,000 cycles | 3,186 | CI of ae51f93 (same RTL), bench; sign-off's bench passes |
+| Coverage | 90% of lines and branches | 96.0% and 92.9% | CI of ae51f93 (same RTL); sign-off's coverage check passes |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 14 of 20 | 0cc0413, sign-off |
+| Static IR drop | 24 mV (1.6% at virus power) | 5.38 mV on VDD (0.45%), 5.01 mV on VSS at 81.37 mW; SRAM power is the Liberty's abstract per-access figure | 0cc0413, sign-off and `scripts/ir_maps.py` |
+| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | 0cc0413 |
+| LVS | clean | pass, 25 of 25 items | 0cc0413 |
+| Gate-level simulation | the bench on both netlists from random starts | not ended: 84 of 88 runs had ended, each log reading BENCH PASS; the four `+test=flush` runs on the final netlist were still going | 0cc0413, run logs |
+| Sign-off faults | each planted cause caught | 9 of 9 caught | 0cc0413, `signoff run --only faults` beside the sign-off run |
+| Hand-off views | built and read back by their consumers | 9 read-backs pass | 0cc0413, `make views` |
 
 ## Repairs after release 1.2
 
@@ -84,21 +102,9 @@ doc/design_review.rst). Finding V4 stays open: the last sample word written
 as `smp_reset` asserts can reach the decimator, which the documents now
 leave free.
 
-The repaired RTL has not yet been through `make signoff`: its layout from a
-clean clone, sign-off with the faults, and the own checks on that layout are
-the next run. Release 1.2 above stays the released design until then. A
-layout trial of the repaired RTL (runs/rtl-repairs.rst) found two problems
-that run must solve first. Its core at 53% needs a die of 2,542 um, 0.9% over
-the specification's goal of 6,406,000 um2, which the RTL frozen at ea7f7fd
-set. Its clock tree is about 0.2 ns later than before, with the latest leaf
-at 3.638 ns against the 3.5 ns limit before the clock rounds, because the
-early tap that feeds the divider and the test clock muxes got a third tree
-level and the tree stage balanced every branch to it. flow/cts.tcl now
-leaves that tap out of the tree builder, which took the latest leaf at the
-tree stage from 3.483 to 3.269 ns on the same placement; no layout has been
-routed with it yet. The sign-off faults
-check catches all nine planted causes (`signoff run --only faults` on
-5d12446).
+The repaired RTL's layout and sign-off are the build of 0cc0413 above. On
+it the crossing check passes with the narrowed list, and a separate
+`signoff run --only faults` on the same clone caught all nine planted causes.
 
 ## Release 1.3 work
 
@@ -127,20 +133,22 @@ above. On a copy of that run's ECO stage, func then passes (3.496 ns, skew
 0.568 ns). Shift still fails at 0.675 ns, since the shift skew was already
 0.667 ns before the clock rounds.
 
-So release 1.2 above stays the released design. The layout of the repaired
-RTL is made with this flow. The figures below come from
-that first run unless they say otherwise.
+The layout of the repaired RTL (0cc0413, above) was made with this flow and
+the later clock changes. Its figures stand beside those of the first run in
+the table; they come from a different RTL, so they judge the flow only
+loosely. The state column is that of the first run, as the release 1.3 work
+waits for the repaired RTL's sign-off.
 
-| Release 1.3 target | Release 1.2 | Target | First release run (0278d81) | State |
-| --- | --- | --- | --- | --- |
-| Delay cells on SRAM inputs | 900 | at most 450 | 458 (186 functional, 272 BIST) | missed after three attempts |
-| Area of the cells closure added | 146,858 um2 | a quarter less | not counted on this run; 123,740 um2 (-15.7%) on the routed trial | missed after three attempts |
-| Standard-cell area, sign-off | 1,467,380 um2 | lower | 1,442,530 um2 | met |
-| Power, virus window, sign-off | 89.76 mW | at most 87.5 mW | 80.05 mW | met |
-| Routed setup before the ECO stage | -0.736 ns, five setup rounds | at least -0.20 ns, at most two rounds | +0.222 ns, two rounds | met |
-| Full-load functional run (`+test=all`), typical corner, `scripts/functional_power.py` | 61.58 mW (rebuild of b422c0e) | reported | 51.85 mW | reported |
-| Clock insertion and skew | 3.431 ns, skew 0.481 / 0.548 ns | 3.5 ns, 0.6 ns | 3.544 ns, skew 0.616 / 0.718 ns | **fail** |
-| Every other limit | pass | pass | pass: setup +0.264 ns, hold 0.050 ns, DRC, LVS, IR 5.55 / 5.00 mV, gate-level runs, scan, MBIST, four-state, antennas | met |
+| Release 1.3 target | Release 1.2 | Target | First release run (0278d81) | Repaired RTL (0cc0413) | State |
+| --- | --- | --- | --- | --- | --- |
+| Delay cells on SRAM inputs | 900 | at most 450 | 458 (186 functional, 272 BIST) | 473 (198 functional, 275 BIST) | missed after three attempts |
+| Area of the cells closure added | 146,858 um2 | a quarter less | not counted on this run; 123,740 um2 (-15.7%) on the routed trial | not counted | missed after three attempts |
+| Standard-cell area, sign-off | 1,467,380 um2 | lower | 1,442,530 um2 | not read (the sign-off run had not ended) | met |
+| Power, virus window, sign-off | 89.76 mW | at most 87.5 mW | 80.05 mW | 81.37 mW (sum of the power check's table) | met |
+| Routed setup before the ECO stage | -0.736 ns, five setup rounds | at least -0.20 ns, at most two rounds | +0.222 ns, two rounds | -0.356 ns, three setup rounds | met |
+| Full-load functional run (`+test=all`), typical corner, `scripts/functional_power.py` | 61.58 mW (rebuild of b422c0e) | reported | 51.85 mW | not run | reported |
+| Clock insertion and skew | 3.431 ns, skew 0.481 / 0.548 ns | 3.5 ns, 0.6 ns | 3.544 ns, skew 0.616 / 0.718 ns | 3.413 ns, skew 0.564 / 0.564 ns | **fail** |
+| Every other limit | pass | pass | pass: setup +0.264 ns, hold 0.050 ns, DRC, LVS, IR 5.55 / 5.00 mV, gate-level runs, scan, MBIST, four-state, antennas | pass but the clock-pin slew: setup +0.160 ns, hold 0.050 ns, DRC, LVS, IR 5.38 / 5.01 mV, scan, MBIST, four-state, antennas; gate-level runs not ended | met |
 
 ## Closed and open
 
@@ -156,33 +164,35 @@ diodes at gates within 10% of a limit (runs/eco.rst); setup at every
 endpoint; the hand-off views with their read-back (`make views`); the flow's timing of the
 routed layout, which equals sign-off's at every endpoint
 (runs/correlation.rst); hold, removal and recovery in both modes at every
-corner; every slew, capacitance and fanout limit; every clock check, and
-clock insertion and skew in both modes, which the ECO stage's clock rounds
-trim (runs/clock-trim.rst); scan shift through
+corner; every slew, capacitance and fanout limit; clock insertion and skew
+in both modes, which the ECO stage's clock rounds trim (runs/clock-trim.rst),
+and every clock check but the clock-pin slew above; scan shift through
 every chain and MBIST of every memory on the final netlist; the routing-layer
 check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
-Open: the layout and `make signoff` of the repaired RTL, on which sign-off's
-crossing, gate-level and fault checks have not yet run; finding V4 of the
-review (the last sample word as `smp_reset` asserts); the routing-layer item
-of the sign-off command (`tool:` row); finding
-B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early in
-release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
-the release 1.3 flow address. Its first release run left 458 delay
-cells, and B2 closes only on a passing release run. Release 1.3 itself is
-open: its first run failed the clock insertion and skew limits. The shift
-clock round now also moves the trees behind the test clock muxes, which took
-a routed trial's shift skew from 0.635 to 0.558 ns (runs/rtl-repairs.rst),
-while the insertion stays within 16 ps of its limit there. Two targets are missed after three
-attempts: the delay cells and closure's area. The ECO clock rounds judge a
-resize on the old wires; the new wires can then cost about 0.1 ns more. The ECO stage of release 1.2 reaches setup
-through rounds whose own figures read well above what extraction then gives
-(runs/eco.rst); release 1.2, like release 1.1, met on its fourth round. The virus run leaves the frame FIFO's SRAM idle, as the virus is random
-samples with no burst to decode, and sign-off takes SRAM power from the
-Liberty's abstract per-access energy, so the IR figures are estimates on
-that point.
+Open: the sign-off of the repaired RTL, whose first build (0cc0413) failed
+sign-off's clock-pin slew at four pins of one clock-gate clone; the ECO fix
+(61f9ad2) has a partial trial and needs the next `make signoff` from a clean
+clone; its sign-off run had not ended its gate-level runs when this was landed. Finding V4 of the review (the last sample word as `smp_reset`
+asserts); the routing-layer item of the sign-off command (`tool:` row);
+finding B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early
+in release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
+the release 1.3 flow address: its first release run left 458 delay cells and
+the build of 0cc0413 473, and B2 closes only on a passing release run.
+Release 1.3 itself is open: its first run failed the clock insertion and
+skew limits, which the build of 0cc0413 met with the same flow's later clock
+changes (3.413 ns, skew 0.564 ns in both modes). Two targets are missed after
+three attempts: the delay cells and closure's area. The ECO clock rounds
+judge a resize on the old wires; the new wires can then cost about 0.1 ns
+more. The ECO stage reaches setup through rounds whose own figures read well
+above what extraction then gives (runs/eco.rst). The virus run leaves the
+frame FIFO's SRAM idle, as the virus is random samples with no burst to
+decode, and sign-off takes SRAM power from the Liberty's abstract per-access
+energy, so the IR figures are estimates on that point. The die is held at
+the specification's outline limit, so the starting utilization is 53.37%
+and not 53%.
 
 ## Use
 
