@@ -48,10 +48,11 @@ A separate ``signoff run --only faults`` on the same clone (its own
 Each of the nine planted causes was caught, as on 5d12446. This is not the
 sign-off run's own ``faults`` check, which comes after ``gatesim``.
 
-The log of the sign-off step up to then::
+The log of the sign-off step up to then, less its ``lock`` line: ``lock``
+finds no locked limits to compare in a clone outside the project's working
+folder, and CI compares them::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   PASS  design       14 of 14 items passed, 2 s
   PASS  size         2 of 2 items passed, 47 s
