@@ -663,9 +663,9 @@ minus infinity. From a window's last write to the estimate takes at most 3,500
 core cycles.
 
 The accuracy below holds for offsets up to +-30 kHz with the settings of the
-integration notes (Configuration). For a noiseless burst whose preamble fills
-the window (40 bits or more) at a ``chip_len``'s nominal ``tone_step``, the
-estimate is within 8/64 bin of the burst's offset, which the bench checks. At
+integration notes (Configuration). For a noiseless burst with a preamble of
+40 bits or more at a ``chip_len``'s nominal ``tone_step``, the estimate is
+within 8/64 bin of the burst's offset, which the bench checks. At
 a signal-to-noise ratio of 10 dB the estimate is within 32/64 bin over the
 whole ``tone_step`` range (Fluke-RX interface, Writable fields), and a few
 bursts in a thousand lie beyond 8/64 bin. Below the range the carrier line can
@@ -684,10 +684,17 @@ Matched filters and chip timing
 
 Mark and space correlators over one chip of ``chip_len`` samples (in a search,
 the ``chip_len`` taken at its estimate), with the tone phase step
-``tone_step``. Per-channel accumulators. The chip-phase search is
+``tone_step``. The reference tone of sample k of a chip has the phase
+``(k * tone_step + floor(tone_step / 2))`` in units of 2 pi / 256, half a step
+on from the chip boundary, because a chip centred on its samples then reads the
+boundary's phase on average. Per-channel accumulators. The chip-phase search is
 described above. While decoding, an early-late error from the half-chip
 energy sums moves the chip boundary by one sample when it exceeds a fixed
-threshold.
+threshold. In a chip of n samples (``chip_len``, or one more or less after
+a move) the early sum covers the first floor(n/2) samples and the late sum the
+last floor(n/2). The middle sample of an odd chip adds half its product,
+rounded toward minus infinity, to the early sum and the rest to the late sum,
+so that a centred chip reads no error.
 
 Viterbi detector and tracking loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -174,7 +174,7 @@ class MatchedFilter:
                 st.adjust = 0
 
         # tone products, shared by mark and space
-        cos, sin = tone_sincos(st.tone)
+        cos, sin = tone_sincos((st.tone + (self.tone_step >> 1)) & 255)
         a, b = split_word(word)
         a >>= INPUT_SHIFT
         b >>= INPUT_SHIFT
@@ -189,11 +189,13 @@ class MatchedFilter:
                 st.total[i] = contrib[i]
             else:
                 st.total[i] = wrap(st.total[i] + contrib[i], ACC_BITS)
-            if st.count < (length >> 1):
+            if st.count < (st.length >> 1):
                 if st.count == 0:
                     st.half[i] = contrib[i]
                 else:
                     st.half[i] = wrap(st.half[i] + contrib[i], ACC_BITS)
+            elif st.count == (st.length >> 1) and st.length & 1:
+                st.half[i] = wrap(st.half[i] + (contrib[i] >> 1), ACC_BITS)
 
         last = st.count == st.length - 1
         advance = (st.tone + self.tone_step) & 255

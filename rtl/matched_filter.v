@@ -1,7 +1,7 @@
 // Mark and space matched filters with chip timing, shared by all channels.
 // Each sample is multiplied by the tone phasor of its place in the chip, and
 // per-channel accumulators sum the mark and space products over the whole chip
-// and over its first half. At a chip end the sums go down a short pipeline that
+// and over its early half. At a chip end the sums go down a short pipeline that
 // sends the chip to the Viterbi detector and, by channel, either scores the
 // chip-phase search or accumulates an early-late error that lengthens or
 // shortens one chip by a sample. A search runs on the chip length that
@@ -55,7 +55,9 @@ module matched_filter #(
     wire [3:0] now_length;
     wire       now_last;
     wire       now_half;
+    wire       now_middle;
     wire [7:0] now_advance;
+    wire [7:0] table_phase;
 
     assign now_count = in_first ? 4'd0 : count[in_ch];
     assign now_position = in_first ? 4'd0 : position[in_ch];
@@ -70,8 +72,16 @@ module matched_filter #(
     assign now_length = adjust_here ? chip_length + {{2{adjust[in_ch][1]}}, adjust[in_ch]} :
                         chip_start ? chip_length : length[in_ch];
     assign now_last = (now_count == now_length - 4'd1);
-    assign now_half = (now_count < {1'b0, chip_length[3:1]});
+    assign now_half = (now_count < {1'b0, now_length[3:1]});
+    assign now_middle = now_length[0] & (now_count == {1'b0, now_length[3:1]});
     assign now_advance = now_tone + cfg_tone_step;
+
+    // The tone reference is taken half a sample on. With the chip centred on
+    // its samples, the correlator phase then matches the chip boundary on
+    // average. Taken from the first sample, it reads up to a whole sample's tone
+    // advance off, which at the top of the tone_step range passes the 45 degrees
+    // that a Viterbi state allows.
+    assign table_phase = now_tone + {1'b0, cfg_tone_step[7:1]};
 
     // adjust: 01 lengthens, 11 shortens; written back from the early-late stage
     wire       el_write;
@@ -115,6 +125,7 @@ module matched_filter #(
     reg             tag_search   [0:DELAY-1];
     reg             tag_start    [0:DELAY-1];
     reg             tag_half     [0:DELAY-1];
+    reg             tag_middle   [0:DELAY-1];
     reg             tag_last     [0:DELAY-1];
     reg             tag_first    [0:DELAY-1];
     reg [3:0]       tag_position [0:DELAY-1];
@@ -134,6 +145,7 @@ module matched_filter #(
         tag_search[0] <= in_search;
         tag_start[0] <= chip_start;
         tag_half[0] <= now_half;
+        tag_middle[0] <= now_middle;
         tag_last[0] <= now_last;
         tag_first[0] <= now_first_chip;
         tag_position[0] <= now_position;
@@ -143,6 +155,7 @@ module matched_filter #(
             tag_search[i] <= tag_search[i-1];
             tag_start[i] <= tag_start[i-1];
             tag_half[i] <= tag_half[i-1];
+            tag_middle[i] <= tag_middle[i-1];
             tag_last[i] <= tag_last[i-1];
             tag_first[i] <= tag_first[i-1];
             tag_position[i] <= tag_position[i-1];
@@ -155,7 +168,7 @@ module matched_filter #(
     wire signed [5:0] table_sin;
 
     demod_tone_sincos u_table (
-        .phase (now_tone),
+        .phase (table_phase),
         .cos   (table_cos),
         .sin   (table_sin)
     );
@@ -210,11 +223,13 @@ module matched_filter #(
     wire       acc_valid;
     wire       acc_start;
     wire       acc_half;
+    wire       acc_middle;
 
     assign acc_ch = tag_ch[DELAY-1];
     assign acc_valid = tag_valid[DELAY-1];
     assign acc_start = tag_start[DELAY-1];
     assign acc_half = tag_half[DELAY-1];
+    assign acc_middle = tag_middle[DELAY-1];
 
     wire signed [13:0] new_total [0:3];
 
@@ -226,7 +241,9 @@ module matched_filter #(
     endgenerate
 
     // Over the first half of a chip the half sum equals the chip sum, so it is
-    // copied rather than accumulated.
+    // copied rather than accumulated. The middle sample of an odd chip counts
+    // half into each half, so that early and late weigh the same number of
+    // samples and an aligned chip reads no error.
     always @(posedge clk) begin : total_update
         integer k;
 
@@ -235,6 +252,8 @@ module matched_filter #(
                 total[4*acc_ch+k] <= new_total[k];
                 if (acc_half)
                     half[4*acc_ch+k] <= new_total[k];
+                else if (acc_middle)
+                    half[4*acc_ch+k] <= total[4*acc_ch+k] + {{3{term[k][11]}}, term[k][11:1]};
             end
         end
     end

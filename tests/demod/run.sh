@@ -20,7 +20,8 @@ iverilog -g2012 -o "$build/demod_tb.vvp" \
 passed=0
 failed=0
 for run in "case=four seed=1 idle=25" "case=four seed=7 idle=0" "case=single seed=3 idle=0" \
-           "case=single seed=5 idle=40" "case=drift seed=2 idle=10" "case=cut seed=4 idle=20"; do
+           "case=single seed=5 idle=40" "case=drift seed=2 idle=10" "case=cut seed=4 idle=20" \
+           "case=odd seed=6 idle=15" "case=top seed=8 idle=0"; do
     args=""
     for word in $run; do args="$args +$word"; done
     log="$build/$(echo "$run" | tr ' =' '_-').log"
@@ -36,7 +37,7 @@ for run in "case=four seed=1 idle=25" "case=four seed=7 idle=0" "case=single see
 done
 # Four-state runs: an unknown control output or a chip compared against X fails
 for run in "case=four seed=11 idle=30" "case=single seed=13 idle=0" "case=drift seed=17 idle=20" \
-           "case=cut seed=19 idle=0"; do
+           "case=cut seed=19 idle=0" "case=odd seed=23 idle=5"; do
     args=""
     for word in $run; do args="$args +$word"; done
     log="$build/icarus_$(echo "$run" | tr ' =' '_-').log"
