@@ -863,6 +863,9 @@ module fluke_rx_tb;
   `include "run_disable.svh"
   `include "run_flush.svh"
 
+  // Bursts across the tone_step range
+  `include "run_tone_range.svh"
+
   // Clocks, watchdog and run selection
   initial begin
     real watchdog_ns;
@@ -940,6 +943,7 @@ module fluke_rx_tb;
       "chip_len": run_chip_len();
       "disable":  run_disable();
       "flush":    run_flush();
+      "tone_range": run_tone_range();
       default:    fatal($sformatf("unknown run %s", test));
     endcase
   end

@@ -58,9 +58,19 @@ step soft_reset_paths python3 scripts/soft_reset_paths.py build/soft_reset_paths
 # Bench, coverage and mutants on the RTL
 step signoff_bench signoff run signoff/fluke_rx.toml --only lock,design,bench,coverage,mutants \
     -j $bench_cores --out build/signoff_ci
+
 if [ "$failed" -eq 0 ]; then
     grep -e '^PASS  ' -e '^N/A  ' -e '^SIGNOFF' build/ci/signoff_bench.log
 fi
+
+# Bursts across the tone_step range, one run a setting
+# The sign-off bench takes at most twelve runs and repeats each eight times at
+# gate level, so these seven run here on the RTL alone.
+step bench_tone_range env BENCH_OUT=build/ci/bench_tone_range BENCH_JOBS=$bench_cores tests/bench/run.sh \
+    +test=tone_range@+chip_len=7@+tone_step=28@+seed=20 +test=tone_range@+chip_len=9@+tone_step=23@+seed=20 \
+    +test=tone_range@+chip_len=6@+tone_step=41@+seed=20 +test=tone_range@+chip_len=7@+tone_step=35@+seed=20 \
+    +test=tone_range@+chip_len=8@+tone_step=31@+seed=20 +test=tone_range@+chip_len=9@+tone_step=27@+seed=20 \
+    +test=tone_range@+chip_len=10@+tone_step=24@+seed=20
 
 wait "$layout_pid"
 cat build/ci/layout.out
