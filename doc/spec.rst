@@ -703,7 +703,12 @@ A noncoherent multi-symbol detector over four phase states per channel, with
 a register-exchange survivor memory. The branch metric of a state is the real
 part of the chip's correlator output rotated by the state's phase and the
 channel's loop phase. After the add-compare-select, the decision-directed loop
-updates the channel's phase and frequency from the decided chip. The branch
+updates the channel's phase and frequency from the decided chip. Its phase
+error is the imaginary part of the decided branch's rotated output over the
+output's magnitude, shifted right by ``loop_kp`` for the phase and by
+``loop_ki`` for the frequency. The division is a shift to the leading one of
+the larger of the real and imaginary parts, times 11/16 when the bit below
+that one is set too, so the error's gain lies between 0.8 and 1.2 per radian. The branch
 metric, add-compare-select and phase update are separate pipeline stages, and a
 chip of a channel enters the branch-metric stage only after that channel's
 previous phase update is written back (a per-channel busy bit).

@@ -347,6 +347,8 @@ class Viterbi:
         imag = [imag, ~real, ~imag, real][origin]
         leading = spread.bit_length() - 1 if spread else 0
         error = (imag << 13) >> leading
+        if leading >= 1 and (spread >> (leading - 1)) & 1:
+            error = (error >> 1) + (error >> 3) + (error >> 4)
 
         # loop update
         step = (residual if bit else -residual) << 8

@@ -412,7 +412,11 @@ module viterbi #(
         out_first <= (old_count == DEPTH - 1);
     end
 
-    // Phase error: imaginary part * 2^13 / 2^(leading one of the magnitude)
+    // Phase error: imaginary part * 2^13 / 2^(leading one of the magnitude),
+    // times 11/16 when the bit below the leading one is set. The extra factor
+    // keeps the detector's gain within 0.8 to 1.2 per radian, where a shift
+    // alone spans 0.8 to 1.6 and leaves the loop at loop_kp 0 close to
+    // oscillation.
     reg [4:0] leading;
 
     always @(*) begin : leading_search
@@ -427,15 +431,19 @@ module viterbi #(
 
     wire signed [28:0] widened;
     wire signed [28:0] shifted;
+    wire               upper_half;
+    wire signed [28:0] scaled;
 
     assign widened = {best_imag, 13'd0};
     assign shifted = widened >>> leading;
+    assign upper_half = (leading != 5'd0) & best_spread[leading - 5'd1];
+    assign scaled = upper_half ? (shifted >>> 1) + (shifted >>> 3) + (shifted >>> 4) : shifted;
 
     reg signed [14:0] error;
     reg               error_chip;
 
     always @(posedge clk) begin
-        error <= shifted[14:0];
+        error <= scaled[14:0];
         error_chip <= best_chip;
     end
 
