@@ -81,8 +81,8 @@ report, a review finding or a failing test, and its record in runs/ names it.
 
 ## Repairs after release 1.2
 
-Seven faults of release 1.2's RTL are repaired, each with a test that fails on
-ea7f7fd's RTL and passes now (runs/rtl-repairs.rst):
+Ten faults of release 1.2's RTL are repaired, each with a test that fails
+without its mend and passes now (runs/rtl-repairs.rst, runs/rtl-tone-range.rst):
 
 | Fault | Test |
 | --- | --- |
@@ -93,6 +93,9 @@ ea7f7fd's RTL and passes now (runs/rtl-repairs.rst):
 | `mbist_busy` read 0 in a core reset that ended a BIST run | bench `+test=flush` |
 | a core reset changed `out_data` between `clk_port` edges | bench `+test=flush`, front unit `tb_clk_rst` |
 | a soft reset's assertion reached registers that it does not clear through untimed clear-to-Q arcs | `scripts/soft_reset_paths.py` (CI), front unit `soft_reset` |
+| at odd `chip_len` the late half-chip sum held one sample more than the early one, so the chip timing moved at every block and bursts above the nominal `tone_step` were lost | `+test=tone_range` at 7/28, 9/23, 9/27 (CI), demod unit case `odd` |
+| at the top of the `tone_step` range the correlator's reference phase started at the chip's first sample, up to a whole sample's tone advance from the boundary, and bursts at `chip_len` 6 and 7 were lost | `+test=tone_range` at 6/41 and 7/35 (CI), demod unit case `top` |
+| the tracking loop's phase detector had a gain of 0.8 to 1.6 per radian, close to oscillation at `loop_kp` 0 | bench `+test=tracking`, which fails with the reference mend alone (3f019c0) |
 
 The crossing list names only the bits its synchronizer reason covers
 (`rd_bin[3]`, `setting[0]`, `setting[1]`). Each cause is planted back as a
@@ -154,7 +157,7 @@ waits for the repaired RTL's sign-off.
 
 Closed: the specification, review table and interface; the reference models;
 the full RTL at four channels, repaired after release 1.2 and frozen; the
-top-level bench (eleven runs) passing on the RTL; unit benches held bit for bit to the models;
+top-level bench passing on the RTL (the sign-off's eleven runs, and seven `+test=tone_range` runs in CI); unit benches held bit for bit to the models;
 coverage and mutants in CI; constraints for both modes, with the shift mode
 following the tester's drive and strobe times; the flow from synthesis to a
 sealed and filled GDS in readable stages, each with its database, and an ECO
@@ -202,7 +205,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, and beside it the flow through placement with its floorplan check and `signoff run --early` on the placed database; at most eight cores (`CI_CORES` sets the number) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the seven `+test=tone_range` runs of the bench on the RTL, and beside both the flow through placement with its floorplan check and `signoff run --early` on the placed database; at most eight cores (`CI_CORES` sets the number) |
 | `make test` | the unit benches against the models, which CI does not run |
 | `make flow` | synthesis to detailed placement, then the floorplan check |
 | `make gds` | every stage to the sealed and filled GDS (scan stitching, clock tree, hold, routing, ECO, final views, seal ring and fill), with the final netlist and DEF |
