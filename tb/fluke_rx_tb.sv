@@ -778,10 +778,13 @@ module fluke_rx_tb;
   endtask
 
   // Weak noiseless bursts, two of them with unequal tones, decoded with the
-  // loop at its largest phase gain and a frequency gain of 1/2. The loop then
-  // follows every chip closely, so small errors in the rotator, correlator or
-  // loop tables lose chips, and each frame must still arrive whole.
+  // loop at its largest phase gain and a frequency gain of 1/2 (+loop_kp and
+  // +loop_ki set others). The loop then follows every chip closely, so small
+  // errors in the rotator, correlator or loop tables lose chips, and each
+  // frame must still arrive whole.
   task automatic run_tracking();
+    int  loop_kp;
+    int  loop_ki;
     byte payload [];
     real offset_hz [NUM_CH];
     real amp_mark [NUM_CH];
@@ -792,8 +795,12 @@ module fluke_rx_tb;
     amp_space = '{400.0, 260.0, 400.0, 1200.0};
     quiet_amp = 0;
     power_on();
-    set_config(F_LOOP_KP, 3, 0);
-    set_config(F_LOOP_KI, 3, 1);
+    loop_kp = 0;
+    loop_ki = 1;
+    void'($value$plusargs("loop_kp=%d", loop_kp));
+    void'($value$plusargs("loop_ki=%d", loop_ki));
+    set_config(F_LOOP_KP, 3, loop_kp);
+    set_config(F_LOOP_KI, 3, loop_ki);
     set_config(F_RSSI_THRESHOLD, 16, 8);
     ring_write();
     wait_decimated(180);
