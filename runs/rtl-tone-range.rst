@@ -175,6 +175,9 @@ Layout
 ------
 
 The repaired matched filter adds a tone-phase adder and the middle-sample
-path, and the phase detector a small adder. The floorplan of the build of 3f019c0 reads 53.53% utilization, against
-53.37% for 0cc0413, and 56.56% after placement and its repairs, against
-56.41%.
+path, and the phase detector a small adder. The build of 21fdee1
+(runs/signoff-ec0a66d.rst) has 65,516 logic cells and 10,357 flops at
+synthesis, against 64,599 and 10,354 for 0cc0413, and 1.2295 mm2 of cells
+against 1.2217 mm2, so its floorplan reads 53.61% in the same core (53.37%
+before). The build of 3f019c0, stopped in detailed routing when 21fdee1
+followed, read 53.53%.
