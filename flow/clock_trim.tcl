@@ -22,8 +22,13 @@
 # picoseconds
 set skew_limit 0.6
 set skew_target 0.57
-# A buffer is taken down only while its output slew stays below this
-set trim_slew_limit 0.3
+# A buffer is taken down only while its output slew stays below this. Sign-off
+# holds every clock pin to 150 ps at the typical corner, and the clock pins of
+# the build of 21fdee1 read 1.6 times their typical slew at the slow corner,
+# where the round works. With 0.3 ns here the shift round of that build took a
+# ring-tree branch buffer from buf_8 to buf_2 (0.278 ns), and a register hung
+# on that branch read 171 ps at the typical corner.
+set trim_slew_limit 0.225
 set trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Insertion of a clock pin: latest arrival of its rising edge less the ideal
