@@ -279,3 +279,30 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna in rounds 1 and 2
      - farthest register 54.9 um from its clock-gate clone (111.4 um in the build)
      - signoff-0cc0413.rst
+   * - 3f019c0 (tone-range repairs, clean clone)
+     - detailed routing, stopped when 21fdee1 followed
+     - -1.082 at global route, -0.140 after its repair
+     -
+     -
+     - 0
+     -
+     - 53.53% at the floorplan
+     - rtl-tone-range.rst
+   * - ec0a66d (flow stages built at 21fdee1, clean clone)
+     - make signoff: sign-off (verdict not given at landing; gate-level runs, DRC, IR drop and mutants still going) and own checks
+     - +0.162 routed, before the ECO stage; +0.228 in sign-off
+     - 0
+     - 0.049 (sign-off)
+     - 0
+     - 0 router, 0 antenna; LVS pass; strict antenna check 0 markers
+     - die 2,531 um at 53.61%; 65,516 logic cells; 549 delay cells on SRAM inputs; clock insertion 3.436 ns, skew 0.560 ns; clock-pin slew 171 ps at one pin (fail)
+     - signoff-ec0a66d.rst
+   * - a5e1c60 (copy of the ec0a66d build from its eco_5 database)
+     - ECO stage's clock, setup and hold rounds 6 to 11
+     - +0.228 (flow, after the clock rounds)
+     - 0
+     - 0.051 (flow)
+     -
+     - 0 router, 0 antenna in every round that routed
+     - worst clock pin 138 ps at the typical corner (171 ps on the build); insertion 3.424 ns, skew 0.554 ns
+     - signoff-ec0a66d.rst

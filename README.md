@@ -10,74 +10,79 @@ the decoded frames for an 8-bit output port. A serial register ring on its
 own clock carries configuration, status and memory BIST. The chip is one flat
 level with its 69-pad ring and seven SRAMs.
 
-![Routed layout](runs/routed_0cc0413.png)
+![Routed layout](runs/routed_ec0a66d.png)
 
-The picture and the table come from the first layout of the repaired RTL:
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 0cc0413,
-every stage from synthesis to the filled GDS and the sign-off run in one
-build (runs/signoff-0cc0413.rst), unless the Run column names another run.
-The sign-off command had not given its verdict when this was landed: its
-last gate-level runs of the final netlist, and the faults, goals and record
-checks after them, were still to end. One check that had ended fails, so the
-verdict will be SIGNOFF FAIL. The design is not signed off. The clocks
-check finds four clock pins of one clock-gate clone at 192 ps of slew at the
-typical corner, over the 150 ps limit. The ECO stage's setup rounds had
-upsized two of its registers, and the legalizer put them 92 and 111 um from
-the clone. flow/eco.tcl now keeps every register at its size (61f9ad2). A
-trial of that ECO stage on a copy of the build kept every register within
-55 um of its clone, as at routing, and met setup in two rounds. It was
-stopped before the clock and hold rounds, so it has no sign-off result. The
-routing row stays open as before: sign-off's routing-layer item counts the
-bond pads' TopMetal2 and stands in `signoff/pending` as a fault of the command
-(`tool:` row), with our own check of the routed wires passing in its place.
-Every other check that had ended passes (slack, electrical, DRC, LVS, IR
-drop, crossings, equivalence, coverage, mutants and fifteen more), and the
-seven own checks that read the final views pass; the eighth, the IR
-maps, follows the sign-off command in `tests/signoff.sh`, and its script was
-run by hand on the same run's drop (runs/ir_vdd_0cc0413.png,
-runs/ir_vss_0cc0413.png). The die is held at the
-specification's outline limit of 2,531 um, where the repaired netlist at 53%
-would need 2,538 um, so the starting utilization is 53.37%.
+The picture and the table come from the layout of the repaired RTL with the
+tone-range repairs: `make signoff SIGNOFF_ARGS=--record` from a clean clone
+of commit ec0a66d, whose flow stages were built at 21fdee1 in the same clone
+with the same inputs (runs/signoff-ec0a66d.rst), unless the Run column names
+another run. The design is not signed off. The sign-off command had not given
+its verdict when this was landed: its gate-level runs of the final netlist
+(21 of 48 ended, each passing; all 48 of the synthesized netlist passed),
+DRC, power, IR drop, the RTL and mutant checks, and the faults, goals and
+record checks after them were still to end. One check that had ended fails,
+so the verdict will be SIGNOFF FAIL. The clocks check finds one clock pin at
+171 ps of slew at the typical corner, over the 150 ps limit. The ECO stage's
+shift clock round had taken the ring-tree branch buffer above it from buf_8
+to buf_2 within its own slew bound of 0.3 ns at the slow corner, which is
+about 186 ps at the typical one. flow/clock_trim.tcl now bounds that slew at
+0.225 ns (a5e1c60). A trial of the clock and later ECO rounds from this
+build's fifth round kept the buffer, and on its final database the worst
+clock pin reads 138 ps at the typical corner, with insertion 3.424 ns and
+skew 0.554 ns. That trial has no sign-off run. The routing row stays open as
+before: sign-off's routing-layer item counts the bond pads' TopMetal2 and
+stands in `signoff/pending` as a fault of the command (`tool:` row), with our
+own check of the routed wires passing in its place. Every other check that
+had ended passes (slack, electrical, LVS, crossings, equivalence, bench,
+coverage and twelve more), and the seven own checks that read the final
+views pass. The die is held at the specification's outline limit of
+2,531 um, where this netlist at 53% would need 2,542 um, so the starting
+utilization is 53.61%.
 
 Release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last build whose only
 open item was the `tool:` row (runs/release-1.2.rst); its RTL has the faults
 repaired below. `signoff run --release` has not been run since release 1.0,
 whose views ended SIGNOFF FAIL on that build's two pending items (slack and
-routing). CI of commit ae51f93 passed from a fresh clone with an empty HOME in
-2,310 s on four cores, beside the sign-off run: 96% of lines and 92.9% of
-branches covered, 26 of 30 and 14 of 20 mutants caught, utilization 53.48%
-at the floorplan.
+routing). CI of commit 93a78cc, from a fresh clone with an empty HOME on
+three cores beside the flow, failed one check: its mutants check caught 22
+of 30 of the whole draw (26 needed) and passed the control draw. The bench,
+its coverage, the seven `+test=tone_range` runs, the flow through placement
+and the early sign-off passed. The twelfth sign-off run of ec0a66d catches
+two of the eight survivors (runs/signoff-ec0a66d.rst), which leaves 24 of 30
+and the mutants check still failing. CI of a5e1c60 was still running when
+this was landed.
 
-The repaired RTL is the frozen RTL. A later RTL change needs a reason from a
-report, a review finding or a failing test, and its record in runs/ names it.
+The repaired RTL, with the tone-range repairs of 3f019c0 and 21fdee1, is the
+frozen RTL. A later RTL change needs a reason from a report, a review finding
+or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, routed | WNS 0 in sign-off | +0.160 ns at the slow corner in func | 0cc0413, sign-off |
-| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.050 ns | 0cc0413, sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.413 ns in func and in shift | 0cc0413, `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over each skew group | func 0.564 ns (`clk_core` with `clk_port`), 0.370 (`clk_smp`), 0.232 (`clk_ring`); shift 0.564 ns | 0cc0413, `scripts/clock_insertion.tcl` |
-| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | **fail**, 17 of 19: 192 ps at four pins of one clock-gate clone in both modes, the next pin 122 ps | 0cc0413, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | 0cc0413, sign-off |
-| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,591, 2,591, 2,591, 2,581 flops) | 0cc0413, `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | 0cc0413, `scripts/mbist_sim.py` |
-| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | 0cc0413, `scripts/xprop_sim.py` |
-| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | 0cc0413, `scripts/routing_layers.tcl` |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | 0cc0413, route and ECO reports, sign-off |
-| Antennas with diodes per net | no marker | 0 markers (45 diodes placed by the ECO stage) | 0cc0413, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | pass (5 of 5, 6 of 6, 7 of 7) | 0cc0413, sign-off |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 64,599 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | 0cc0413, flow and sign-off |
-| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.37% | 0cc0413, sign-off |
-| Throughput | at most 12 core cycles per sample word | 12.000 | CI of ae51f93 (same RTL), bench `+test=virus`; sign-off's bench passes |
-| Offset latency | at most 6,000 cycles | 3,186 | CI of ae51f93 (same RTL), bench; sign-off's bench passes |
-| Coverage | 90% of lines and branches | 96.0% and 92.9% | CI of ae51f93 (same RTL); sign-off's coverage check passes |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 14 of 20 | 0cc0413, sign-off |
-| Static IR drop | 24 mV (1.6% at virus power) | 5.38 mV on VDD (0.45%), 5.01 mV on VSS at 81.37 mW; SRAM power is the Liberty's abstract per-access figure | 0cc0413, sign-off and `scripts/ir_maps.py` |
-| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | 0cc0413 |
-| LVS | clean | pass, 25 of 25 items | 0cc0413 |
-| Gate-level simulation | the bench on both netlists from random starts | not ended: 84 of 88 runs had ended, each log reading BENCH PASS; the four `+test=flush` runs on the final netlist were still going | 0cc0413, run logs |
-| Sign-off faults | each planted cause caught | 9 of 9 caught | 0cc0413, `signoff run --only faults` beside the sign-off run |
-| Hand-off views | built and read back by their consumers | 9 read-backs pass | 0cc0413, `make views` |
+| Core clock, routed | WNS 0 in sign-off | +0.228 ns at the slow corner in func (+0.162 ns before the ECO stage) | ec0a66d, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.049 ns (shift, fast corner) | ec0a66d, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.436 ns in func and in shift | ec0a66d, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.560 ns (`clk_core` with `clk_port`), 0.342 (`clk_smp`), 0.335 (`clk_ring`); shift 0.560 ns | ec0a66d, `scripts/clock_insertion.tcl` |
+| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | **fail**, 17 of 19: 171.14 ps at one pin (`u_reg_ring.status_copy[82]`) in both modes; 138 ps worst on the trial of a5e1c60's clock rounds | ec0a66d, sign-off; trial by the same extraction and script |
+| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | ec0a66d, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,592, 2,592, 2,592, 2,581 flops) | ec0a66d, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | ec0a66d, `scripts/mbist_sim.py` |
+| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | ec0a66d, `scripts/xprop_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | ec0a66d, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | ec0a66d, route and ECO reports |
+| Antennas with diodes per net | no marker | 0 markers (31 diodes placed by the ECO stage) | ec0a66d, `scripts/antenna_strict.sh` |
+| Crossings, equivalence, structure | pass | pass (5 of 5, 6 of 6, 7 of 7) | ec0a66d, sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 65,516 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | ec0a66d, flow and sign-off |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.61% | ec0a66d, flow |
+| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` on 21fdee1 (same RTL); sign-off's bench passes, 17 of 17 |
+| Offset latency | at most 6,000 cycles | 3,186 | bench on 21fdee1 (same RTL); sign-off's bench passes |
+| Coverage | 90% of lines and branches | pass, 3 of 3 items | ec0a66d, sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | not ended; CI of 93a78cc caught 22 of 30 (**fail**), and the run added in ec0a66d catches two of its eight survivors | CI of 93a78cc, runs/signoff-ec0a66d.rst |
+| Static IR drop | 24 mV (1.6% at virus power) | not ended; 5.38 mV on VDD, 5.01 mV on VSS at 81.37 mW on the build of 0cc0413 | 0cc0413, sign-off |
+| DRC with density | clean | not ended; pass on the build of 0cc0413 | 0cc0413 |
+| LVS | clean | pass, 25 of 25 items | ec0a66d, sign-off |
+| Gate-level simulation | the bench on both netlists from random starts | not ended: 48 of 48 runs of the synthesized netlist and 21 of 48 of the final one had ended, each log reading BENCH PASS | ec0a66d, run logs |
+| Sign-off faults | each planted cause caught | 9 of 9 caught on the build of 0cc0413; not run on this build | 0cc0413, `signoff run --only faults` |
+| Hand-off views | built and read back by their consumers | 9 read-backs pass | ec0a66d, `make views` |
 
 ## Repairs after release 1.2
 
@@ -136,7 +141,10 @@ above. On a copy of that run's ECO stage, func then passes (3.496 ns, skew
 0.568 ns). Shift still fails at 0.675 ns, since the shift skew was already
 0.667 ns before the clock rounds.
 
-The layout of the repaired RTL (0cc0413, above) was made with this flow and
+The build of ec0a66d, with the tone-range repairs, has 549 delay cells on the
+SRAM inputs (207 functional, 342 BIST), +0.162 ns of routed setup before the
+ECO stage and two setup rounds in it, clock insertion 3.436 ns and skew
+0.560 ns. The layout of the repaired RTL (0cc0413) was made with this flow and
 the later clock changes. Its figures stand beside those of the first run in
 the table; they come from a different RTL, so they judge the flow only
 loosely. The state column is that of the first run, as the release 1.3 work
@@ -175,15 +183,20 @@ check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
-Open: the sign-off of the repaired RTL, whose first build (0cc0413) failed
-sign-off's clock-pin slew at four pins of one clock-gate clone; the ECO fix
-(61f9ad2) has a partial trial and needs the next `make signoff` from a clean
-clone; its sign-off run had not ended its gate-level runs when this was landed. Finding V4 of the review (the last sample word as `smp_reset`
-asserts); the routing-layer item of the sign-off command (`tool:` row);
+Open: the sign-off of the repaired RTL. Its build of ec0a66d fails sign-off's
+clock-pin slew at one pin, which the ECO change of a5e1c60 addresses with a
+trial but no sign-off run, and needs the next `make signoff` from a clean
+clone; that run had not ended its gate-level runs, DRC, IR drop or mutants
+when this was landed. The mutants check falls short: 22 of 30 in CI of
+93a78cc, where the tracking run's stronger loop no longer loses chips to
+small table errors, and 24 of 30 expected with the run added in ec0a66d; the
+six other survivors need better tests. Finding V4 of the review (the last
+sample word as `smp_reset` asserts); the routing-layer item of the sign-off command (`tool:` row);
 finding B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early
 in release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
 the release 1.3 flow address: its first release run left 458 delay cells and
-the build of 0cc0413 473, and B2 closes only on a passing release run.
+the builds of 0cc0413 and ec0a66d 473 and 549, and B2 closes only on a
+passing release run.
 Release 1.3 itself is open: its first run failed the clock insertion and
 skew limits, which the build of 0cc0413 met with the same flow's later clock
 changes (3.413 ns, skew 0.564 ns in both modes). Two targets are missed after
@@ -194,7 +207,7 @@ above what extraction then gives (runs/eco.rst). The virus run leaves the
 frame FIFO's SRAM idle, as the virus is random samples with no burst to
 decode, and sign-off takes SRAM power from the Liberty's abstract per-access
 energy, so the IR figures are estimates on that point. The die is held at
-the specification's outline limit, so the starting utilization is 53.37%
+the specification's outline limit, so the starting utilization is 53.61%
 and not 53%.
 
 ## Use
