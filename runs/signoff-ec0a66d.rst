@@ -176,7 +176,7 @@ table. The tracking run at ``loop_kp`` 0 and ``loop_ki`` 1 caught them before
 because its loop was close to oscillation; with the phase detector's gain
 held to 1.2 (21fdee1) those small errors no longer lose chips. The mutated
 bench of that CI run, run by hand with ``+test=tracking`` at every
-``loop_kp`` and ``loop_ki`` from 0 to 3 and on the seven tone_range settings,
+``loop_kp`` and ``loop_ki`` from 0 to 3 and on four tone_range settings,
 found one setting whose clean run passes and that catches new survivors:
 ``loop_kp`` 2 with ``loop_ki`` 0 catches the Viterbi bit and the NCO table.
 ec0a66d adds that run as the sign-off bench's twelfth, its limit. The other
