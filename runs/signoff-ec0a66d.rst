@@ -78,7 +78,7 @@ the rest give:
   ended, and 21 of the 48 on the final netlist, each log ending its bench
   report with ``BENCH PASS``; the check's own verdict comes only when it
   ends;
-- ``drc``, ``power``, ``ir``, ``rtl`` and ``mutants`` had not ended, and
+- ``power``, ``ir``, ``rtl`` and ``mutants`` had not ended, and
   ``faults``, ``goals`` and ``record`` had not started.
 
 The log of the sign-off step up to then, less its notes and its ``lock``
@@ -110,8 +110,11 @@ project's working folder, and CI compares them)::
   OPEN  routing      5 of 6 items passed, 2722 s
   PASS  equiv        6 of 6 items passed, 4506 s
   PASS  lvs          25 of 25 items passed, 4524 s
+  PASS  drc          3 of 3 items passed, 6394 s
 
-Slack, read from the timing reports of the same run: setup +0.2285 ns at the
+DRC found 0 violations; its 838 markers where a bond pad meets its I/O cell
+lie inside black boxes and are not counted, as on 0cc0413. Slack, read from
+the timing reports of the same run: setup +0.2285 ns at the
 slow corner in func, +3.826 ns in shift; hold 0.0511 ns at the fast corner in
 func and 0.0494 ns in shift.
 
