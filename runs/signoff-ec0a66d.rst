@@ -78,7 +78,7 @@ the rest give:
   ended, and 21 of the 48 on the final netlist, each log ending its bench
   report with ``BENCH PASS``; the check's own verdict comes only when it
   ends;
-- ``power``, ``ir``, ``rtl`` and ``mutants`` had not ended, and
+- ``ir``, ``rtl`` and ``mutants`` had not ended, and
   ``faults``, ``goals`` and ``record`` had not started.
 
 The log of the sign-off step up to then, less its notes and its ``lock``
@@ -111,6 +111,7 @@ project's working folder, and CI compares them)::
   PASS  equiv        6 of 6 items passed, 4506 s
   PASS  lvs          25 of 25 items passed, 4524 s
   PASS  drc          3 of 3 items passed, 6394 s
+  PASS  power        5 of 5 items passed, 7020 s
 
 DRC found 0 violations; its 838 markers where a bond pad meets its I/O cell
 lie inside black boxes and are not counted, as on 0cc0413. Slack, read from
@@ -186,7 +187,9 @@ ec0a66d adds that run as the sign-off bench's twelfth, its limit. The other
 six survivors (the matched filter's and the loop's tables, a Booth constant
 of the Viterbi's rotation, ``cfg_ack`` never reset, the demodulator clock
 gate's test input and the gates' reset term) passed every run tried, so
-the mutants check is expected at 24 of 30 and to fail. They need tests
+the mutants check is expected at 24 of 30 and to fail. CI of a5e1c60 (the
+same RTL and bench as ec0a66d) gave exactly that: 24 of 30, with survivors
+19, 20, 21, 22, 24 and 26 of the draw, and the control draw passed. They need tests
 that see small errors in the demodulator's arithmetic, which clean bursts
 do not.
 

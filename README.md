@@ -19,7 +19,7 @@ with the same inputs (runs/signoff-ec0a66d.rst), unless the Run column names
 another run. The design is not signed off. The sign-off command had not given
 its verdict when this was landed: its gate-level runs of the final netlist
 (21 of 48 ended, each passing; all 48 of the synthesized netlist passed),
-power, IR drop, the RTL and mutant checks, and the faults, goals and
+IR drop, the RTL and mutant checks, and the faults, goals and
 record checks after them were still to end. One check that had ended fails,
 so the verdict will be SIGNOFF FAIL. The clocks check finds one clock pin at
 171 ps of slew at the typical corner, over the 150 ps limit. The ECO stage's
@@ -33,8 +33,8 @@ skew 0.554 ns. That trial has no sign-off run. The routing row stays open as
 before: sign-off's routing-layer item counts the bond pads' TopMetal2 and
 stands in `signoff/pending` as a fault of the command (`tool:` row), with our
 own check of the routed wires passing in its place. Every other check that
-had ended passes (slack, electrical, DRC, LVS, crossings, equivalence,
-bench, coverage and twelve more), and the seven own checks that read the final
+had ended passes (slack, electrical, DRC, LVS, power, crossings,
+equivalence, bench, coverage and twelve more), and the seven own checks that read the final
 views pass. The die is held at the specification's outline limit of
 2,531 um, where this netlist at 53% would need 2,542 um, so the starting
 utilization is 53.61%.
@@ -49,8 +49,10 @@ of 30 of the whole draw (26 needed) and passed the control draw. The bench,
 its coverage, the seven `+test=tone_range` runs, the flow through placement
 and the early sign-off passed. The twelfth sign-off run of ec0a66d catches
 two of the eight survivors (runs/signoff-ec0a66d.rst), which leaves 24 of 30
-and the mutants check still failing. CI of a5e1c60 was still running when
-this was landed.
+and the mutants check still failing. CI of a5e1c60 (same RTL and bench as
+ec0a66d), run the same way on four cores beside the sign-off, gave exactly
+that: 24 of 30 of the whole draw and the control draw passed; the bench (17
+of 17) and coverage passed.
 
 The repaired RTL, with the tone-range repairs of 3f019c0 and 21fdee1, is the
 frozen RTL. A later RTL change needs a reason from a report, a review finding
@@ -76,7 +78,7 @@ or a failing test, and its record in runs/ names it.
 | Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` on 21fdee1 (same RTL); sign-off's bench passes, 17 of 17 |
 | Offset latency | at most 6,000 cycles | 3,186 | bench on 21fdee1 (same RTL); sign-off's bench passes |
 | Coverage | 90% of lines and branches | pass, 3 of 3 items | ec0a66d, sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | not ended; CI of 93a78cc caught 22 of 30 (**fail**), and the run added in ec0a66d catches two of its eight survivors | CI of 93a78cc, runs/signoff-ec0a66d.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | **fail**: 24 of 30 of the whole draw (survivors 19, 20, 21, 22, 24, 26); the control draw passes; the sign-off run's own check had not ended | CI of a5e1c60 (same RTL and bench as ec0a66d) |
 | Static IR drop | 24 mV (1.6% at virus power) | not ended; 5.38 mV on VDD, 5.01 mV on VSS at 81.37 mW on the build of 0cc0413 | 0cc0413, sign-off |
 | DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | ec0a66d, sign-off |
 | LVS | clean | pass, 25 of 25 items | ec0a66d, sign-off |
@@ -187,10 +189,10 @@ Open: the sign-off of the repaired RTL. Its build of ec0a66d fails sign-off's
 clock-pin slew at one pin, which the ECO change of a5e1c60 addresses with a
 trial but no sign-off run, and needs the next `make signoff` from a clean
 clone; that run had not ended its gate-level runs, IR drop or mutants when
-this was landed. The mutants check falls short: 22 of 30 in CI of
-93a78cc, where the tracking run's stronger loop no longer loses chips to
-small table errors, and 24 of 30 expected with the run added in ec0a66d; the
-six other survivors need better tests. Finding V4 of the review (the last
+this was landed. The mutants check falls short: 22 of 30 in CI of 93a78cc,
+where the tracking run's stronger loop no longer loses chips to small table
+errors, and 24 of 30 in CI of a5e1c60 with the run added in ec0a66d; the six
+other survivors need better tests. Finding V4 of the review (the last
 sample word as `smp_reset` asserts); the routing-layer item of the sign-off command (`tool:` row);
 finding B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early
 in release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
