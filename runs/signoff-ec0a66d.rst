@@ -75,10 +75,10 @@ the rest give:
 - ``routing`` is open on its ``tool:`` row, as in every build since release
   1.0;
 - ``gatesim`` was still running: all 48 runs of the synthesized netlist had
-  ended, and 21 of the 48 on the final netlist, each log ending its bench
+  ended, and 32 of the 48 on the final netlist, each log ending its bench
   report with ``BENCH PASS``; the check's own verdict comes only when it
   ends;
-- ``ir``, ``rtl`` and ``mutants`` had not ended, and
+- ``rtl`` and ``mutants`` had not ended, and
   ``faults``, ``goals`` and ``record`` had not started.
 
 The log of the sign-off step up to then, less its notes and its ``lock``
@@ -112,7 +112,10 @@ project's working folder, and CI compares them)::
   PASS  lvs          25 of 25 items passed, 4524 s
   PASS  drc          3 of 3 items passed, 6394 s
   PASS  power        5 of 5 items passed, 7020 s
+  PASS  ir           2 of 2 items passed, 7884 s
 
+The static drop is 5.40 mV (0.45%) on VDD and 5.05 mV (0.42%) on VSS at
+77.3 mW, the drop analysis's total power (``ir/VDD.log``, ``ir/VSS.log``).
 DRC found 0 violations; its 838 markers where a bond pad meets its I/O cell
 lie inside black boxes and are not counted, as on 0cc0413. Slack, read from
 the timing reports of the same run: setup +0.2285 ns at the

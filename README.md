@@ -18,8 +18,8 @@ of commit ec0a66d, whose flow stages were built at 21fdee1 in the same clone
 with the same inputs (runs/signoff-ec0a66d.rst), unless the Run column names
 another run. The design is not signed off. The sign-off command had not given
 its verdict when this was landed: its gate-level runs of the final netlist
-(21 of 48 ended, each passing; all 48 of the synthesized netlist passed),
-IR drop, the RTL and mutant checks, and the faults, goals and
+(32 of 48 ended, each passing; all 48 of the synthesized netlist passed),
+the RTL and mutant checks, and the faults, goals and
 record checks after them were still to end. One check that had ended fails,
 so the verdict will be SIGNOFF FAIL. The clocks check finds one clock pin at
 171 ps of slew at the typical corner, over the 150 ps limit. The ECO stage's
@@ -33,7 +33,7 @@ skew 0.554 ns. That trial has no sign-off run. The routing row stays open as
 before: sign-off's routing-layer item counts the bond pads' TopMetal2 and
 stands in `signoff/pending` as a fault of the command (`tool:` row), with our
 own check of the routed wires passing in its place. Every other check that
-had ended passes (slack, electrical, DRC, LVS, power, crossings,
+had ended passes (slack, electrical, DRC, LVS, power, IR drop, crossings,
 equivalence, bench, coverage and twelve more), and the seven own checks that read the final
 views pass. The die is held at the specification's outline limit of
 2,531 um, where this netlist at 53% would need 2,542 um, so the starting
@@ -79,10 +79,10 @@ or a failing test, and its record in runs/ names it.
 | Offset latency | at most 6,000 cycles | 3,186 | bench on 21fdee1 (same RTL); sign-off's bench passes |
 | Coverage | 90% of lines and branches | pass, 3 of 3 items | ec0a66d, sign-off |
 | Mutants | 26 of 30 and 14 of 20 caught | **fail**: 24 of 30 of the whole draw (survivors 19, 20, 21, 22, 24, 26); the control draw passes; the sign-off run's own check had not ended | CI of a5e1c60 (same RTL and bench as ec0a66d) |
-| Static IR drop | 24 mV (1.6% at virus power) | not ended; 5.38 mV on VDD, 5.01 mV on VSS at 81.37 mW on the build of 0cc0413 | 0cc0413, sign-off |
+| Static IR drop | 24 mV (1.6% at virus power) | 5.40 mV on VDD (0.45%), 5.05 mV on VSS (0.42%) at 77.3 mW (the drop analysis's total power); SRAM power is the Liberty's abstract per-access figure | ec0a66d, sign-off |
 | DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | ec0a66d, sign-off |
 | LVS | clean | pass, 25 of 25 items | ec0a66d, sign-off |
-| Gate-level simulation | the bench on both netlists from random starts | not ended: 48 of 48 runs of the synthesized netlist and 21 of 48 of the final one had ended, each log reading BENCH PASS | ec0a66d, run logs |
+| Gate-level simulation | the bench on both netlists from random starts | not ended: 48 of 48 runs of the synthesized netlist and 32 of 48 of the final one had ended, each log reading BENCH PASS | ec0a66d, run logs |
 | Sign-off faults | each planted cause caught | 9 of 9 caught on the build of 0cc0413; not run on this build | 0cc0413, `signoff run --only faults` |
 | Hand-off views | built and read back by their consumers | 9 read-backs pass | ec0a66d, `make views` |
 
@@ -188,8 +188,8 @@ pitch over the hot region, and its static drop under the power virus
 Open: the sign-off of the repaired RTL. Its build of ec0a66d fails sign-off's
 clock-pin slew at one pin, which the ECO change of a5e1c60 addresses with a
 trial but no sign-off run, and needs the next `make signoff` from a clean
-clone; that run had not ended its gate-level runs, IR drop or mutants when
-this was landed. The mutants check falls short: 22 of 30 in CI of 93a78cc,
+clone; that run had not ended its gate-level runs or mutants when this was
+landed. The mutants check falls short: 22 of 30 in CI of 93a78cc,
 where the tracking run's stronger loop no longer loses chips to small table
 errors, and 24 of 30 in CI of a5e1c60 with the run added in ec0a66d; the six
 other survivors need better tests. Finding V4 of the review (the last
