@@ -75,7 +75,7 @@
       "+test=shift",
       "+test=estimate",
       "+test=tracking",
-      "+test=tracking +loop_kp=2 +loop_ki=0",
+      "+test=tracking +loop_kp=2 +loop_ki=0 +conformance",
       "+test=search",
       "+test=chip_len",
       "+test=disable",

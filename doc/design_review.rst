@@ -14,7 +14,7 @@ commit ea7f7fd. A row is open where its run is missing or misses its target.
 "Pass on the RTL" means that the row's test passes on the repaired RTL in the
 bench and unit benches, which no ``make signoff`` run has covered yet.
 
-The top-level bench has eleven runs, named by their plus-argument.
+The top-level bench has twelve sign-off runs, named by their plus-arguments.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,10 @@ The top-level bench has eleven runs, named by their plus-argument.
        line-pair search on the last bits of the transform
    * - ``+test=tracking``
      - weak bursts, two with unequal tones, decoded at the loop's largest gains
+   * - ``+test=tracking +loop_kp=2 +loop_ki=0 +conformance``
+     - the same bursts at ``loop_kp`` 2 and ``loop_ki`` 0, then one noisy burst
+       a channel whose frames, counters, states and estimates must equal the
+       bit-true models' outcome for the same port samples
    * - ``+test=search``
      - chip-phase searches cut by a ``chip_len`` change, by BIST of a burst
        buffer and by ``chan_enable``, each channel decoding a later burst

@@ -9,6 +9,7 @@ localparam real SMP_DRIVE_NS = 25.0;
 localparam int SOURCE_QUIET = 0;
 localparam int SOURCE_FSK = 1;
 localparam int SOURCE_NOISE = 2;
+localparam int SOURCE_TABLE = 3;
 
 // Channel sources
 int  input_count [NUM_CH];
@@ -28,6 +29,15 @@ real noise_to_q [NUM_CH];
 real noise_amp [NUM_CH];
 int  quiet_amp;
 bit  full_scale;
+
+// Table bursts: integer tone and noise that a script can repeat word for word
+int unsigned table_turn [NUM_CH];
+int unsigned table_step_mark [NUM_CH];
+int unsigned table_step_space [NUM_CH];
+int unsigned table_noise_state [NUM_CH];
+int          table_amplitude;
+int          table_noise;
+int          table_cos [1024];
 
 // Chip length and deviation follow chip_len and tone_step (600 Hz a step)
 int  chip_inputs;
@@ -153,6 +163,24 @@ task automatic start_noise_burst(input int ch, input int delay_decimated, input 
   noise_to_q[ch] = 0.0;
 endtask
 
+// The tone is table_amplitude times table_cos, rounded, and the noise is
+// uniform in +-table_noise on I and then Q, drawn like tone_range_draw
+task automatic start_table_burst(input int ch, input int start, input int unsigned step_mark,
+                                 input int unsigned step_space, input int unsigned seed);
+  source_kind[ch] = SOURCE_TABLE;
+  source_start[ch] = start;
+  source_length[ch] = chip_count[ch] * chip_inputs;
+  table_turn[ch] = 0;
+  table_step_mark[ch] = step_mark;
+  table_step_space[ch] = step_space;
+  table_noise_state[ch] = seed;
+endtask
+
+function automatic int table_draw(input int ch);
+  table_noise_state[ch] = table_noise_state[ch] * 32'd1664525 + 32'd1013904223;
+  return int'((table_noise_state[ch] >> 8) % (2 * table_noise + 1)) - table_noise;
+endfunction
+
 // Decimated samples until the end of the channel's burst
 function automatic int burst_left(input int ch);
   int left;
@@ -188,6 +216,16 @@ task automatic next_sample(input int ch, output logic [23:0] word);
         source_phase[ch] -= TWO_PI;
       if (source_phase[ch] < 0.0)
         source_phase[ch] += TWO_PI;
+    end
+
+    if (source_kind[ch] == SOURCE_TABLE && n >= source_start[ch]
+        && n < source_start[ch] + source_length[ch]) begin
+      mark = chip_data[ch][(n - source_start[ch]) / chip_inputs];
+      i_value += real'((table_amplitude * table_cos[table_turn[ch] >> 22] + 1024) >>> 11);
+      q_value += real'((table_amplitude * table_cos[((table_turn[ch] >> 22) - 256) & 1023] + 1024) >>> 11);
+      i_value += real'(table_draw(ch));
+      q_value += real'(table_draw(ch));
+      table_turn[ch] += mark ? table_step_mark[ch] : table_step_space[ch];
     end
 
     // Band-limited noise: random points every 16 inputs, joined by straight lines

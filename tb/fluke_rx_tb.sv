@@ -62,6 +62,7 @@ module fluke_rx_tb;
   `include "chain_model.svh"
   `include "ring_host.svh"
   `include "port_reader.svh"
+  `include "conformance_cases.svh"
 
   // Bench state
   task automatic init_bench();
@@ -811,13 +812,25 @@ module fluke_rx_tb;
       build_chips(c, 16'h2DD4, payload, 1, 1'b0, NO_ERROR);
       start_fsk(c, 0, c, offset_hz[c], amp_mark[c], amp_space[c]);
       expect_frame(c, 1, payload, offset_hz[c]);
+      expect_threshold[expect_count - 1] = field(config_word, F_RSSI_THRESHOLD, 16);
     end
+
+    // With +conformance the threshold rises once every channel has triggered, so
+    // that no channel triggers again on the tail of its tracking burst
+    if ($test$plusargs("conformance")) begin
+      wait_decimated(530 - now_decimated());
+      set_config(F_RSSI_THRESHOLD, 16, CONFORMANCE_THRESHOLD);
+      ring_write();
+    end
+
     wait_frames(burst_left(0) + 300);
     ring_read();
     show_status("end");
     expect_counters(NUM_CH, 0, 0);
     expect_last_offsets();
     report_latency();
+    if ($test$plusargs("conformance"))
+      run_conformance(loop_kp, loop_ki);
     finish_run();
   endtask
 
@@ -872,6 +885,9 @@ module fluke_rx_tb;
 
   // Bursts across the tone_step range
   `include "run_tone_range.svh"
+
+  // Noisy bursts against the bit-true models
+  `include "run_conformance.svh"
 
   // Clocks, watchdog and run selection
   initial begin
@@ -928,6 +944,7 @@ module fluke_rx_tb;
       "flush":    watchdog_ns = 30.0e6;
       "shift":    watchdog_ns = 2.0e6;
       "disable":  watchdog_ns = 17.0e6;
+      "tracking": watchdog_ns = $test$plusargs("conformance") ? 25.0e6 : 20.0e6;
       default:    watchdog_ns = 20.0e6;
     endcase
     fork

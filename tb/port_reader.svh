@@ -14,6 +14,13 @@ bit  expect_seen [MAX_EXPECTED];
 int  expect_start [MAX_EXPECTED];
 int  expect_slack [MAX_EXPECTED];
 
+// Trigger threshold, header RSSI and offset given exactly, -1 when not
+// given. The threshold is otherwise the one in use at the check, and an
+// exact header replaces the offset tolerance.
+int  expect_threshold [MAX_EXPECTED];
+int  expect_rssi [MAX_EXPECTED];
+int  expect_header_offset [MAX_EXPECTED];
+
 // Grant delay allowed for, in samples of the channel: 1 when no other
 // channel asks for the FFT near the same time
 int  window_slack;
@@ -41,6 +48,9 @@ task automatic expect_frame(input int ch, input int length, input byte payload [
                             input real offset_hz);
   expect_start[expect_count] = source_start[ch];
   expect_slack[expect_count] = window_slack;
+  expect_threshold[expect_count] = -1;
+  expect_rssi[expect_count] = -1;
+  expect_header_offset[expect_count] = -1;
   expect_channel[expect_count] = ch;
   expect_length[expect_count] = length;
   for (int k = 0; k < length; k++)
@@ -101,8 +111,13 @@ task automatic check_frame();
   end
   if (rssi == 0)
     fail($sformatf("channel %0d frame has RSSI 0", ch));
-  if (error > OFFSET_TOLERANCE || error < -OFFSET_TOLERANCE)
+  if (expect_rssi[entry] >= 0) begin
+    if (rssi != expect_rssi[entry] || (offset & 16'hFFFF) != expect_header_offset[entry])
+      fail($sformatf("channel %0d header RSSI %0d offset %0d, expected %0d and %0d", ch, rssi, offset,
+                     expect_rssi[entry], int'($signed(16'(expect_header_offset[entry])))));
+  end else if (error > OFFSET_TOLERANCE || error < -OFFSET_TOLERANCE) begin
     fail($sformatf("channel %0d offset %0d, true %0.1f", ch, offset, expect_offset[entry]));
+  end
   for (int k = 0; k < expect_length[entry]; k++)
     if (frame_bytes[6 + k] != expect_payload[entry][k])
       fail($sformatf("channel %0d payload byte %0d is %02x, expected %02x",
@@ -134,7 +149,7 @@ task automatic check_header_exact(input int entry, input int rssi, input int off
     return;
   end
   start = (expect_start[entry] - model_input_base[ch]) / 16;
-  threshold = field(config_word, F_RSSI_THRESHOLD, 16);
+  threshold = expect_threshold[entry] < 0 ? field(config_word, F_RSSI_THRESHOLD, 16) : expect_threshold[entry];
   spacing = field(config_word, F_LINE_SPACING, 8);
   rssi_match = 1'b0;
   offset_match = 1'b0;
