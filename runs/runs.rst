@@ -289,7 +289,7 @@ The record of each run is in the file named in the last column.
      - 53.53% at the floorplan
      - rtl-tone-range.rst
    * - ec0a66d (flow stages built at 21fdee1, clean clone)
-     - make signoff: sign-off (verdict not given at landing; gate-level runs, DRC, IR drop and mutants still going) and own checks
+     - make signoff: sign-off (stopped before its verdict; gate-level runs, RTL and mutant checks had not ended) and own checks
      - +0.162 routed, before the ECO stage; +0.228 in sign-off
      - 0
      - 0.049 (sign-off)
@@ -306,3 +306,21 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna in every round that routed
      - worst clock pin 138 ps at the typical corner (171 ps on the build); insertion 3.424 ns, skew 0.554 ns
      - signoff-ec0a66d.rst
+   * - 4158566 (ECO stage and later rebuilt with a5e1c60 in the clone of ec0a66d)
+     - make signoff: sign-off (gate-level runs, DRC, equivalence, RTL and mutant checks still going at the time of writing) and own checks
+     - +0.228 (sign-off)
+     - 0
+     - 0.051 (sign-off)
+     - 0
+     - 0 router, 0 antenna; LVS pass; strict antenna check 0 markers
+     - clocks pass (19 of 19); clock insertion 3.424 ns, skew 0.554 ns; 553 delay cells on SRAM inputs; IR drop 5.40 / 5.05 mV
+     - signoff-4158566.rst
+   * - d6312d0 (CI, fresh clone, empty HOME, four cores)
+     - .ci/run: bench, coverage and mutants, tone_range runs, flow to placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 steps pass; mutants 27 of 30 (all), 14 of 20 (control); 2,790 s
+     - mutants.rst

@@ -10,49 +10,45 @@ the decoded frames for an 8-bit output port. A serial register ring on its
 own clock carries configuration, status and memory BIST. The chip is one flat
 level with its 69-pad ring and seven SRAMs.
 
-![Routed layout](runs/routed_ec0a66d.png)
+![Routed layout](runs/routed_4158566.png)
 
-The picture and the table come from the layout of the repaired RTL with the
-tone-range repairs: `make signoff SIGNOFF_ARGS=--record` from a clean clone
-of commit ec0a66d, whose flow stages were built at 21fdee1 in the same clone
-with the same inputs (runs/signoff-ec0a66d.rst), unless the Run column names
-another run. The design is not signed off. The sign-off command had not given
-its verdict when this was landed: its gate-level runs of the final netlist
-(32 of 48 ended, each passing; all 48 of the synthesized netlist passed),
-the RTL and mutant checks, and the faults, goals and
-record checks after them were still to end. One check that had ended fails,
-so the verdict will be SIGNOFF FAIL. The clocks check finds one clock pin at
-171 ps of slew at the typical corner, over the 150 ps limit. The ECO stage's
-shift clock round had taken the ring-tree branch buffer above it from buf_8
-to buf_2 within its own slew bound of 0.3 ns at the slow corner, which is
-about 186 ps at the typical one. flow/clock_trim.tcl now bounds that slew at
-0.225 ns (a5e1c60). A trial of the clock and later ECO rounds from this
-build's fifth round kept the buffer, and on its final database the worst
-clock pin reads 138 ps at the typical corner, with insertion 3.424 ns and
-skew 0.554 ns. That trial has no sign-off run. The routing row stays open as
-before: sign-off's routing-layer item counts the bond pads' TopMetal2 and
-stands in `signoff/pending` as a fault of the command (`tool:` row), with our
-own check of the routed wires passing in its place. Every other check that
-had ended passes (slack, electrical, DRC, LVS, power, IR drop, crossings,
-equivalence, bench, coverage and twelve more), and the seven own checks that read the final
-views pass. The die is held at the specification's outline limit of
-2,531 um, where this netlist at 53% would need 2,542 um, so the starting
-utilization is 53.61%.
+The picture and the table come from the layout of commit 4158566, unless the
+Run column names another run. `make signoff SIGNOFF_ARGS=--record` ran in
+the clean clone of the ec0a66d record after it was brought to 4158566
+(runs/signoff-4158566.rst). The only flow input that had changed is the
+ECO stage's clock-slew bound (a5e1c60), so the ECO stage and every stage
+after it were rebuilt. The design is not signed off. At the time of writing, the
+sign-off command had not given its verdict. Its gate-level runs, DRC,
+equivalence, RTL and mutant checks were still running, and the faults,
+goals and record checks follow them. Every check that had ended passes,
+apart from the `tool:` routing row. The passes are slack, clocks, electrical,
+LVS, power, IR drop, crossings, bench, coverage and 12 more.
+
+The clocks check passes with 19 of 19 items. The clock-pin slew that failed
+on ec0a66d (171 ps at one pin) is now within the 150 ps limit at the typical
+corner. The routing row stays open as before. Sign-off's routing-layer item
+counts the bond pads' TopMetal2, so it stands in `signoff/pending` as a
+fault of the command (`tool:` row), and our own check of the routed wires
+passes in its place. The seven own checks that read the final views pass. The
+die is held at the specification's outline limit of 2,531 um, because this
+netlist at 53% would need 2,542 um, so the starting utilization is 53.61%.
+
+The mutants check of 4158566 fails. Its bench is that of ec0a66d, which
+caught 24 of 30 of the whole draw in CI of a5e1c60, and 26 are needed.
+Commit d6312d0 ends the tracking entry at `loop_kp` 2 and `loop_ki` 0 with
+one noisy burst per channel. The chip's outcome for each burst must equal
+what the bit-true models compute from the same port samples (runs/mutants.rst).
+CI of d6312d0 passed all five of its steps. It ran from a fresh clone with an
+empty HOME, on four cores beside the sign-off, and took 2,790 s. In that run
+the mutants check caught 27 of 30 of the whole draw and 14 of 20 of the
+control draw. The changed bench also changes the gate-level and mutant runs,
+so d6312d0 needs its own `make signoff`.
 
 Release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last build whose only
-open item was the `tool:` row (runs/release-1.2.rst); its RTL has the faults
-repaired below. `signoff run --release` has not been run since release 1.0,
-whose views ended SIGNOFF FAIL on that build's two pending items (slack and
-routing). CI of commit 93a78cc, from a fresh clone with an empty HOME on
-three cores beside the flow, failed one check: its mutants check caught 22
-of 30 of the whole draw (26 needed) and passed the control draw. The bench,
-its coverage, the seven `+test=tone_range` runs, the flow through placement
-and the early sign-off passed. The twelfth sign-off run of ec0a66d catches
-two of the eight survivors (runs/signoff-ec0a66d.rst), which leaves 24 of 30
-and the mutants check still failing. CI of a5e1c60 (same RTL and bench as
-ec0a66d), run the same way on four cores beside the sign-off, gave exactly
-that: 24 of 30 of the whole draw and the control draw passed; the bench (17
-of 17) and coverage passed.
+open item was the `tool:` row (runs/release-1.2.rst), and its RTL has the
+faults that are repaired below. `signoff run --release` has not been run
+since release 1.0. Those views ended SIGNOFF FAIL on the build's two pending
+items (slack and routing).
 
 The repaired RTL, with the tone-range repairs of 3f019c0 and 21fdee1, is the
 frozen RTL. A later RTL change needs a reason from a report, a review finding
@@ -60,31 +56,31 @@ or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, routed | WNS 0 in sign-off | +0.228 ns at the slow corner in func (+0.162 ns before the ECO stage) | ec0a66d, sign-off |
-| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.049 ns (shift, fast corner) | ec0a66d, sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.436 ns in func and in shift | ec0a66d, `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over each skew group | func 0.560 ns (`clk_core` with `clk_port`), 0.342 (`clk_smp`), 0.335 (`clk_ring`); shift 0.560 ns | ec0a66d, `scripts/clock_insertion.tcl` |
-| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | **fail**, 17 of 19: 171.14 ps at one pin (`u_reg_ring.status_copy[82]`) in both modes; 138 ps worst on the trial of a5e1c60's clock rounds | ec0a66d, sign-off; trial by the same extraction and script |
-| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | ec0a66d, sign-off |
-| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,592, 2,592, 2,592, 2,581 flops) | ec0a66d, `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | ec0a66d, `scripts/mbist_sim.py` |
-| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | ec0a66d, `scripts/xprop_sim.py` |
-| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | ec0a66d, `scripts/routing_layers.tcl` |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | ec0a66d, route and ECO reports |
-| Antennas with diodes per net | no marker | 0 markers (31 diodes placed by the ECO stage) | ec0a66d, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | pass (5 of 5, 6 of 6, 7 of 7) | ec0a66d, sign-off |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 65,516 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | ec0a66d, flow and sign-off |
-| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.61% | ec0a66d, flow |
-| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` on 21fdee1 (same RTL); sign-off's bench passes, 17 of 17 |
-| Offset latency | at most 6,000 cycles | 3,186 | bench on 21fdee1 (same RTL); sign-off's bench passes |
-| Coverage | 90% of lines and branches | pass, 3 of 3 items | ec0a66d, sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | **fail**: 24 of 30 of the whole draw (survivors 19, 20, 21, 22, 24, 26); the control draw passes; the sign-off run's own check had not ended | CI of a5e1c60 (same RTL and bench as ec0a66d) |
-| Static IR drop | 24 mV (1.6% at virus power) | 5.40 mV on VDD (0.45%), 5.05 mV on VSS (0.42%) at 77.3 mW (the drop analysis's total power); SRAM power is the Liberty's abstract per-access figure | ec0a66d, sign-off |
-| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | ec0a66d, sign-off |
-| LVS | clean | pass, 25 of 25 items | ec0a66d, sign-off |
-| Gate-level simulation | the bench on both netlists from random starts | not ended: 48 of 48 runs of the synthesized netlist and 32 of 48 of the final one had ended, each log reading BENCH PASS | ec0a66d, run logs |
+| Core clock, routed | WNS 0 in sign-off | +0.228 ns at the slow corner in func (+0.162 ns before the ECO stage) | 4158566, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.051 ns (func and shift, fast corner) | 4158566, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.424 ns in func and in shift | 4158566, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.554 ns (`clk_core` with `clk_port`), 0.342 (`clk_smp`), 0.413 (`clk_ring`); shift 0.554 ns | 4158566, `scripts/clock_insertion.tcl` |
+| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19 (ec0a66d failed at one pin, 171.14 ps) | 4158566, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | 4158566, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,592, 2,592, 2,592, 2,581 flops) | 4158566, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | 4158566, `scripts/mbist_sim.py` |
+| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | 4158566, `scripts/xprop_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | 4158566, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | 4158566, route and ECO reports |
+| Antennas with diodes per net | no marker | 0 markers | 4158566, `scripts/antenna_strict.sh` |
+| Crossings, equivalence, structure | pass | crossings 5 of 5 and structure 7 of 7 pass; equivalence had not ended at the time of writing (6 of 6 on ec0a66d) | 4158566, sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 65,516 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | 4158566, flow and sign-off |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.61% | 4158566, flow |
+| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` on d6312d0 (same RTL); sign-off's bench passes, 17 of 17 |
+| Offset latency | at most 6,000 cycles | 3,186 | bench on d6312d0 (same RTL); sign-off's bench passes |
+| Coverage | 90% of lines and branches | pass, 3 of 3 items | 4158566, sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | **fail** on the bench of 4158566: 24 of 30 of the whole draw in CI of a5e1c60 (same RTL and bench); pass with the conformance check of d6312d0: 27 of 30 and 14 of 20 | CI of a5e1c60 and of d6312d0 |
+| Static IR drop | 24 mV (1.6% at virus power) | 5.40 mV on VDD (0.45%), 5.05 mV on VSS (0.42%) at 77.4 mW (the drop analysis's total power); SRAM power is the Liberty's abstract per-access figure | 4158566, sign-off |
+| DRC with density | clean | had not ended at the time of writing; pass with 0 violations on ec0a66d | ec0a66d, sign-off |
+| LVS | clean | pass, 25 of 25 items | 4158566, sign-off |
+| Gate-level simulation | the bench on both netlists from random starts | had not ended at the time of writing | 4158566, sign-off |
 | Sign-off faults | each planted cause caught | 9 of 9 caught on the build of 0cc0413; not run on this build | 0cc0413, `signoff run --only faults` |
-| Hand-off views | built and read back by their consumers | 9 read-backs pass | ec0a66d, `make views` |
+| Hand-off views | built and read back by their consumers | 9 read-backs pass | 4158566, `make views` |
 
 ## Repairs after release 1.2
 
@@ -112,8 +108,8 @@ doc/design_review.rst). Finding V4 stays open: the last sample word written
 as `smp_reset` asserts can reach the decimator, which the documents now
 leave free.
 
-The repaired RTL's layout and sign-off are the build of 0cc0413 above. On
-it the crossing check passes with the narrowed list, and a separate
+The repaired RTL was first laid out and signed off in the build of 0cc0413
+(runs/signoff-0cc0413.rst). On it the crossing check passes with the narrowed list, and a separate
 `signoff run --only faults` on the same clone caught all nine planted causes.
 
 ## Release 1.3 work
@@ -167,7 +163,7 @@ waits for the repaired RTL's sign-off.
 
 Closed: the specification, review table and interface; the reference models;
 the full RTL at four channels, repaired after release 1.2 and frozen; the
-top-level bench passing on the RTL (the sign-off's eleven runs, and seven `+test=tone_range` runs in CI); unit benches held bit for bit to the models;
+top-level bench passing on the RTL (the sign-off's twelve runs, and seven `+test=tone_range` runs in CI); unit benches held bit for bit to the models;
 coverage and mutants in CI; constraints for both modes, with the shift mode
 following the tester's drive and strobe times; the flow from synthesis to a
 sealed and filled GDS in readable stages, each with its database, and an ECO
@@ -185,19 +181,21 @@ check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
-Open: the sign-off of the repaired RTL. Its build of ec0a66d fails sign-off's
-clock-pin slew at one pin, which the ECO change of a5e1c60 addresses with a
-trial but no sign-off run, and needs the next `make signoff` from a clean
-clone; that run had not ended its gate-level runs or mutants when this was
-landed. The mutants check falls short: 22 of 30 in CI of 93a78cc,
-where the tracking run's stronger loop no longer loses chips to small table
-errors, and 24 of 30 in CI of a5e1c60 with the run added in ec0a66d; the six
-other survivors need better tests. Finding V4 of the review (the last
-sample word as `smp_reset` asserts); the routing-layer item of the sign-off command (`tool:` row);
+Open: the sign-off of the repaired RTL. The build of 4158566 passes every
+check that had ended at the time of writing, clocks included, but its bench
+misses the mutants limit (24 of 30). The conformance check of d6312d0 meets
+that limit in CI (27 of 30). It changes the gate-level runs, so the design
+is signed off only by a `make signoff` of d6312d0 or later from a clean
+clone. Its flow inputs are those of 4158566. Mutants 19, 21 and 24 of the draw still survive. In the
+functional mode, 24 only holds the demodulator's clock gate open, and 21
+changes only when the first configuration transfer after `rst_n` lands.
+The conformance check rests on four noisy bursts, so whether it catches a
+given mutant depends on the draw (runs/mutants.rst). Also open are finding V4 of the review (the last
+sample word as `smp_reset` asserts), the routing-layer item of the sign-off command (`tool:` row), and
 finding B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early
 in release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
 the release 1.3 flow address: its first release run left 458 delay cells and
-the builds of 0cc0413 and ec0a66d 473 and 549, and B2 closes only on a
+the builds of 0cc0413, ec0a66d and 4158566 473, 549 and 553, and B2 closes only on a
 passing release run.
 Release 1.3 itself is open: its first run failed the clock insertion and
 skew limits, which the build of 0cc0413 met with the same flow's later clock
