@@ -55,8 +55,9 @@ layout_pid=$!
 # Soft-reset paths into registers that the soft reset does not clear
 step soft_reset_paths python3 scripts/soft_reset_paths.py build/soft_reset_paths
 
-# Bench, coverage and mutants on the RTL
-step signoff_bench signoff run signoff/fluke_rx.toml --only lock,design,bench,coverage,mutants \
+# Bench, coverage, mutants and the planted faults on the RTL
+# A fault patch that no longer applies to the RTL fails here, before a layout is signed off.
+step signoff_bench signoff run signoff/fluke_rx.toml --only lock,design,bench,coverage,mutants,faults \
     -j $bench_cores --out build/signoff_ci
 
 if [ "$failed" -eq 0 ]; then
