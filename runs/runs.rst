@@ -307,13 +307,13 @@ The record of each run is in the file named in the last column.
      - worst clock pin 138 ps at the typical corner (171 ps on the build); insertion 3.424 ns, skew 0.554 ns
      - signoff-ec0a66d.rst
    * - 4158566 (ECO stage and later rebuilt with a5e1c60 in the clone of ec0a66d)
-     - make signoff: sign-off (gate-level runs, DRC, equivalence, RTL and mutant checks still going at the time of writing) and own checks
+     - make signoff: SIGNOFF FAIL on mutants (24 of 30) and faults (one patch did not apply), routing on its tool: row, 26 checks pass; own checks pass
      - +0.228 (sign-off)
      - 0
      - 0.051 (sign-off)
      - 0
      - 0 router, 0 antenna; LVS pass; strict antenna check 0 markers
-     - clocks pass (19 of 19); clock insertion 3.424 ns, skew 0.554 ns; 553 delay cells on SRAM inputs; IR drop 5.40 / 5.05 mV
+     - clocks pass (19 of 19); DRC 0; gate-level runs pass; clock insertion 3.424 ns, skew 0.554 ns; 553 delay cells on SRAM inputs; IR drop 5.40 / 5.05 mV; 81.05 mW
      - signoff-4158566.rst
    * - d6312d0 (CI, fresh clone, empty HOME, four cores)
      - .ci/run: bench, coverage and mutants, tone_range runs, flow to placement, early sign-off

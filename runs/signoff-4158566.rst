@@ -56,9 +56,14 @@ there.
 Sign-off
 --------
 
-The log of the sign-off step at the time of writing, less its notes and its
-``lock`` line (``lock`` finds no locked limits to compare in a clone outside
-the project's working folder, and CI compares them)::
+The sign-off step ended at 02:02 with this verdict::
+
+  SIGNOFF FAIL fluke_rx (not signed off): 26 passed; failed: mutants, faults;
+  open: routing; not applicable: lock, frozen, rebuilt, levels, record
+
+Its log, less the notes and the ``lock`` line (``lock`` finds no locked
+limits to compare in a clone outside the project's working folder, and CI
+compares them)::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
@@ -84,6 +89,37 @@ the project's working folder, and CI compares them)::
   OPEN  routing      5 of 6 items passed, 3985 s
   PASS  power        5 of 5 items passed, 4107 s
   PASS  ir           2 of 2 items passed, 4364 s
+  PASS  drc          3 of 3 items passed, 8534 s
+  PASS  rtl          6 of 6 items passed, 9057 s
+  PASS  equiv        6 of 6 items passed, 9082 s
+  FAIL  mutants      1 of 2 items passed, 9565 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  PASS  gatesim      24 of 24 items passed, 12308 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  ERROR faults       8 of 9 items passed, 279 s
+          error search_live_chip_len: patch exited with 1: patching file rtl/fluke_rx_core.v
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Two checks fail, and neither concerns the layout:
+
+- ``mutants`` caught 24 of 30 of the ``all`` draw, as CI of a5e1c60 did on
+  the same bench, with survivors 19, 20, 21, 22, 24 and 26.
+- ``faults`` could not apply one planted cause. One hunk of
+  ``tests/faults/search_live_chip_len.patch`` no longer matched
+  ``matched_filter.v`` after the tone-range repairs (3f019c0), which changed
+  the chip-length lines it edits. Nothing had applied the patches since
+  0cc0413, because CI did not run this check. adbb248 rebases the patch,
+  keeping the same fault (the matched filter times search chips with the
+  live ``chip_len`` and ends the search on its own pass count), and 6fb24ce
+  adds the check to CI. ``signoff run --only faults`` of adbb248 then
+  passed, 9 of 9 in 293 s.
+
+Gate-level simulation passed all 24 items: the twelve runs from four starts
+on the synthesized and on the final netlist. DRC found 0 violations. Its 838
+markers where a bond pad meets its I/O cell lie inside black boxes and are
+not counted. ``runs/signoff.csv`` is renewed from this run: 81.05 mW of
+power, 1,465,440 um2 of cell area, 4.07 m of wire and 51,965 timed endpoints.
 
 Worst slack by mode and corner, from the sign-off timing (``timing/*/*/sta.tsv``):
 
@@ -120,11 +156,15 @@ Worst slack by mode and corner, from the sign-off timing (``timing/*/*/sta.tsv``
      - 0.051
 
 The static drop is 5.40 mV (0.45%) on VDD and 5.05 mV (0.42%) on VSS at
-77.4 mW (``ir/VDD.log``, ``ir/VSS.log``), the same as on ec0a66d.
+77.4 mW (``ir/VDD.log``, ``ir/VSS.log``), the same as on ec0a66d. The worst
+points are at (1270.5, 1160.6) um on VDD and (1240.3, 937.8) um on VSS,
+from ``scripts/ir_maps.py``:
+
+.. image:: ir_vdd_4158566.png
+
+.. image:: ir_vss_4158566.png
 ``routing`` stays on its ``tool:`` row with the same 49 port nets.
 
-The mutants check of this commit is expected to fail: its bench is that of
-ec0a66d, which caught 24 of 30 of the ``all`` draw in CI of a5e1c60.
 d6312d0 adds the noisy-burst conformance check to the tracking entry at
 ``loop_kp`` 2 and ``loop_ki`` 0 (runs/mutants.rst). CI of d6312d0 caught 27
 of 30 (90%, at least 85) and 14 of 20 of the control draw (70%, at least
@@ -134,7 +174,8 @@ of 30 (90%, at least 85) and 14 of 20 of the control draw (70%, at least
 Own checks
 ----------
 
-Every own check passes on the final views of this build:
+Every own check passes on the final views of this build, and so do the IR
+maps drawn from the sign-off run's drop:
 
 .. list-table::
    :header-rows: 1

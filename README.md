@@ -17,12 +17,15 @@ Run column names another run. `make signoff SIGNOFF_ARGS=--record` ran in
 the clean clone of the ec0a66d record after it was brought to 4158566
 (runs/signoff-4158566.rst). The only flow input that had changed is the
 ECO stage's clock-slew bound (a5e1c60), so the ECO stage and every stage
-after it were rebuilt. The design is not signed off. At the time of writing, the
-sign-off command had not given its verdict. Its gate-level runs, DRC,
-equivalence, RTL and mutant checks were still running, and the faults,
-goals and record checks follow them. Every check that had ended passes,
-apart from the `tool:` routing row. The passes are slack, clocks, electrical,
-LVS, power, IR drop, crossings, bench, coverage and 12 more.
+after it were rebuilt. The design is not signed off. The verdict is SIGNOFF FAIL,
+with 26 checks passed, including slack, clocks, electrical, DRC, LVS,
+equivalence, power, IR drop, gate-level simulation, bench and coverage. Two
+checks fail, and neither concerns the layout. `mutants` catches 24 of 30
+with this commit's bench (below). `faults` could not apply one planted
+cause, because its patch no longer matched the matched filter after the
+tone-range repairs. adbb248 rebases that patch, and `signoff run --only
+faults` of adbb248 then caught all nine causes. CI runs the check since
+6fb24ce.
 
 The clocks check passes with 19 of 19 items. The clock-pin slew that failed
 on ec0a66d (171 ps at one pin) is now within the 150 ps limit at the typical
@@ -33,8 +36,8 @@ passes in its place. The seven own checks that read the final views pass. The
 die is held at the specification's outline limit of 2,531 um, because this
 netlist at 53% would need 2,542 um, so the starting utilization is 53.61%.
 
-The mutants check of 4158566 fails. Its bench is that of ec0a66d, which
-caught 24 of 30 of the whole draw in CI of a5e1c60, and 26 are needed.
+The mutants check of 4158566 caught 24 of 30 of the whole draw, and 26 are
+needed.
 Commit d6312d0 ends the tracking entry at `loop_kp` 2 and `loop_ki` 0 with
 one noisy burst per channel. The chip's outcome for each burst must equal
 what the bit-true models compute from the same port samples (runs/mutants.rst).
@@ -42,7 +45,7 @@ CI of d6312d0 passed all five of its steps. It ran from a fresh clone with an
 empty HOME, on four cores beside the sign-off, and took 2,790 s. In that run
 the mutants check caught 27 of 30 of the whole draw and 14 of 20 of the
 control draw. The changed bench also changes the gate-level and mutant runs,
-so d6312d0 needs its own `make signoff`.
+so the design needs a `make signoff` of its own bench.
 
 Release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last build whose only
 open item was the `tool:` row (runs/release-1.2.rst), and its RTL has the
@@ -68,18 +71,18 @@ or a failing test, and its record in runs/ names it.
 | Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | 4158566, `scripts/routing_layers.tcl` |
 | Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | 4158566, route and ECO reports |
 | Antennas with diodes per net | no marker | 0 markers | 4158566, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | crossings 5 of 5 and structure 7 of 7 pass; equivalence had not ended at the time of writing (6 of 6 on ec0a66d) | 4158566, sign-off |
+| Crossings, equivalence, structure | pass | pass (5 of 5, 6 of 6, 7 of 7) | 4158566, sign-off |
 | Size | about 31,000 cells (limit 1.5 x 62,000) | 65,516 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | 4158566, flow and sign-off |
 | Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.61% | 4158566, flow |
 | Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` on d6312d0 (same RTL); sign-off's bench passes, 17 of 17 |
 | Offset latency | at most 6,000 cycles | 3,186 | bench on d6312d0 (same RTL); sign-off's bench passes |
 | Coverage | 90% of lines and branches | pass, 3 of 3 items | 4158566, sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | **fail** on the bench of 4158566: 24 of 30 of the whole draw in CI of a5e1c60 (same RTL and bench); pass with the conformance check of d6312d0: 27 of 30 and 14 of 20 | CI of a5e1c60 and of d6312d0 |
+| Mutants | 26 of 30 and 14 of 20 caught | **fail** on the bench of 4158566: 24 of 30 of the whole draw; pass with the conformance check of d6312d0: 27 of 30 and 14 of 20 | 4158566, sign-off; CI of d6312d0 |
 | Static IR drop | 24 mV (1.6% at virus power) | 5.40 mV on VDD (0.45%), 5.05 mV on VSS (0.42%) at 77.4 mW (the drop analysis's total power); SRAM power is the Liberty's abstract per-access figure | 4158566, sign-off |
-| DRC with density | clean | had not ended at the time of writing; pass with 0 violations on ec0a66d | ec0a66d, sign-off |
+| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | 4158566, sign-off |
 | LVS | clean | pass, 25 of 25 items | 4158566, sign-off |
-| Gate-level simulation | the bench on both netlists from random starts | had not ended at the time of writing | 4158566, sign-off |
-| Sign-off faults | each planted cause caught | 9 of 9 caught on the build of 0cc0413; not run on this build | 0cc0413, `signoff run --only faults` |
+| Gate-level simulation | the bench on both netlists from random starts | pass, 24 of 24 items (twelve runs from four starts on each netlist) | 4158566, sign-off |
+| Sign-off faults | each planted cause caught | **error** on 4158566: one patch no longer applied (8 of 9); 9 of 9 caught with the rebased patch | 4158566, sign-off; adbb248, `signoff run --only faults` |
 | Hand-off views | built and read back by their consumers | 9 read-backs pass | 4158566, `make views` |
 
 ## Repairs after release 1.2
@@ -182,11 +185,12 @@ pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
 Open: the sign-off of the repaired RTL. The build of 4158566 passes every
-check that had ended at the time of writing, clocks included, but its bench
-misses the mutants limit (24 of 30). The conformance check of d6312d0 meets
-that limit in CI (27 of 30). It changes the gate-level runs, so the design
-is signed off only by a `make signoff` of d6312d0 or later from a clean
-clone. Its flow inputs are those of 4158566. Mutants 19, 21 and 24 of the draw still survive. In the
+check of the layout, clocks included. Its bench misses the mutants limit
+(24 of 30), and one planted fault's patch did not apply. The conformance
+check of d6312d0 meets the mutants limit in CI (27 of 30), and adbb248
+rebases the patch. The conformance check changes the gate-level runs, so
+the design is signed off only by a `make signoff` of 6fb24ce or later from
+a clean clone. Its flow inputs are those of 4158566. Mutants 19, 21 and 24 of the draw still survive. In the
 functional mode, 24 only holds the demodulator's clock gate open, and 21
 changes only when the first configuration transfer after `rst_n` lands.
 The conformance check rests on four noisy bursts, so whether it catches a
