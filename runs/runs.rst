@@ -324,3 +324,12 @@ The record of each run is in the file named in the last column.
      -
      - 5 of 5 steps pass; mutants 27 of 30 (all), 14 of 20 (control); 2,790 s
      - mutants.rst
+   * - 6fb24ce (CI, fresh clone, empty HOME, eight cores)
+     - .ci/run: bench, coverage, mutants and faults, tone_range runs, flow to placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 steps pass; mutants 27 of 30 (all), 14 of 20 (control); faults 9 of 9; 1,501 s
+     - signoff-4158566.rst

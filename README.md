@@ -45,7 +45,10 @@ CI of d6312d0 passed all five of its steps. It ran from a fresh clone with an
 empty HOME, on four cores beside the sign-off, and took 2,790 s. In that run
 the mutants check caught 27 of 30 of the whole draw and 14 of 20 of the
 control draw. The changed bench also changes the gate-level and mutant runs,
-so the design needs a `make signoff` of its own bench.
+so the design needs a `make signoff` of its own bench. CI of 6fb24ce, which
+also runs the planted faults, passed all five steps on eight cores in
+1,501 s. The mutants check caught the same 27 of 30 and 14 of 20, and the
+faults check caught 9 of 9.
 
 Release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last build whose only
 open item was the `tool:` row (runs/release-1.2.rst), and its RTL has the
