@@ -170,7 +170,7 @@ waits for the repaired RTL's sign-off.
 Closed: the specification, review table and interface; the reference models;
 the full RTL at four channels, repaired after release 1.2 and frozen; the
 top-level bench passing on the RTL (the sign-off's twelve runs, and seven `+test=tone_range` runs in CI); unit benches held bit for bit to the models;
-coverage and mutants in CI; constraints for both modes, with the shift mode
+coverage, mutants and the planted faults in CI; constraints for both modes, with the shift mode
 following the tester's drive and strobe times; the flow from synthesis to a
 sealed and filled GDS in readable stages, each with its database, and an ECO
 stage on the routed database timed as sign-off times it, which buffers the
@@ -181,7 +181,8 @@ routed layout, which equals sign-off's at every endpoint
 (runs/correlation.rst); hold, removal and recovery in both modes at every
 corner; every slew, capacitance and fanout limit; clock insertion and skew
 in both modes, which the ECO stage's clock rounds trim (runs/clock-trim.rst),
-and every clock check but the clock-pin slew above; scan shift through
+and every clock check of sign-off; gate-level simulation, DRC, LVS and
+equivalence of the layout; scan shift through
 every chain and MBIST of every memory on the final netlist; the routing-layer
 check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
