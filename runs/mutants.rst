@@ -139,3 +139,8 @@ Weaknesses:
   and the include must be regenerated if that run changes.
 * The entry now simulates 20.06 ms instead of 9.6 ms, so its gate-level runs
   take about twice as long.
+
+The sign-off of d772e2d (runs/signoff-d772e2d.rst) gives the same counts
+as CI: 27 of 30 of the whole draw (survivors 19, 21 and 24) and 14 of 20 of
+the control draw (survivors 93, 97, 99, 101, 102 and 109), at exactly the
+control limit. Its gate-level runs passed on both netlists, 24 of 24.

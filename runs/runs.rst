@@ -333,3 +333,12 @@ The record of each run is in the file named in the last column.
      -
      - 5 of 5 steps pass; mutants 27 of 30 (all), 14 of 20 (control); faults 9 of 9; 1,501 s
      - signoff-4158566.rst
+   * - d772e2d (make signoff in the clone of 4158566; no flow input changed, the bench of d6312d0)
+     - make signoff: SIGNOFF OPEN, routing on its tool: row the only open item, 28 checks pass; own checks pass
+     - +0.228 (sign-off)
+     - 0
+     - 0.051 (sign-off)
+     - 0
+     - 0 router, 0 antenna; LVS pass; strict antenna check 0 markers
+     - mutants 27 of 30 and 14 of 20; faults 9 of 9; gate-level runs 24 of 24; DRC 0; IR drop 5.40 / 5.05 mV; 81.05 mW
+     - signoff-d772e2d.rst

@@ -10,49 +10,35 @@ the decoded frames for an 8-bit output port. A serial register ring on its
 own clock carries configuration, status and memory BIST. The chip is one flat
 level with its 69-pad ring and seven SRAMs.
 
-![Routed layout](runs/routed_4158566.png)
+![Routed layout](runs/routed_d772e2d.png)
 
-The picture and the table come from the layout of commit 4158566, unless the
-Run column names another run. `make signoff SIGNOFF_ARGS=--record` ran in
-the clean clone of the ec0a66d record after it was brought to 4158566
-(runs/signoff-4158566.rst). The only flow input that had changed is the
-ECO stage's clock-slew bound (a5e1c60), so the ECO stage and every stage
-after it were rebuilt. The design is not signed off. The verdict is SIGNOFF FAIL,
-with 26 checks passed, including slack, clocks, electrical, DRC, LVS,
-equivalence, power, IR drop, gate-level simulation, bench and coverage. Two
-checks fail, and neither concerns the layout. `mutants` catches 24 of 30
-with this commit's bench (below). `faults` could not apply one planted
-cause, because its patch no longer matched the matched filter after the
-tone-range repairs. adbb248 rebases that patch, and `signoff run --only
-faults` of adbb248 then caught all nine causes. CI runs the check since
-6fb24ce.
+The picture and the table come from the sign-off of commit d772e2d, unless
+the Run column names another run (runs/signoff-d772e2d.rst). `make signoff
+SIGNOFF_ARGS=--record` ran in the clean clone of the 4158566 record after it
+was brought to d772e2d. No flow input changed between the two, so every flow
+stage and the views were current: the layout is the one built at 4158566
+(runs/signoff-4158566.rst), judged with d772e2d's bench, planted faults and
+configuration. The verdict is SIGNOFF OPEN, so the design is not signed off.
+28 checks pass, among them slack, clocks, electrical, DRC, LVS, equivalence,
+power, IR drop, gate-level simulation, bench, coverage, mutants and faults.
+The one open item is sign-off's routing-layer item. It counts the bond
+pads' TopMetal2 as routing, so it stands in `signoff/pending` as a fault of
+the command (`tool:` row), and our own check of the routed wires passes in
+its place. The nine own checks that read the final views pass. The die is
+held at the specification's outline limit of 2,531 um, because this netlist
+at 53% would need 2,542 um, so the starting utilization is 53.61%.
 
-The clocks check passes with 19 of 19 items. The clock-pin slew that failed
-on ec0a66d (171 ps at one pin) is now within the 150 ps limit at the typical
-corner. The routing row stays open as before. Sign-off's routing-layer item
-counts the bond pads' TopMetal2, so it stands in `signoff/pending` as a
-fault of the command (`tool:` row), and our own check of the routed wires
-passes in its place. The seven own checks that read the final views pass. The
-die is held at the specification's outline limit of 2,531 um, because this
-netlist at 53% would need 2,542 um, so the starting utilization is 53.61%.
+The mutants check caught 27 of 30 of the whole draw (26 needed) and 14 of
+20 of the control draw (14 needed). The bench that does this ends the
+tracking entry at `loop_kp` 2 and `loop_ki` 0 with one noisy burst per
+channel, whose outcome must equal what the bit-true models compute from the
+same port samples (runs/mutants.rst). The control draw is caught at exactly
+its limit. CI of 6fb24ce, on eight cores from a fresh clone, passed all five
+steps in 1,501 s with the same mutant counts and 9 of 9 planted faults.
 
-The mutants check of 4158566 caught 24 of 30 of the whole draw, and 26 are
-needed.
-Commit d6312d0 ends the tracking entry at `loop_kp` 2 and `loop_ki` 0 with
-one noisy burst per channel. The chip's outcome for each burst must equal
-what the bit-true models compute from the same port samples (runs/mutants.rst).
-CI of d6312d0 passed all five of its steps. It ran from a fresh clone with an
-empty HOME, on four cores beside the sign-off, and took 2,790 s. In that run
-the mutants check caught 27 of 30 of the whole draw and 14 of 20 of the
-control draw. The changed bench also changes the gate-level and mutant runs,
-so the design needs a `make signoff` of its own bench. CI of 6fb24ce, which
-also runs the planted faults, passed all five steps on eight cores in
-1,501 s. The mutants check caught the same 27 of 30 and 14 of 20, and the
-faults check caught 9 of 9.
-
-Release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last build whose only
-open item was the `tool:` row (runs/release-1.2.rst), and its RTL has the
-faults that are repaired below. `signoff run --release` has not been run
+Before d772e2d, release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last
+build whose only open item was the `tool:` row (runs/release-1.2.rst), and
+its RTL has the faults that are repaired below. `signoff run --release` has not been run
 since release 1.0. Those views ended SIGNOFF FAIL on the build's two pending
 items (slack and routing).
 
@@ -62,31 +48,31 @@ or a failing test, and its record in runs/ names it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, routed | WNS 0 in sign-off | +0.228 ns at the slow corner in func (+0.162 ns before the ECO stage) | 4158566, sign-off |
-| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.051 ns (func and shift, fast corner) | 4158566, sign-off |
-| Clock insertion | at most 3.5 ns from the pad | 3.424 ns in func and in shift | 4158566, `scripts/clock_insertion.tcl` |
-| Clock skew | at most 0.6 ns over each skew group | func 0.554 ns (`clk_core` with `clk_port`), 0.342 (`clk_smp`), 0.413 (`clk_ring`); shift 0.554 ns | 4158566, `scripts/clock_insertion.tcl` |
-| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19 (ec0a66d failed at one pin, 171.14 ps) | 4158566, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | 4158566, sign-off |
-| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,592, 2,592, 2,592, 2,581 flops) | 4158566, `scripts/scan_shift.py` |
-| MBIST on the final netlist | every memory passes | 7 of 7 | 4158566, `scripts/mbist_sim.py` |
-| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | 4158566, `scripts/xprop_sim.py` |
-| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | 4158566, `scripts/routing_layers.tcl` |
-| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | 4158566, route and ECO reports |
-| Antennas with diodes per net | no marker | 0 markers | 4158566, `scripts/antenna_strict.sh` |
-| Crossings, equivalence, structure | pass | pass (5 of 5, 6 of 6, 7 of 7) | 4158566, sign-off |
-| Size | about 31,000 cells (limit 1.5 x 62,000) | 65,516 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | 4158566, flow and sign-off |
-| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.61% | 4158566, flow |
-| Throughput | at most 12 core cycles per sample word | 12.000 | bench `+test=virus` on d6312d0 (same RTL); sign-off's bench passes, 17 of 17 |
-| Offset latency | at most 6,000 cycles | 3,186 | bench on d6312d0 (same RTL); sign-off's bench passes |
-| Coverage | 90% of lines and branches | pass, 3 of 3 items | 4158566, sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | **fail** on the bench of 4158566: 24 of 30 of the whole draw; pass with the conformance check of d6312d0: 27 of 30 and 14 of 20 | 4158566, sign-off; CI of d6312d0 |
-| Static IR drop | 24 mV (1.6% at virus power) | 5.40 mV on VDD (0.45%), 5.05 mV on VSS (0.42%) at 77.4 mW (the drop analysis's total power); SRAM power is the Liberty's abstract per-access figure | 4158566, sign-off |
-| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | 4158566, sign-off |
-| LVS | clean | pass, 25 of 25 items | 4158566, sign-off |
-| Gate-level simulation | the bench on both netlists from random starts | pass, 24 of 24 items (twelve runs from four starts on each netlist) | 4158566, sign-off |
-| Sign-off faults | each planted cause caught | **error** on 4158566: one patch no longer applied (8 of 9); 9 of 9 caught with the rebased patch | 4158566, sign-off; adbb248, `signoff run --only faults` |
-| Hand-off views | built and read back by their consumers | 9 read-backs pass | 4158566, `make views` |
+| Core clock, routed | WNS 0 in sign-off | +0.228 ns at the slow corner in func (+0.162 ns before the ECO stage, in the build of 4158566) | d772e2d, sign-off |
+| Hold, removal, recovery | 0 at every corner in both modes | met; worst hold 0.051 ns (func and shift, fast corner) | d772e2d, sign-off |
+| Clock insertion | at most 3.5 ns from the pad | 3.424 ns in func and in shift | d772e2d, `scripts/clock_insertion.tcl` |
+| Clock skew | at most 0.6 ns over each skew group | func 0.554 ns (`clk_core` with `clk_port`), 0.342 (`clk_smp`), 0.413 (`clk_ring`); shift 0.554 ns | d772e2d, `scripts/clock_insertion.tcl` |
+| Clock checks | sign-off's clock checks, clock-pin slew 150 ps at the typical corner | pass, 19 of 19 (ec0a66d failed at one pin, 171.14 ps) | d772e2d, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout 8 | pass, 19 of 19 items | d772e2d, sign-off |
+| Scan shift on the final netlist | every bit through every chain | all four chains pass (2,592, 2,592, 2,592, 2,581 flops) | d772e2d, `scripts/scan_shift.py` |
+| MBIST on the final netlist | every memory passes | 7 of 7 | d772e2d, `scripts/mbist_sim.py` |
+| Four-state simulation | no unknown on a control output after reset | pass on the RTL and the final netlist | d772e2d, `scripts/xprop_sim.py` |
+| Routing layers | signal wiring on Metal2 to Metal5 | pass on the routed wires; sign-off's item counts the bond pads (`tool:` row) | d772e2d, `scripts/routing_layers.tcl` |
+| Routing | no overflow, no router or antenna violation | 0 overflow, 0 router and 0 antenna violations | build of 4158566, route and ECO reports |
+| Antennas with diodes per net | no marker | 0 markers | d772e2d, `scripts/antenna_strict.sh` |
+| Crossings, equivalence, structure | pass | pass (5 of 5, 6 of 6, 7 of 7) | d772e2d, sign-off |
+| Size | about 31,000 cells (limit 1.5 x 62,000) | 65,516 logic cells at synthesis (the flow's count; sign-off's size check passes), 7 SRAMs | build of 4158566, flow; d772e2d, sign-off |
+| Die | square, 6,406,000 um2 at most | 2,531 um, 6,405,961 um2, held at that limit; the core at 53.61% | build of 4158566, flow |
+| Throughput | at most 12 core cycles per sample word | 12.000 | d772e2d, sign-off's bench (`+test=virus`), 17 of 17 |
+| Offset latency | at most 6,000 cycles | 3,186 | d772e2d, sign-off's bench |
+| Coverage | 90% of lines and branches | pass: 96.2% of lines, 93.2% of branches | d772e2d, sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | pass: 27 of 30 and 14 of 20 (survivors 19, 21, 24; control 93, 97, 99, 101, 102, 109) | d772e2d, sign-off |
+| Static IR drop | 24 mV (1.6% at virus power) | 5.40 mV on VDD (0.45%), 5.05 mV on VSS (0.42%) at 77.4 mW (the drop analysis's total power); SRAM power is the Liberty's abstract per-access figure | d772e2d, sign-off |
+| DRC with density | clean | pass, 0 violations (838 markers where a bond pad meets its I/O cell, inside black boxes, not counted) | d772e2d, sign-off |
+| LVS | clean | pass, 25 of 25 items | d772e2d, sign-off |
+| Gate-level simulation | the bench on both netlists from random starts | pass, 24 of 24 items (twelve runs from four starts on each netlist) | d772e2d, sign-off |
+| Sign-off faults | each planted cause caught | pass, 9 of 9 | d772e2d, sign-off |
+| Hand-off views | built and read back by their consumers | 9 read-backs pass | build of 4158566, `make views` |
 
 ## Repairs after release 1.2
 
@@ -108,7 +94,7 @@ without its mend and passes now (runs/rtl-repairs.rst, runs/rtl-tone-range.rst):
 
 The crossing list names only the bits its synchronizer reason covers
 (`rd_bin[3]`, `setting[0]`, `setting[1]`). Each cause is planted back as a
-sign-off fault (tests/faults/), which the full sign-off run must see caught.
+sign-off fault (tests/faults/). The sign-off of d772e2d caught all nine.
 The plan's changes were reviewed once more (findings V1 to V6 in
 doc/design_review.rst). Finding V4 stays open: the last sample word written
 as `smp_reset` asserts can reach the decimator, which the documents now
@@ -151,8 +137,11 @@ ECO stage and two setup rounds in it, clock insertion 3.436 ns and skew
 0.560 ns. The layout of the repaired RTL (0cc0413) was made with this flow and
 the later clock changes. Its figures stand beside those of the first run in
 the table; they come from a different RTL, so they judge the flow only
-loosely. The state column is that of the first run, as the release 1.3 work
-waits for the repaired RTL's sign-off.
+loosely. The state column is that of the first run. The layout that the
+sign-off of d772e2d judged (built at 4158566) has 553 delay cells on the
+SRAM inputs (211 functional, 342 BIST), 1,465,440 um2 of cells, 81.05 mW,
+and clock insertion 3.424 ns with skew 0.554 ns in both modes; no second
+release run of 1.3 has been made.
 
 | Release 1.3 target | Release 1.2 | Target | First release run (0278d81) | Repaired RTL (0cc0413) | State |
 | --- | --- | --- | --- | --- | --- |
@@ -167,7 +156,9 @@ waits for the repaired RTL's sign-off.
 
 ## Closed and open
 
-Closed: the specification, review table and interface; the reference models;
+Closed: the sign-off of the repaired RTL at d772e2d, where every check but
+the `tool:` row passes, mutants and planted faults included; the
+specification, review table and interface; the reference models;
 the full RTL at four channels, repaired after release 1.2 and frozen; the
 top-level bench passing on the RTL (the sign-off's twelve runs, and seven `+test=tone_range` runs in CI); unit benches held bit for bit to the models;
 coverage, mutants and the planted faults in CI; constraints for both modes, with the shift mode
@@ -188,19 +179,15 @@ check on routed wires; the power grid with a 12 um core ring and halved strap
 pitch over the hot region, and its static drop under the power virus
 (runs/ir-hotspots.rst).
 
-Open: the sign-off of the repaired RTL. The build of 4158566 passes every
-check of the layout, clocks included. Its bench misses the mutants limit
-(24 of 30), and one planted fault's patch did not apply. The conformance
-check of d6312d0 meets the mutants limit in CI (27 of 30), and adbb248
-rebases the patch. The conformance check changes the gate-level runs, so
-the design is signed off only by a `make signoff` of 6fb24ce or later from
-a clean clone. Its flow inputs are those of 4158566. Mutants 19, 21 and 24 of the draw still survive. In the
-functional mode, 24 only holds the demodulator's clock gate open, and 21
-changes only when the first configuration transfer after `rst_n` lands.
-The conformance check rests on four noisy bursts, so whether it catches a
-given mutant depends on the draw (runs/mutants.rst). Also open are finding V4 of the review (the last
-sample word as `smp_reset` asserts), the routing-layer item of the sign-off command (`tool:` row), and
-finding B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early
+Open: the routing-layer item of the sign-off command (`tool:` row), the
+one item open in the sign-off of d772e2d. The mutants of the control draw
+are caught at exactly the limit (14 of 20), and survivors 19, 21 and 24 of
+the whole draw and 93, 97, 99, 101, 102 and 109 of the control draw have no
+test yet. In the functional mode, 24 only holds the demodulator's clock gate
+open, and 21 changes only when the first configuration transfer after
+`rst_n` lands. The conformance check rests on four noisy bursts, so whether
+it catches a given mutant depends on the draw (runs/mutants.rst). Also open are finding V4 of the review (the last
+sample word as `smp_reset` asserts) and finding B2 of the review (SRAM clock pins tapped only 0.014 to 0.114 ns early
 in release 1.2, so 900 delay cells carry the SRAMs' hold), which the taps of
 the release 1.3 flow address: its first release run left 458 delay cells and
 the builds of 0cc0413, ec0a66d and 4158566 473, 549 and 553, and B2 closes only on a
@@ -226,7 +213,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the seven `+test=tone_range` runs of the bench on the RTL, and beside both the flow through placement with its floorplan check and `signoff run --early` on the placed database; at most eight cores (`CI_CORES` sets the number) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants,faults`, then the seven `+test=tone_range` runs of the bench on the RTL, and beside both the flow through placement with its floorplan check and `signoff run --early` on the placed database; at most eight cores (`CI_CORES` sets the number) |
 | `make test` | the unit benches against the models, which CI does not run |
 | `make flow` | synthesis to detailed placement, then the floorplan check |
 | `make gds` | every stage to the sealed and filled GDS (scan stitching, clock tree, hold, routing, ECO, final views, seal ring and fill), with the final netlist and DEF |
