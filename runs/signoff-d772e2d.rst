@@ -127,7 +127,9 @@ Own checks
 ----------
 
 ``tests/signoff.sh`` ran our own checks on the final views beside the
-sign-off command, and all nine steps passed:
+sign-off command. It ended with ``signoff: 9 passed, 0 failed``: the
+sign-off command's step (whose exit status is 0 for SIGNOFF OPEN) and
+these eight:
 
 .. list-table::
    :header-rows: 1

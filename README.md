@@ -24,7 +24,8 @@ power, IR drop, gate-level simulation, bench, coverage, mutants and faults.
 The one open item is sign-off's routing-layer item. It counts the bond
 pads' TopMetal2 as routing, so it stands in `signoff/pending` as a fault of
 the command (`tool:` row), and our own check of the routed wires passes in
-its place. The nine own checks that read the final views pass. The die is
+its place. The seven own checks that read the final views pass, and so do
+the IR maps drawn from the sign-off run's drop. The die is
 held at the specification's outline limit of 2,531 um, because this netlist
 at 53% would need 2,542 um, so the starting utilization is 53.61%.
 
