@@ -342,3 +342,12 @@ The record of each run is in the file named in the last column.
      - 0 router, 0 antenna; LVS pass; strict antenna check 0 markers
      - mutants 27 of 30 and 14 of 20; faults 9 of 9; gate-level runs 24 of 24; DRC 0; IR drop 5.40 / 5.05 mV; 81.05 mW
      - signoff-d772e2d.rst
+   * - 93ba33d (CI, fresh clone, empty HOME, eight cores)
+     - .ci/run: bench, coverage, mutants and faults, tone_range runs, flow to placement, early sign-off
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 steps pass; mutants 27 of 30 (all), 14 of 20 (control); faults 9 of 9; 1,613 s
+     - signoff-d772e2d.rst

@@ -34,8 +34,9 @@ The mutants check caught 27 of 30 of the whole draw (26 needed) and 14 of
 tracking entry at `loop_kp` 2 and `loop_ki` 0 with one noisy burst per
 channel, whose outcome must equal what the bit-true models compute from the
 same port samples (runs/mutants.rst). The control draw is caught at exactly
-its limit. CI of 6fb24ce, on eight cores from a fresh clone, passed all five
-steps in 1,501 s with the same mutant counts and 9 of 9 planted faults.
+its limit. CI of 93ba33d (the code and bench of d772e2d), on eight cores
+from a fresh clone with an empty HOME, passed all five steps in 1,613 s with
+the same mutant counts and 9 of 9 planted faults.
 
 Before d772e2d, release 1.2 (b422c0e, with the RTL of ea7f7fd) was the last
 build whose only open item was the `tool:` row (runs/release-1.2.rst), and
